@@ -1,0 +1,347 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``ssbic``, fully enough to verify
+the block from. The function of the data path is in the specification (:doc:`specification`).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - qualifies ``in_data``
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - 32 unsigned 8-bit samples, lane ``i`` at bits ``8 i + 7 : 8 i``, lane 0 earliest
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - ``in_valid`` delayed by the latency
+   * - ``out_data``
+     - out
+     - 320
+     - clk
+     - 32 signed 10-bit samples, lane ``i`` at bits ``10 i + 9 : 10 i``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_id``
+     - in
+     - 4
+     - static
+     - node address on the ring, tied at chip level
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - byte stream from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - byte stream to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - static per mode
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``40 I + 10``
+     - clk or ring_clk
+     - scan chains (below)
+
+All inputs are sampled at the rising edge of their clock and all outputs change after it.
+
+Scan chain ``40 r + 10 c + j`` is chain ``j`` of the tile in row ``r`` and column ``c``. Chains
+``40 I`` to ``40 I + 7`` are the top's own chains in the ``clk`` domain and chains ``40 I + 8``
+and ``40 I + 9`` those in the ``ring_clk`` domain. In functional mode ``scan_en`` is low and the
+scan outputs carry no function.
+
+Sample interface
+----------------
+
+One word enters in every cycle. The block never stalls and has no back-pressure. ``in_valid`` low
+marks a word slot with no samples. Such a word enters the pipeline as zeros (``raw`` is 0 in every
+lane), is excluded from the monitor, and leaves with ``out_valid`` low. Its output lanes still
+carry values, which depend on the neighbouring words, and the receiver ignores them.
+
+The latency is ``L = 3 + 15 I`` cycles (63 at ``I = 4``). ``out_valid`` and ``out_data`` of a
+word appear together.
+
+Reset and word numbering
+------------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. Once
+``rst_n`` has risen, the core leaves reset at the second rising edge of ``clk``. The word on
+``in_data`` at the third rising edge is word 0, and every later edge takes the next word. Words
+sampled while the core is in reset, including the first two edges after ``rst_n`` rises, are
+taken as zeros with ``in_valid`` low, so no transfer is accepted while the core is in reset.
+
+``ring_rst_n`` is asserted asynchronously and released through a two-stage synchronizer into
+``ring_clk`` in the same way.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 128 cycles of ``clk``
+     - flushes all ``L`` pipeline stages with zero words and default settings
+   * - ``ring_rst_n``
+     - 16 cycles of ``ring_clk``
+     - clears the frame parser and reaches the core through its synchronizer
+   * - both together
+     - both low together for 16 cycles of ``ring_clk``
+     - aligns the commit and snapshot handshakes (at power-up)
+
+Both clocks must run during every reset. At power-up both resets must be asserted together.
+
+What each reset does:
+
+* ``rst_n`` alone returns the core settings to their defaults, clears the monitor and its lost
+  window count, empties the pipeline and sets ``STATUS.CORE_RESET``, which stays set until the
+  core applies a commit. Programmer registers on the ring side keep their values. A commit that
+  the ring side has started is applied once the core leaves reset, never lost or doubled. A
+  snapshot on its way to the ring side completes, and no snapshot of a window cut by the reset is
+  sent.
+* ``ring_rst_n`` alone returns the programmer registers to their defaults, drops a frame in
+  progress and a queued commit, and clears the ring-side copies (``COMMIT_WORD``, the monitor
+  results, ``MON_COUNT``). The core settings are unchanged. A commit whose transfer has started
+  completes with the values it carries. A snapshot on its way is taken after the reset ends.
+* Both together reset everything, including the handshakes.
+
+After ``ring_rst_n`` ends, the node takes and forwards nothing until it has seen
+``ring_in_valid`` low for at least one cycle. This keeps it from parsing a data byte as a header.
+
+Settings and defaults
+---------------------
+
+The core settings are the carrier level, the gain and bypass of each row and the monitor window
+and enable. Firmware writes them into the programmer registers over the ring and then commits
+them. Only a commit changes what the core uses.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - setting
+     - format
+     - default
+   * - carrier level
+     - 10-bit signed
+     - 0
+   * - gain of row ``k`` (``k`` = 0 to 3)
+     - 10-bit signed, LSB 1/128
+     - 40 (0.3125)
+   * - bypass of row ``k``
+     - 1 bit
+     - 0
+   * - monitor window ``W``
+     - 7 to 20
+     - 10
+   * - monitor enable
+     - 1 bit
+     - 0
+
+Gains and bypass bits of rows at or above ``I`` are stored and read back but not used.
+
+Ring frames
+-----------
+
+The ring carries bytes on ``ring_in_data`` qualified by ``ring_in_valid``. A frame is a run of
+bytes with ``ring_in_valid`` high, and frames are separated by at least one cycle with
+``ring_in_valid`` low.
+
+.. list-table:: Frame format
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0 (header)
+     - bits 7:4 destination node, bit 3 write (1) or read (0), bits 2:0 count minus one
+   * - 1
+     - start address
+   * - 2 to ``count + 1``
+     - data (write) or placeholders (read)
+
+A frame therefore has ``count + 2`` bytes, with ``count`` from 1 to 8. Byte ``j`` of the data
+belongs to address ``start + j`` (modulo 256).
+
+Every node forwards every byte that it receives with a fixed latency of two cycles: a byte sampled
+at one rising edge of ``ring_clk`` is driven on ``ring_out_data``, with ``ring_out_valid`` high,
+after the second rising edge that follows. Frames for other nodes and write frames pass
+unchanged. In a read frame whose destination equals ``ring_id``, the node replaces placeholder
+``j`` by the register byte at ``start + j`` in passing, with the same latency, so a read reply
+never collides with the next frame. The host sizes a read frame for its whole reply.
+
+A write frame for this node is applied as a whole, after its last data byte, and only if the frame
+had its stated length. A frame shorter than stated (``ring_in_valid`` low too early) is forwarded
+as received and otherwise dropped. Bytes after the stated length and before the next idle cycle
+are forwarded and otherwise ignored.
+
+All bytes of one read frame come from one snapshot of the monitor, because the ring-side monitor
+results do not change between the header and the last byte of a read frame for this node.
+
+Registers
+---------
+
+Registers are 8 bits wide at byte addresses. Multi-byte values are little-endian. Unlisted
+addresses read 0 and ignore writes, and writes to read-only registers are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5C
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - bit 0 ``COMMIT_BUSY``, bit 1 ``CORE_RESET``, bit 2 ``SNAPSHOT``
+   * - 0x02, 0x03
+     - ``LEVEL``
+     - RW
+     - carrier level, bits 9:0 (0x03 bits 1:0 hold bits 9:8)
+   * - 0x04 to 0x0B
+     - ``GAIN0`` to ``GAIN3``
+     - RW
+     - gain of rows 0 to 3, two bytes each, bits 9:0
+   * - 0x0C
+     - ``BYPASS``
+     - RW
+     - bit ``k`` bypasses row ``k``, bits 3:0
+   * - 0x0D
+     - ``MON_WINDOW``
+     - RW
+     - ``W``, bits 4:0; a written value below 7 is stored as 7 and above 20 as 20
+   * - 0x0E
+     - ``MON_CTRL``
+     - RW
+     - bit 0 monitor enable
+   * - 0x0F
+     - ``COMMIT``
+     - WO
+     - any write commits the programmer registers; reads 0
+   * - 0x10 to 0x13
+     - ``COMMIT_WORD``
+     - RO
+     - word index ``N`` of the last commit that the core applied, 32 bits
+   * - 0x14 to 0x18
+     - ``MON_SUM``
+     - RO
+     - sum of the samples of the last snapshot, 40 bits
+   * - 0x19 to 0x1E
+     - ``MON_SQUARES``
+     - RO
+     - sum of the squared samples of the last snapshot, 48 bits
+   * - 0x1F
+     - ``MON_COUNT``
+     - RO
+     - snapshots taken since the ring reset, modulo 256
+   * - 0x20
+     - ``MON_LOST``
+     - RO
+     - windows lost since the core reset, saturating at 255, as carried by the last snapshot
+
+Unused bits read 0. The write of a register's bytes takes effect in the programmer register when
+its frame is applied.
+
+``STATUS`` bits:
+
+* ``COMMIT_BUSY`` is set from the cycle in which a commit is written until the core has applied
+  it and, if one was queued, the queued one too.
+* ``CORE_RESET`` is set while the core has been reset since it last applied a commit (set after
+  power-up). It reaches the ring side through a synchronizer.
+* ``SNAPSHOT`` is set once a snapshot has been taken since the ring reset.
+
+Commit
+------
+
+A write to ``COMMIT`` copies the programmer registers into a holding register, which stays fixed
+until the core has applied it, and sends the commit to the core. The core loads all its settings
+from the holding register in one cycle and records the index ``N`` of the first word that they
+apply to (specification, *Settings by word*). The ring side then copies ``N`` into
+``COMMIT_WORD`` and clears ``COMMIT_BUSY``. In a frame that writes other registers and
+``COMMIT``, the commit sees the values of the whole frame.
+
+Where requests meet:
+
+* A commit written while another is in transfer is queued. When the transfer ends, the
+  programmer registers as they are then are copied and sent. Further commits written while one is
+  queued merge into it.
+* A commit written while the core is in reset is applied once the core leaves reset.
+* A read of ``COMMIT_WORD`` during a transfer returns the previous ``N``.
+* Writes to programmer registers during a transfer change only the programmer registers.
+
+The core applies a commit within 16 cycles of ``ring_clk`` after the write when it is idle and out
+of reset, and ``COMMIT_BUSY`` clears within 16 more.
+
+Monitor
+-------
+
+With the monitor enabled, the core sums the samples and the squares of the samples of every
+valid word, from the first word ``N`` of the commit that enabled it, in windows of ``2^W`` valid
+words that follow each other without a gap. A commit that changes ``W`` or the enable restarts
+the window at its word ``N``, discarding the partial one. A commit that changes neither leaves the
+window running.
+
+At the end of each window the core forms a snapshot (the two sums and the lost count) and sends it
+to the ring side. It holds the snapshot until the ring side has taken it. A window that ends
+while the previous snapshot is still held is lost, and ``MON_LOST`` counts it. The ring side takes
+a snapshot when it arrives, unless a read frame for this node is in progress, in which case it
+takes it after that frame. Taking a snapshot updates ``MON_SUM``, ``MON_SQUARES``, ``MON_LOST``,
+sets ``STATUS.SNAPSHOT`` and increments ``MON_COUNT``.
+
+The round trip of the snapshot handshake is about 45 words, so a window of 128 words or more is
+never lost while no read frame holds the ring side.
+
+Crossings
+---------
+
+Two handshakes cross between the clocks, the commit (ring to core) and the snapshot (core to
+ring). Each is a toggle handshake: the sender holds its data register stable and inverts a
+request flop, the receiver sees the change through a two-stage synchronizer, takes the data and
+inverts its acknowledge flop, which returns through a two-stage synchronizer. The data registers
+and the request and acknowledge flops have no reset. While both resets are asserted together, the
+receiving side copies the synchronized request into its acknowledge flop, which aligns the two
+sides at power-up. A reset of one side alone therefore never fires, loses or tears a transfer.
+
+The ``CORE_RESET`` flag and the ring reset (for the joint-reset rule) each cross through a
+two-stage synchronizer.

@@ -1,0 +1,254 @@
+Lomnice-SSBIC specification
+===========================
+
+Lomnice-SSBIC removes signal-signal beat interference (SSBI) from one wavelength of a
+four-wavelength direct-detection receiver. It sits between the ADC interface block and the
+equalizer, takes 32 unsigned 8-bit photocurrent samples in every cycle of the 1.41 GHz core clock
+(45.1 GSa/s) and returns 32 signed 10-bit corrected samples in every cycle, with no stalls.
+
+The block is built in ASAP7 as one hardened tile (``ssbic_tile``) placed 16 times, in four lane
+groups across and four iterations upward, and the top level (``ssbic``), which holds the sample
+interface, the carrier subtraction, the monitor, the configuration ring node and the clock tree.
+Ports, registers, the ring frame format and the resets are specified in the interface document
+(:doc:`interface`).
+
+Algorithm
+---------
+
+The carrier-subtracted photocurrent is ``raw = 2|E0| Re(Es) + |Es|^2``. The second term is the
+SSBI. Each iteration estimates it from the current cleaned signal and subtracts the estimate from
+``raw``:
+
+1. scale the cleaned signal by a programmable gain to recover ``Re(Es)``,
+2. form ``Im(Es)`` with a fixed 15-tap Hilbert FIR,
+3. sum the two squares,
+4. smooth the sum with a fixed 5-tap low-pass FIR,
+5. subtract the result from the delay-matched ``raw``.
+
+The first iteration starts from ``raw`` itself. With the default of four iterations the result of
+the fourth is the output.
+
+Samples and words
+-----------------
+
+A word is the 32 samples that enter in one cycle. Lane ``i`` of word ``w`` is sample
+``n = 32 w + i``, so lane 0 is the earliest sample of its word. The filters see one continuous
+sample stream: lane 31 of word ``w`` and lane 0 of word ``w + 1`` are neighbours.
+
+Every cycle after the core leaves reset carries one word, valid or not. Word numbering starts
+at word 0, which is defined in the interface document together with the reset synchronizer.
+
+Arithmetic
+----------
+
+Every signal between stages is a 10-bit two's complement integer. Each stage keeps full
+precision internally, then rounds and saturates:
+
+* ``rnd(x, s)`` divides ``x`` by ``2^s`` and rounds to the nearest integer, ties away from zero:
+  ``rnd(x, s) = sign(x) * floor((|x| + 2^(s-1)) / 2^s)``.
+* ``sat(x)`` limits ``x`` to the range -512 to 511.
+
+Constants are 10-bit signed values. The Hilbert taps are the ideal response ``2 / (pi k)`` for odd
+``k`` with a Hamming taper, scaled by 512 and rounded. The low-pass taps are scaled by 512 and sum
+to 512, so its DC gain is one.
+
+.. list-table:: Constants
+   :header-rows: 1
+
+   * - name
+     - value
+     - scaling
+   * - ``h1``, ``h3``, ``h5``, ``h7``
+     - 315, 78, 24, 5
+     - 1/512
+   * - ``c0``, ``c1``, ``c2``
+     - 176, 128, 40
+     - 1/512
+   * - gain
+     - programmable, -512 to 511
+     - 1/128
+
+Function
+--------
+
+For each word ``w``, the settings in force are those of the latest commit whose word index ``N``
+is at most ``w`` (the defaults before any commit). Write ``level(w)``, ``gain_k(w)`` and
+``bypass_k(w)`` for them, with ``k`` the iteration (row) from 0.
+
+Carrier subtraction, for every lane of word ``w``:
+
+* ``raw[n] = sat(x[n] - level(w))`` when ``in_valid`` was high with word ``w``,
+* ``raw[n] = 0`` otherwise, and for every word slot before word 0.
+
+Here ``x[n]`` is the unsigned sample. Iteration ``k`` takes ``clean_k`` (with ``clean_0 = raw``)
+and gives ``clean_(k+1)``. For sample ``n`` of word ``w = floor(n / 32)``:
+
+.. code-block:: text
+
+   re[n]    = sat(rnd(clean_k[n] * gain_k(w), 7))
+   im[n]    = sat(rnd(h1*(re[n-1] - re[n+1]) + h3*(re[n-3] - re[n+3])
+                    + h5*(re[n-5] - re[n+5]) + h7*(re[n-7] - re[n+7]), 9))
+   p[n]     = sat(rnd(re[n]^2 + im[n]^2, 6))
+   est[n]   = sat(rnd(c0*p[n] + c1*(p[n-1] + p[n+1]) + c2*(p[n-2] + p[n+2]), 9))
+   zero     = bypass_k(w) or bypass_k(w - 1)
+   clean_(k+1)[n] = zero ? raw[n] : sat(raw[n] - est[n])
+
+Note that ``re[n+j]`` of another word is formed with that word's own gain, so a gain change
+applies word by word exactly as the hardware computes it. Note also that the estimate is
+subtracted from ``raw``, not from ``clean_k``, so a bypassed iteration passes ``raw`` on.
+
+The output of word ``w`` is ``clean_I`` for its 32 samples, with ``I`` the iteration count.
+``out_valid`` is ``in_valid`` delayed by the latency. Words before word 0 are computed like any
+other word (all zero ``raw``, default settings), and their values reach words 0 and 1 through the
+filter windows. A reference model must therefore run the stream from a few words before word 0.
+
+Bypass
+------
+
+Bypass of iteration ``k`` forces its estimate to zero for every bypassed word and for the first
+word after the bypass clears, so ``clean_(k+1)`` equals ``raw`` for those words. To run fewer
+iterations, bypass the lowest ones.
+
+The bypass flag travels with its word through the tile pipeline, and it gates the clock of the
+estimate path. The register of each stage loads a word unless both that word and the word before
+it are bypassed, so the gate of a stage closes one word after the first bypassed word has passed
+it. The last word that is not bypassed still needs the real parts and power sums of the next word
+from its neighbours and over the future wrap, and this rule computes them. No word whose estimate
+is used ever reads a gated register.
+
+Settings by word
+----------------
+
+A commit (interface document, *Commit*) applies from one input word ``N``. The carrier level
+applies to ``raw`` of words ``N`` and later. The gain and bypass of row ``k`` travel with the data
+and apply to row ``k``'s processing of words ``N`` and later. Words near ``N`` therefore mix old
+and new settings in their filter windows, exactly as the formulas above state, and every output
+word stays bit-exact. The core records ``N`` in the ``COMMIT_WORD`` register.
+
+The monitor settings (window and enable) also apply from word ``N``.
+
+Tile
+----
+
+One tile is one iteration for 8 lanes. Local lane ``j`` of the tile in column ``c`` is lane
+``8 c + j`` of the word. Each multiply-and-sum takes two cycles: a compressor tree into a
+carry-save register, then the carry-propagate add, rounding and saturation. A 10 by 10 array
+followed by a 20-bit add and saturation does not fit one 709 ps cycle at SS.
+
+.. list-table:: Tile pipeline, in cycles after the input register
+   :header-rows: 1
+
+   * - stage
+     - register
+   * - 0
+     - ``raw_in``, ``clean_in``, ``gain``, ``bypass``
+   * - 1, 2
+     - gain product in carry-save form, then ``re`` (register G)
+   * - 3, 4
+     - ``re`` sent to both neighbours, then the window of 22 samples complete
+   * - 5, 6
+     - Hilbert sum in carry-save form, then ``im``
+   * - 7, 8
+     - ``re^2 + im^2`` as one array in carry-save form, then ``p`` (register P)
+   * - 9, 10
+     - ``p`` sent to both neighbours, then the window of 12 samples complete
+   * - 11, 12
+     - low-pass sum in carry-save form, then ``est``
+   * - 13
+     - ``clean_out`` and ``raw_out``
+
+The tile latency is 14 cycles. ``raw`` is delayed by 13 cycles in flops (1,040 bits), ``re`` is
+aligned with ``im`` and ``p`` with its window, and the delay matching comes to about 1,360 flop
+bits a tile, under the limit of 1,500. The count is checked at every synthesis.
+
+The return path passes each tile as one register from ``return_in`` on the north edge to
+``return_out`` on the south edge. In the top row, ``clean_out`` is joined to ``return_in``, so the
+result comes back down the columns one register a row.
+
+Lane exchange
+-------------
+
+Every exchange output comes straight from a register and every exchange input goes straight into
+a register, with only buffers between them. Each tile sends ``re`` of local lanes 0 to 6 west and
+of local lanes 1 to 7 east, and ``p`` of local lanes 0 and 1 west and of lanes 6 and 7 east.
+
+.. list-table:: Exchange buses (10 bits a sample, sample ``j`` at bits ``10 j + 9 : 10 j``)
+   :header-rows: 1
+
+   * - port
+     - sample ``j`` holds
+   * - ``west_real_in``
+     - ``re`` of local lane ``j - 7`` (the west neighbour's lane ``j + 1``)
+   * - ``east_real_in``
+     - ``re`` of local lane ``8 + j`` (the east neighbour's lane ``j``)
+   * - ``west_real_out``
+     - ``re`` of own lane ``j``
+   * - ``east_real_out``
+     - ``re`` of own lane ``j + 1``
+   * - ``west_sum_in``
+     - ``p`` of local lane ``j - 2``
+   * - ``east_sum_in``
+     - ``p`` of local lane ``8 + j``
+   * - ``west_sum_out``
+     - ``p`` of own lane ``j``
+   * - ``east_sum_out``
+     - ``p`` of own lane ``6 + j``
+
+With register G holding word ``w`` in cycle ``w``, an interior tile sends G delayed by one cycle
+both ways, the neighbour captures it, and in cycle ``w`` the window of word ``w - 2`` is complete.
+The power-sum exchange follows the same scheme one register later (P instead of G). The wraps
+differ:
+
+* History wrap (column 3 to column 0). Column 0 needs column 3's samples of the previous word.
+  The top adds one register per row on ``east_real_out`` and ``east_sum_out`` of column 3 before
+  ``west_real_in`` and ``west_sum_in`` of column 0, placed at mid-row, which also splits the long
+  wire.
+* Future wrap (column 0 to column 3). Column 3 needs column 0's samples of the next word. The
+  tile input ``tile_first``, tied high at column 0 only, makes the tile drive ``west_real_out`` from
+  G and ``west_sum_out`` from P directly, without the extra register. This path is one cycle across
+  the whole row, with repeaters in the channels, and is the longest top-level path.
+
+Top
+---
+
+The top holds these units, all in the core clock domain unless stated:
+
+* Input stage. ``in_data`` and ``in_valid`` are registered beside the pins.
+* Carrier subtraction. ``raw`` is formed per lane and registered, and feeds both ``raw_in`` and
+  ``clean_in`` of row 0.
+* Row controls. Each row's gain and bypass registers present each word's settings to the row's
+  four tiles at the cycle in which the row captures that word.
+* Wrap registers. One register per row on the history wrap.
+* Return path end. The bottom row's ``return_out`` buses are registered at the south edge and
+  drive ``out_data``.
+* Monitor. Sums of the samples and of their squares over a window of ``2^W`` valid words. The
+  squares and partial sums are formed under each column and combined at the centre. The sums are
+  kept in carry-save form and resolved once per window, the deferred carry-propagate
+  accumulation of *Delayed addition accumulation*. The result crosses to the ring domain as a
+  snapshot.
+* Ring node and configuration registers, in the ``ring_clk`` domain, with the commit and snapshot
+  crossings.
+* Reset synchronizers for ``rst_n`` and ``ring_rst_n``. All other registers take synchronous
+  resets, because the ASAP7 scan flops have no asynchronous reset. Datapath registers have no
+  reset: a word with ``in_valid`` low, and every word while the core is in reset, enters as zeros,
+  so the pipeline flushes to a known state.
+
+Latency
+-------
+
+A word sampled from ``in_data`` at one rising edge of ``clk`` is driven on ``out_data`` after
+``L - 1`` further edges and sampled by the receiver at the ``L``-th, with
+``L = 3 + 15 I`` cycles (63 at four iterations): the input register, the carrier subtraction
+register, 14 cycles in each row, one return register in each row and the output register.
+
+Clocking, scan and layout
+-------------------------
+
+The core clock ``clk`` runs at 709 ps and the ring clock ``ring_clk`` at 10 ns, asynchronous to
+it. In scan shift both run at 10 ns with ``scan_en`` high. Every flop is scanned, with at most 400
+flops a chain, each chain inside one tile or the top and inside one clock domain, so no lockup
+latches are needed. A tile has 10 chains. The top has 8 chains in the ``clk`` domain and 2 in the
+``ring_clk`` domain. Clock gates take ``scan_en`` on their test input.
+
+The floorplan, the pin order, the clock trees, the power grid and their budgets are derived in the
+floorplan document (:doc:`floorplan`) and the tile budgets in :doc:`tile_budgets`.
