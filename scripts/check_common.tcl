@@ -1,0 +1,207 @@
+# Shared steps of the layout checks
+
+set check_failures 0
+
+proc check_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc check_require {name} {
+    set value [check_env $name]
+    if {$value eq ""} {
+        puts "FAIL inputs: $name is not set"
+        exit 2
+    }
+    return $value
+}
+
+proc check_require_file {path} {
+    if {![file readable $path]} {
+        puts "FAIL inputs: cannot read $path"
+        exit 2
+    }
+    return $path
+}
+
+proc check_result {check passed figure {limit ""}} {
+    if {$passed} {
+        puts "PASS $check: $figure"
+    } else {
+        if {$limit ne ""} {
+            puts "FAIL $check: $figure ($limit)"
+        } else {
+            puts "FAIL $check: $figure"
+        }
+        incr ::check_failures
+    }
+}
+
+# Run one check so that an error inside it counts as its failure
+proc check_run {check body} {
+    puts "Checking $check"
+    if {[catch {uplevel #0 $body} message] == 1} {
+        check_result $check 0 "could not run: [lindex [split $message \n] 0]"
+    }
+}
+
+proc check_finish {} {
+    if {$::check_failures} {
+        puts "$::check_failures check(s) failed"
+        exit 1
+    }
+    exit 0
+}
+
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc platform_dir {} {
+    set dir [check_env PLATFORM_DIR]
+    if {$dir eq ""} {
+        set dir [file join [check_require FLOW_HOME] platforms asap7]
+    }
+    return $dir
+}
+
+# Read an .odb as it is, or a DEF over the kit's LEFs and any extra LEFs
+proc check_read_layout {path extra_lefs} {
+    check_require_file $path
+    puts "Reading $path"
+    if {[file extension $path] eq ".odb"} {
+        read_db $path
+    } else {
+        set lef_dir [file join [platform_dir] lef]
+        read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+        foreach flavor {R L SL} {
+            read_lef [file join $lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+        }
+        foreach lef $extra_lefs {
+            read_lef [check_require_file $lef]
+        }
+        read_def $path
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} {
+        error "no block in $path"
+    }
+    return $block
+}
+
+# Kit cells by role, from their names
+proc cell_role {master_name} {
+    switch -regexp -- $master_name {
+        {^(BUF|HB[0-9])} {return buffer}
+        {^(INV|CKINV)} {return inverter}
+        {^ICG} {return clock_gate}
+        {^SDFH} {return scan_flop}
+        {^(DFF|SDF)} {return flop}
+        {^(DHL|DLL)} {return latch}
+        {^(TAPCELL|FILLER|DECAP)} {return physical}
+    }
+    return logic
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follow a net up through buffers, inverters and clock gates to the port that drives it
+proc net_source {net} {
+    for {set depth 0} {$depth < 200} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [plain_name [$bterm getName]]]
+            }
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return [list none [plain_name [$net getName]]]
+        }
+        set inst [$driver getInst]
+        set role [cell_role [[$inst getMaster] getName]]
+        if {$role in {buffer inverter}} {
+            set net [[input_iterm $inst] getNet]
+        } elseif {$role eq "clock_gate"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list cell "[plain_name [$inst getName]]/[[$driver getMTerm] getName]"]
+        }
+        if {$net eq "NULL"} {
+            return [list none "[plain_name [$inst getName]] input"]
+        }
+    }
+    return [list none "over 200 stages"]
+}
+
+# Pins reached from a net through buffers and inverters, each with the count of inversions
+proc net_loads {net} {
+    set loads {}
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inversions
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [list port $bterm $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set role [cell_role [[$inst getMaster] getName]]
+            if {$role eq "buffer" || $role eq "inverter"} {
+                set next [[output_iterm $inst] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next [expr {$inversions + ($role eq "inverter")}]]
+                }
+            } else {
+                lappend loads [list iterm $iterm $inversions]
+            }
+        }
+    }
+    return $loads
+}
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
