@@ -106,11 +106,12 @@ if {$level eq "ssbic_tile"} {
         set core [$block getCoreArea]
         set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
         set utilization [expr {100.0 * $cell_area / $core_area}]
-        # Taps and fill are left out, as in the starting utilization that sizes the tile.
-        check_result utilization [expr {abs($utilization - 68.0) <= 3.0}] \
+        # Taps and fill are left out, as in the starting utilization of 68% that sizes the tile.
+        # Repair during placement adds a few points, so a placed tile may lie up to 4 points over.
+        check_result utilization [expr {$utilization >= 66.0 && $utilization <= 72.0}] \
             [format "%.1f%% of %.0f um2 (%d scan flops, %d other flops)" \
                 $utilization $core_area $scan_flops $flops] \
-            "68% +-3 points"
+            "66% to 72% when placed, from 68% at the floorplan"
     }
 }
 
@@ -139,20 +140,38 @@ check_run layers {
     }
     set problems {}
 
-    # Router setting, from the environment or the flow's settings file
-    set setting [check_env MAX_ROUTING_LAYER]
+    # Router settings, from the environment or the flow's settings file
+    # Every MAX_ROUTING_LAYER and every range of layers for routing (NAME_ROUTE_LAYERS = M2-M5,
+    # NAME_CLOCK_LAYERS = M4-M5) counts by its highest layer.
+    set settings {}
+    if {[check_env MAX_ROUTING_LAYER] ne ""} {
+        lappend settings MAX_ROUTING_LAYER [check_env MAX_ROUTING_LAYER]
+    }
     set settings_file [check_env CHECK_SETTINGS]
-    if {$setting eq "" && $settings_file ne ""} {
+    if {$settings_file ne ""} {
         set handle [open [check_require_file $settings_file]]
         foreach line [split [read $handle] \n] {
-            regexp {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $line -> setting
+            if {[regexp {^\s*(?:export\s+)?(\w*(?:ROUTING_LAYER|ROUTE_LAYERS|CLOCK_LAYERS))\s*[:?]?=\s*(\S+)} $line -> name value]} {
+                lappend settings $name $value
+            }
         }
         close $handle
     }
+    set setting ""
+    foreach {name value} $settings {
+        if {[string match MIN_* $name]} {
+            continue
+        }
+        set highest [lindex [split $value -] end]
+        if {[layer_number $highest] > [layer_number $top_signal]} {
+            lappend problems "$name is $value"
+        }
+        if {$setting eq "" || [layer_number $highest] > [layer_number $setting]} {
+            set setting $highest
+        }
+    }
     if {$setting eq ""} {
-        lappend problems "no MAX_ROUTING_LAYER in the environment or CHECK_SETTINGS"
-    } elseif {[layer_number $setting] > [layer_number $top_signal]} {
-        lappend problems "router set to $setting"
+        lappend problems "no routing layer setting in the environment or CHECK_SETTINGS"
     }
 
     # Signal pins
