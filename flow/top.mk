@@ -1,0 +1,85 @@
+# Top flow (ssbic)
+
+include flow/top/config.mk
+
+TOP := ssbic
+TOP_BUILD := $(BUILD)/$(TOP)$(if $(filter 4,$(ITERATIONS)),,/iterations_$(ITERATIONS))
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_SDC := constraints/$(TOP).sdc
+
+# RTL of the top, with the tile as a black box
+TOP_TILE_RTL ?= rtl/ssbic_tile.sv
+TOP_RTL ?= $(sort $(wildcard rtl/ssbic*.sv) $(TOP_TILE_RTL))
+
+# Views of the hardened tile, from the tile flow
+TOP_TILE_LEF ?= $(BUILD)/ssbic_tile/ssbic_tile.lef
+TOP_TILE_LIB_SLOW ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_slow.lib)
+TOP_TILE_LIB_FAST ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_fast.lib)
+
+# Stage inputs
+TOP_SYNTH_SCRIPT := $(TOOLS_DIR)/synth_top.tcl
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)
+TOP_SYNTH_WORDS = $(SYNTH_VERSION) $(TOP_DONT_USE) $(TOP_LEAK_PRICE) $(ITERATIONS)
+TOP_COMMON = flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+TOP_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS) $(ITERATIONS)
+
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
+    TOP_LEFS="$(ASAP7_LEFS) $(TOP_TILE_LEF)" \
+    TOP_LIBS_SLOW="$(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)" TOP_LIBS_FAST="$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST)" \
+    TOP_DONT_USE="$(TOP_DONT_USE)" TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
+    TOP_HALO_X=$(TOP_HALO_X) TOP_HALO_Y=$(TOP_HALO_Y) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+    TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+
+HELP_TARGETS += top-synth top-floorplan top-place top-outlines top-clean
+.PHONY: top-synth top-floorplan top-place top-outlines top-clean
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# Synthesis
+$(TOP_STAMPS)/synth.sum: FORCE
+	@test -f $(TOP_TILE_RTL) || { echo "no tile RTL at $(TOP_TILE_RTL)"; exit 1; }
+	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
+
+$(TOP_BUILD)/synth.v: SYNTH_SCRIPT := $(TOP_SYNTH_SCRIPT)
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
+	@mkdir -p $(TOP_LOGS)
+	@echo "synthesis of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/synth.log"
+	SYNTH_ITERATIONS=$(ITERATIONS) SYNTH_SOURCES="$(abspath $(TOP_RTL))" SYNTH_SDC=$(abspath $(TOP_SDC)) \
+	SYNTH_LIBS="$(ASAP7_LIBS_SS)" SYNTH_LEFS="$(ASAP7_LEFS)" \
+	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_TILE_LIBERTY=$(abspath $(TOP_TILE_LIB_SLOW)) \
+	SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_NETLIST=$(abspath $@.part) \
+	SYNTH_REPORTS=$(abspath $(TOP_BUILD)/synth) \
+	$(call synthesize,$(TOP_LOGS)/synth.log) || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@mv $@.part $@
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/synth/results.txt
+
+# Layout stages
+# $(call top_stage,NAME,INPUT DATABASE,SCRIPTS)
+define top_stage
+$(TOP_STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call stamp,$$@,$(2) $(3) $(TOP_COMMON),$(TOP_LAYOUT_WORDS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
+	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
+	@echo "$(1) of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/$(1).log"
+	@rm -f $$@
+	env $(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
+	    { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
+	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
+	@grep -h '^top ' $(TOP_LOGS)/$(1).log || true
+endef
+
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl))
+
+# Outline check at every accepted size
+top-outlines:
+	$(MAKE) top-place ITERATIONS=2
+	$(MAKE) top-place ITERATIONS=3
+	$(MAKE) top-place ITERATIONS=4
+
+top-clean:
+	rm -rf $(BUILD)/$(TOP)

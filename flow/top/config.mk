@@ -1,0 +1,25 @@
+# Top layout settings
+
+# Size
+ITERATIONS ?= 4
+
+# Cells never used
+# The reset synchronizers assert asynchronously, so the top keeps the kit's flop with clear.
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(ASAP7_DONT_USE))
+
+# Synthesis
+TOP_LEAK_PRICE = 0.1
+
+# Floorplan
+# The tile's LEF gives the grid; channels, strip and margins are derived in doc/floorplan.rst.
+TOP_TAP_DISTANCE = 25
+TOP_HALO_X = 1.0
+TOP_HALO_Y = 1.08
+
+# Placement
+TOP_PLACE_DENSITY = 0.60
+TOP_MAX_FANOUT = 24
+
+# Routing
+TOP_ROUTE_LAYERS = M2-M7
+TOP_CLOCK_LAYERS = M4-M7
