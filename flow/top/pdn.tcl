@@ -6,19 +6,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Offset of a strap pair whose centres sit on the layer's tracks
+# M5 to M7 take right-way wires on their tracks only, so each strap's centre is put on one.
+# pdngen counts the offset from the core's edge to the first strap's centre.
+proc strap_offset {layer width start} {
+    set tracks [dict create M5 {x 0.012 0.048} M6 {y 0.016 0.064} M7 {x 0.016 0.064}]
+    lassign [dict get $tracks $layer] axis origin pitch
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set edge [expr {double($axis eq "x" ? [$core xMin] : [$core yMin]) / $dbu}]
+    set centre [expr {$origin + ceil(($edge + $start + $width / 2 - $origin) / $pitch - 1e-6) * $pitch}]
+    return [format %.4f [expr {$centre - $edge}]]
+}
+
 # Rails and channel straps
+# The M5 straps stand 2.688 um apart, because the south strip's dense logic drops most of the
+# top's share of the IR budget through them (doc/floorplan.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 \
+    -offset [strap_offset M5 0.12 0.3]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Straps over the whole die
-# M6 crosses the tiles' M5 straps and joins them. M6 and M7 keep to the widths that the
-# technology allows (0.288 and 0.544 um).
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M6 crosses the tiles' M5 straps and joins them. M6 and M7 keep to widths that the
+# technology allows (0.288 and 0.544 um), and pair spacings of whole tracks.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.688 \
+    -offset [strap_offset M6 0.288 0.5]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 \
+    -offset [strap_offset M7 0.544 2.0]
 add_pdn_connect -grid top -layers {M5 M6}
 # The vias' cut pitch keeps V6 cuts 46 nm apart, as the DRC deck asks (pdngen's default gives 34).
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
