@@ -67,6 +67,32 @@ proc platform_dir {} {
     return $dir
 }
 
+proc check_read_lefs {extra_lefs} {
+    set lef_dir [file join [platform_dir] lef]
+    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+    foreach flavor {R L SL} {
+        read_lef [file join $lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+    }
+    foreach lef $extra_lefs {
+        read_lef [check_require_file $lef]
+    }
+}
+
+# Kit Liberty of one corner (SS, TT or FF), in all three flavors
+proc check_read_liberty {corner} {
+    set lib_dir [file join [platform_dir] lib NLDM]
+    puts "Reading the kit's Liberty at $corner"
+    catch {suppress_message STA 1212}
+    catch {suppress_msg 1212}
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                           OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${corner}_nldm_220123.lib] {
+            read_liberty [check_require_file [file join $lib_dir asap7sc7p5t_$group]]
+        }
+    }
+}
+
 # Read an .odb as it is, or a DEF over the kit's LEFs and any extra LEFs
 proc check_read_layout {path extra_lefs} {
     check_require_file $path
@@ -74,14 +100,7 @@ proc check_read_layout {path extra_lefs} {
     if {[file extension $path] eq ".odb"} {
         read_db $path
     } else {
-        set lef_dir [file join [platform_dir] lef]
-        read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-        foreach flavor {R L SL} {
-            read_lef [file join $lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
-        }
-        foreach lef $extra_lefs {
-            read_lef [check_require_file $lef]
-        }
+        check_read_lefs $extra_lefs
         read_def $path
     }
     set block [ord::get_db_block]
@@ -200,6 +219,58 @@ proc net_loads {net} {
         }
     }
     return $loads
+}
+
+# Flat design of the top with every tile from its own netlist and parasitics
+# This runs in sta, which keeps the hierarchy, so that each level's parasitics join at the
+# tiles' pins.
+proc check_read_flat {corner} {
+    if {[info commands ord::get_db_block] ne ""} {
+        puts "FAIL inputs: the flat design is read in sta, not openroad"
+        exit 2
+    }
+    set tile_netlist [check_require_file [check_require CHECK_TILE_NETLIST]]
+    set top_netlist [check_require_file [check_require CHECK_TOP_NETLIST]]
+    set tile_spef [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TILE_SPEF]]]
+    set top_spef [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TOP_SPEF]]]
+    check_read_liberty $corner
+    puts "Reading $tile_netlist and $top_netlist"
+    read_verilog $tile_netlist
+    read_verilog $top_netlist
+    link_design ssbic
+    check_read_sdc [check_require CHECK_SDC]
+    puts "Reading $top_spef"
+    read_spef $top_spef
+    set paths [check_tile_paths]
+    puts "Reading $tile_spef for [llength $paths] tiles"
+    foreach path $paths {
+        read_spef -path $path $tile_spef
+    }
+    return $paths
+}
+
+proc check_tile_paths {} {
+    set paths {}
+    foreach cell [get_cells -quiet -filter "ref_name == ssbic_tile" *] {
+        set path [get_full_name $cell]
+        if {![regexp {^g_row\[\d+\]\.g_col\[\d+\]\.u_tile$} $path]} {
+            error "tile instance $path has no row and column in its name"
+        }
+        lappend paths $path
+    }
+    if {![llength $paths]} {
+        error "no instances of ssbic_tile in the top"
+    }
+    return [lsort -dictionary $paths]
+}
+
+proc check_read_sdc {sdc} {
+    check_require_file $sdc
+    puts "Reading $sdc in mode $::sdc_mode"
+    set ::env(SIGNOFF_MODE) $::sdc_mode
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc um {value} {
