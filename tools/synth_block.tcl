@@ -1,0 +1,58 @@
+# Block synthesis
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default eq ""} { error "synth_block.tcl: $name is not set" }
+    return $default
+}
+
+set top [setting SYNTH_TOP]
+set netlist [setting SYNTH_NETLIST]
+set reports [setting SYNTH_REPORTS]
+file mkdir $reports
+puts "synthesis of $top into $netlist"
+
+# Read libraries and layers
+set_thread_count [setting SYNTH_THREADS 8]
+read_liberty [setting SYNTH_LIBS]
+foreach lef [setting SYNTH_LEFS none] {
+    if {$lef ne "none"} { read_lef $lef }
+}
+set_dont_use [setting SYNTH_DONT_USE]
+
+# Keep every register of the source
+# Constant or equal registers stay, and none holds its complement, so that the netlist pairs register
+# by register with the RTL and the scan swap finds one flop a bit.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+set blackboxes [setting SYNTH_BLACKBOXES none]
+set options [list -top $top -ignore_assertions]
+foreach module $blackboxes {
+    if {$module ne "none"} { lappend options -blackbox $module }
+}
+read_rtl {*}$options {*}[setting SYNTH_SOURCES]
+
+# Read constraints
+# The functional mode is built, with scan_en free as in the layout flow.
+set ::sdc_mode func
+set ::sdc_scan_free 1
+read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
+
+# Estimate for the layout
+set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
+
+# Build
+synthesize -effort [setting SYNTH_EFFORT medium]
+
+# Write netlist and reports
+write_netlist $netlist
+write_register_record $reports/registers.tsv
+report_results > $reports/results.txt
+report_cell_usage -flat > $reports/cells.txt
+report_estimate -path_count 4 > $reports/estimate.txt
+report_checks -path_count 20 > $reports/paths.txt
+report_results
+puts "synthesis of $top done"
