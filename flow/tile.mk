@@ -1,0 +1,98 @@
+# Tile flow (ssbic_tile)
+
+include flow/tile/config.mk
+TILE_ROUTE_LAYERS := $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+TILE_CLOCK_LAYERS := $(TILE_MIN_CLOCK_LAYER)-$(MAX_ROUTING_LAYER)
+
+TILE := ssbic_tile
+TILE_BUILD := $(BUILD)/$(TILE)
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_SDC := constraints/$(TILE).sdc
+
+# RTL of the tile
+# The files of every module that the tile's hierarchy reaches, found by following instances from
+# rtl/ssbic_tile.sv, so that edits of modules of the top alone do not redo the tile.
+TILE_RTL := $(shell modules=$(TILE); files=; \
+    while [ -n "$$modules" ]; do found=; \
+        for module in $$modules; do file=rtl/$$module.sv; \
+            case " $$files " in (*" $$file "*) continue;; esac; \
+            [ -f $$file ] || continue; files="$$files $$file"; \
+            found="$$found $$(grep -oE '^\s*ssbic_\w+' $$file | tr -d ' ')"; \
+        done; modules=$$found; \
+    done; echo $$files)
+
+# Stage inputs
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(ASAP7_LIBS_SS)
+TILE_SYNTH_WORDS = $(SYNTH_VERSION) $(ASAP7_DONT_USE) $(TILE_LEAK_PRICE)
+TILE_COMMON = flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
+TILE_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS)
+
+TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_SDC) \
+    TILE_LEFS="$(ASAP7_LEFS)" TILE_LIBS_SLOW="$(ASAP7_LIBS_SS)" TILE_LIBS_FAST="$(ASAP7_LIBS_FF)" \
+    TILE_LIBS_TYPICAL="$(ASAP7_LIBS_TT)" TILE_DONT_USE="$(ASAP7_DONT_USE)" \
+    TILE_SIDE=$(TILE_SIDE) TILE_MARGIN=$(TILE_MARGIN) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
+    TILE_STRAP_WIDTH=$(TILE_STRAP_WIDTH) TILE_STRAP_SPACING=$(TILE_STRAP_SPACING) \
+    TILE_STRAP_PITCH=$(TILE_STRAP_PITCH) TILE_CHAINS=$(TILE_CHAINS) TILE_CHAIN_MAX=$(TILE_CHAIN_MAX) \
+    TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_MAX_FANOUT=$(TILE_MAX_FANOUT) TILE_PORT_BUFFER=$(TILE_PORT_BUFFER) \
+    TILE_CTS_BUFFERS="$(TILE_CTS_BUFFERS)" TILE_CTS_CLUSTER=$(TILE_CTS_CLUSTER) \
+    TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS)
+
+HELP_TARGETS += tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-clean tile-script
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-clean tile-script
+
+tile-synth: $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-place: $(TILE_BUILD)/place.odb
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/route.odb
+tile-final: $(TILE_BUILD)/final.odb
+
+# Synthesis
+$(TILE_STAMPS)/synth.sum: FORCE
+	@test -n "$(TILE_RTL)" || { echo "no tile RTL in rtl/"; exit 1; }
+	$(call stamp,$@,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_WORDS))
+
+$(TILE_BUILD)/synth.v: $(TILE_STAMPS)/synth.sum
+	@mkdir -p $(TILE_LOGS)
+	@echo "synthesis of $(TILE): log in $(TILE_LOGS)/synth.log"
+	@SYNTH_TOP=$(TILE) SYNTH_SOURCES="$(abspath $(TILE_RTL))" SYNTH_SDC=$(abspath $(TILE_SDC)) \
+	SYNTH_LIBS="$(ASAP7_LIBS_SS)" SYNTH_LEFS="$(ASAP7_LEFS)" SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
+	SYNTH_LEAK_PRICE=$(TILE_LEAK_PRICE) SYNTH_NETLIST=$(abspath $@.part) \
+	SYNTH_REPORTS=$(abspath $(TILE_BUILD)/synth) \
+	$(call synthesize,$(TILE_LOGS)/synth.log) || { tail -20 $(TILE_LOGS)/synth.log; exit 1; }
+	@mv $@.part $@
+	@grep -E '^(cells|registers|area|worst slack)' $(TILE_BUILD)/synth/results.txt
+
+# Layout stages
+# $(call tile_stage,NAME,INPUT DATABASE,SCRIPTS)
+# The input database is an order-only prerequisite: it is brought up to date first, and its
+# content, not its date, decides through the stamp.
+define tile_stage
+$(TILE_STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call stamp,$$@,$(2) $(3) $(TILE_COMMON),$(TILE_LAYOUT_WORDS))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).sum
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	@echo "$(1) of $(TILE): log in $(TILE_LOGS)/$(1).log"
+	@rm -f $$@
+	@env $(TILE_LAYOUT_ENV) $$(call layout,flow/tile/$(1).tcl,$(TILE_LOGS)/$(1).log) || \
+	    { tail -30 $(TILE_LOGS)/$(1).log; exit 1; }
+	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
+	@grep -h '^tile ' $(TILE_LOGS)/$(1).log || true
+endef
+
+$(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/tile/final.tcl))
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
+
+# Run a script of your own in a session with the tile's settings
+# make tile-script SCRIPT=file.tcl LOG=file.log
+tile-script:
+	@test -n "$(SCRIPT)" || { echo "give SCRIPT=file.tcl"; exit 1; }
+	env $(TILE_LAYOUT_ENV) $(call layout,$(SCRIPT),$(or $(LOG),$(TILE_LOGS)/script.log))
