@@ -20,13 +20,13 @@ proc strap_offset {layer width start} {
 }
 
 # Rails and channel straps
-# The M5 straps stand 2.688 um apart, because the south strip's dense logic drops most of the
-# top's share of the IR budget through them (doc/floorplan.rst).
+# The M5 straps are 0.216 um wide and 2.688 um apart, because the south strip's dense logic
+# drops most of the top's share of the IR budget through them (doc/floorplan.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 \
-    -offset [strap_offset M5 0.12 0.3]
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.688 \
+    -offset [strap_offset M5 0.216 0.3]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
