@@ -1,0 +1,210 @@
+Floorplan
+=========
+
+``ssbic`` is a grid of hardened tiles, four lane groups across and one row for each iteration,
+above a south strip that holds the top's own logic. Samples enter at the south edge, climb the
+columns one row per iteration and come back down the columns to the south edge. The only traffic
+across the block is the lane exchange between neighbouring tiles, through the vertical channels,
+and the two wraps of each row. The floorplan follows that flow: the sample pins lie under the
+columns they feed, the wrap register of each row sits in the middle channel, and the clock enters
+at the middle of the south edge.
+
+The floorplan script derives every size below from the tile's LEF and from ``ITERATIONS`` when
+it runs, so the numbers here are those of the current tile (61.56 um square). You build the top
+with ``make top-place`` (``ITERATIONS=2`` or ``3`` for the smaller sizes), and ``make
+top-outlines`` builds all three sizes.
+
+Outline
+-------
+
+.. list-table:: Outline rules
+   :header-rows: 1
+
+   * - item
+     - rule
+     - value at 4 iterations
+   * - tile
+     - read from the tile's LEF
+     - 61.560 x 61.560 um
+   * - tile pitch across
+     - tile width plus 9 um, rounded up to 0.432 um (sites and M5 tracks)
+     - 70.848 um (channel 9.288 um)
+   * - tile pitch upward
+     - tile height plus 9 um, rounded up to 0.048 um (M4 tracks)
+     - 70.560 um (channel 9.000 um)
+   * - side margins
+     - 6.048 um west, at least that east
+     - 6.048 um
+   * - south strip
+     - 20 um, or more where the aspect limit asks
+     - 20.016 um
+   * - north margin
+     - at least 4 um, the rest of a whole row
+     - 4.014 um
+   * - core
+     - the die less 1.08 um (four rows) on every side
+     - 284.256 x 295.110 um
+
+The tiles are placed at R0 with their lower left corners on the grid points above, so that the
+tile pins fall on the top's routing tracks and facing pins line up across each channel. Channels
+must stay between 8 and 10 um, and the die's aspect at most 1.2. The floorplan script stops with
+an error when either is broken.
+
+With fewer rows the array is as wide but shorter, so the south strip grows until the aspect is
+1.19:
+
+.. list-table:: Outlines by size
+   :header-rows: 1
+
+   * - ``ITERATIONS``
+     - die (um)
+     - aspect
+     - south strip (um)
+   * - 4
+     - 286.416 x 297.270
+     - 1.038
+     - 20.016
+   * - 3
+     - 286.416 x 240.840
+     - 1.189
+     - 34.032
+   * - 2
+     - 286.416 x 240.840
+     - 1.189
+     - 104.592
+
+A channel is wide enough for rows of repeaters and the row's clock branch beside 1 um halos
+(1.08 um above and below a tile), and narrow enough that an exchange wire from register to
+register across it needs no buffer. Standard-cell rows run through every channel, and every row
+piece has a tap cell.
+
+South strip and channels
+------------------------
+
+The south strip holds the input registers beside their pins, the carrier subtraction, the output
+registers, the monitor's per-column squarers under their columns, and the ring node, configuration
+registers and crossings in the middle. At four iterations the top's own logic takes about
+1,860 um2 after placement, a third of the strip. Placement may also use the channels, which is
+where the repeaters of the future wrap go.
+
+Each row's history wrap register is held in the middle channel beside its row by a placement
+region. Without it, the placer puts the register beside column 0, and the wire from column 3
+alone crosses the whole row.
+
+Pins
+----
+
+Every sample, clock, reset and ring pin is on the south edge, on M5. The scan pins are on the
+west and east edges, on M4.
+
+Lane ``i`` lies under tile column ``i / 8`` (integer division). Its 18 pins stand side by side,
+first ``in_data[8i]`` to ``in_data[8i+7]``, then ``out_data[10i]`` to ``out_data[10i+9]``, from
+west to east. The 144 pins of a column spread evenly over the width of its tile, one slot of
+tile width / 144 each (0.43 um at the current tile), snapped to the nearest M5 track.
+
+The remaining south pins stand in the middle channel, between columns 1 and 2, where the clock
+tree's trunk starts.
+
+.. list-table:: Middle channel pins, from ``clk`` outward
+   :header-rows: 1
+
+   * - side
+     - pins in order
+   * - middle
+     - ``clk``
+   * - west of ``clk``
+     - ``rst_n``, ``scan_en``, ``in_valid``, ``out_valid``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_id[0]`` to ``ring_id[3]``
+   * - east of ``clk``
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[7]``
+
+Each scan chain has its ``scan_in`` and ``scan_out`` pins next to each other, and the chains of a
+row spread evenly, from south to north, over the height of that row's tiles.
+
+.. list-table:: Scan pins
+   :header-rows: 1
+
+   * - chains
+     - edge
+     - beside
+   * - ``40 r`` to ``40 r + 19`` (columns 0 and 1 of row ``r``)
+     - west
+     - row ``r``
+   * - ``40 r + 20`` to ``40 r + 39`` (columns 2 and 3 of row ``r``)
+     - east
+     - row ``r``
+   * - ``40 I`` to ``40 I + 3``, and ``40 I + 8``
+     - west
+     - south strip
+   * - ``40 I + 4`` to ``40 I + 7``, and ``40 I + 9``
+     - east
+     - south strip
+
+Routing layers
+--------------
+
+Signals use M2 to M7, and the clock M4 to M7. M8 and M9 carry only the power mesh. The tiles use
+M1 to M5 inside, so the top routes over them on M6 and M7, which is where the wraps cross each row.
+
+Power grid
+----------
+
+The tiles' supply pins are vertical M5 straps. The top's grid joins them with M6 straps and
+climbs through M7 to an M8 and M9 mesh, on which the bumps land.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails of the standard-cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps in the strip, channels and margins
+     - 0.216
+     - 2.688
+   * - M6
+     - straps over the whole die, joined to the tiles' M5 straps
+     - 0.288
+     - 2.688
+   * - M7
+     - straps over the whole die
+     - 0.544
+     - 10.752
+   * - M8, M9
+     - mesh under the bumps
+     - 1.6
+     - 5.6
+
+M5, M6 and M7 allow right-way wires only on their tracks, so every strap is centred on one. The
+vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, as the DRC deck
+needs.
+
+The block assumes a bump grid of 16 um square bumps on M9, in a checkerboard at 25 um: VDD and
+VSS alternate along every row and column, so each rail's bumps stand on a square grid of 50 um.
+The first VDD bump is centred at (19, 10) um from the die's lower left corner, so one row of bumps
+lies over the south strip.
+
+The static IR-drop limit of 3% a rail is split between the levels, because their drops add: the
+tile takes 1% from its M5 pins to its cells, and the top 2% from the bumps to the tile pins and to
+its own cells. An estimate on the placed top at four iterations, with the tile's abstract from its
+clock tree stage, 1.6 W/mm2 in every tile and the top's own cells at their default switching
+activity (114 mW in all), gave 1.60% on VDD and 1.50% on VSS. The worst points lie in the south
+strip, whose logic is the densest on the die. This is an estimate, not sign-off's figure: sign-off
+measures the drop on the routed block with the workload's activity.
+
+Clock plan
+----------
+
+The top's tree is an H-tree from ``clk`` at the middle of the south edge. Its trunk climbs the
+middle vertical channel, a vertical H reaches the horizontal channels under every row at equal
+length, and in each of these channels a horizontal H reaches the four tiles' clock pins, which are
+at the middle of each tile's south edge. The top's own registers hang on a branch delayed to match
+the tiles' internal latency of 150 to 200 ps, so that the strip, the wraps and the tiles' boundary
+registers are clocked within a few ps of each other. The block's insertion delay must stay at
+most 650 ps and its skew at most 120 ps.
