@@ -208,3 +208,10 @@ at the middle of each tile's south edge. The top's own registers hang on a branc
 the tiles' internal latency of 150 to 200 ps, so that the strip, the wraps and the tiles' boundary
 registers are clocked within a few ps of each other. The block's insertion delay must stay at
 most 650 ps and its skew at most 120 ps.
+
+The trunk, the H of every row and one buffer under each tile's clock pin are placed by the clock
+script itself, so the tree builder does not buffer them again. The tree builder then builds only
+the register branch and the ring clock's tree. The register branch leaves the root beside the
+trunk, and the script adds delay buffers at its start until its registers' mean arrival equals the
+tiles' clock pins plus 175 ps, the middle of the tiles' window. Once the tile's timing views
+exist, that figure is replaced by the tiles' measured pin to flop latency.

@@ -29,14 +29,17 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_LIBS_SLOW="$(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)" TOP_LIBS_FAST="$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST)" \
     TOP_DONT_USE="$(TOP_DONT_USE)" TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
     TOP_HALO_X=$(TOP_HALO_X) TOP_HALO_Y=$(TOP_HALO_Y) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-    TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+    TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_TREE_BUFFER=$(TOP_TREE_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
+    TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
+    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
-HELP_TARGETS += top-synth top-floorplan top-place top-outlines top-clean
-.PHONY: top-synth top-floorplan top-place top-outlines top-clean
+HELP_TARGETS += top-synth top-floorplan top-place top-cts top-outlines top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-outlines top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
 
 # Synthesis
 $(TOP_STAMPS)/synth.sum: FORCE
@@ -74,6 +77,7 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 
 # Outline check at every accepted size
 top-outlines:

@@ -20,6 +20,14 @@ TOP_HALO_Y = 1.08
 TOP_PLACE_DENSITY = 0.60
 TOP_MAX_FANOUT = 24
 
+# Clock tree
+# The register branch is delayed to the tiles' own pin to flop latency, the middle of 150 to 200 ps.
+TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_CLUSTER = 24
+TOP_TILE_LATENCY = 175
+
 # Routing
 TOP_ROUTE_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
