@@ -79,6 +79,14 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl fl
 $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 
+# The tile's views come from the tile flow
+.PHONY: top-tile-views
+top-tile-views:
+	@test -f $(TOP_TILE_LEF) || { echo "no tile LEF at $(TOP_TILE_LEF): build the tile's views first"; exit 1; }
+	@test -n "$(TOP_TILE_LIB_SLOW)" || echo "no tile Liberty yet: paths through the tiles are not timed"
+
+$(TOP_STAMPS)/floorplan.sum: | top-tile-views
+
 # Outline check at every accepted size
 top-outlines:
 	$(MAKE) top-place ITERATIONS=2
