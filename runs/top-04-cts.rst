@@ -40,6 +40,12 @@ flop latency was taken as 175 ps, the middle of their 150 to 200 ps window.
      - 1,948
      - 6.4%
 
+The early sign-off run on this database passed lock, placement (taps), sdc, constrained and
+exceptions. It needed port entries beyond the specification's limits (drivers and loads,
+``ring_id``, the scan ports, and the sample ports in shift), which the top's sign-off
+configuration must carry. The two false paths on the scan ports match nothing until the chains
+are stitched.
+
 Insertion (437 ps) and skew (35 ps) are inside the block's 650 ps and 120 ps, but both count the
 tiles' internal latency as the assumed 175 ps, and slack covers only the top's own paths, at the
 slow corner with wires estimated from placement. The tiles' real latency, flat timing across the
