@@ -1,13 +1,14 @@
 # Scan flop swap
 
-# scan_swap ?-enable PORT? ?-gates PATTERN? ?-twins {PLAIN SCAN ..}?
+# scan_swap ?-enable PORT? ?-gates PATTERN? ?-twins {PLAIN SCAN ..}? ?-exclude {PATTERN ..}?
 #
 # Replaces every plain flop by its scan twin of the same size and threshold, joins SE to the scan
 # enable port and leaves SI open for scan_stitch. Clock gates get the scan enable on their test
 # input (SE). A flop without a twin stops the run, because it would be left out of every chain.
-# ASAP7 scan flops have no asynchronous reset, so such flops must not reach this step.
+# ASAP7 scan flops have no asynchronous reset, so such flops must not reach this step, except the
+# reset synchronizers named by -exclude, which stay out of the chains.
 proc scan_swap {args} {
-    set options [dict merge {-enable scan_en -gates ICG* -twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}} $args]
+    set options [dict merge {-enable scan_en -gates ICG* -twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} -exclude {}} $args]
     set db [ord::get_db]
     set block [ord::get_db_block]
     set twins [dict get $options -twins]
@@ -40,6 +41,11 @@ proc scan_swap {args} {
             continue
         }
         if {![dict exists $twins $base]} {
+            set excluded 0
+            foreach pattern [dict get $options -exclude] {
+                if {[string match $pattern [$inst getName]]} { set excluded 1 }
+            }
+            if {$excluded} continue
             if {[regexp {^(DFF|DHL|DLL)} $base]} {
                 error "scan_swap: [$inst getName] ([$master getName]) has no scan twin"
             }
