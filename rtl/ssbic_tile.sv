@@ -39,12 +39,22 @@ module ssbic_tile (
     gain_input <= gain;
   end
 
+  // Capture the reset
+  // The reset port feeds one register, as every other input does. The flags therefore clear a
+  // cycle after the port, which is safe because the top's row controls leave reset with it and
+  // send no bypass in that cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Carry the bypass flag with its word
   // Flag s belongs to the word in stage s, and flag 13 to the word before the one in stage 12.
   logic [13:0] flag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flag <= '0;
     end else begin
       flag <= {flag[12:0], bypass};
