@@ -23,3 +23,6 @@ layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) 
 # Options that only this layout tool knows, passed to the flow's commands by the environment
 # Bound the tree's skew, so that it spends none on timing and the port registers stay at one latency.
 export LAYOUT_CTS_OPTIONS := -max_skew 25
+
+# Settings that only this layout tool knows, sourced by every layout session after its constraints
+export LAYOUT_SESSION_HOOK := $(TOOLS_DIR)/hooks/session.tcl
