@@ -36,10 +36,11 @@ TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC
     TILE_STRAP_PITCH=$(TILE_STRAP_PITCH) TILE_CHAINS=$(TILE_CHAINS) TILE_CHAIN_MAX=$(TILE_CHAIN_MAX) \
     TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_MAX_FANOUT=$(TILE_MAX_FANOUT) TILE_PORT_BUFFER=$(TILE_PORT_BUFFER) \
     TILE_CTS_BUFFERS="$(TILE_CTS_BUFFERS)" TILE_CTS_CLUSTER=$(TILE_CTS_CLUSTER) \
-    TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS)
+    TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
+    TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
 
-HELP_TARGETS += tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-clean tile-script
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-clean tile-script
+HELP_TARGETS += tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -47,6 +48,8 @@ tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
 tile-final: $(TILE_BUILD)/final.odb
+tile-gds: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_BUILD)/ssbic_tile.lef $(foreach corner,slow typical fast,$(TILE_BUILD)/ssbic_tile_$(corner).lib)
 
 # Synthesis
 $(TILE_STAMPS)/synth.sum: FORCE
@@ -87,6 +90,38 @@ $(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl f
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/tile/final.tcl))
+
+# GDS
+# The stream merge reads the cells' LEFs relative to the DEF, so the technology file is made for
+# the build folder.
+$(TILE_STAMPS)/gds.sum: FORCE | $(TILE_BUILD)/final.odb
+	$(call stamp,$@,$(TILE_BUILD)/final.def $(ASAP7_GDS) $(ASAP7_LEFS),)
+
+$(TILE_BUILD)/final.gds: $(TILE_STAMPS)/gds.sum
+	@echo "GDS of $(TILE): log in $(TILE_LOGS)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TILE_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(TILE_BUILD) \
+	    > $(TILE_LOGS)/gds.log 2>&1
+	@klayout -zz -rd design_name=$(TILE) -rd in_def=$(TILE_BUILD)/final.def -rd in_files="$(ASAP7_GDS)" \
+	    -rd seal_file="" -rd out_file=$(TILE_BUILD)/final.part.gds -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_LOGS)/gds.log 2>&1 || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
+	@mv $(TILE_BUILD)/final.part.gds $@
+	@grep -E "ERROR|All LEF cells" $(TILE_LOGS)/gds.log || true
+
+# Views
+# Each corner's timing view is written in a session that loads that corner alone.
+$(TILE_STAMPS)/views.sum: FORCE | $(TILE_BUILD)/final.odb
+	$(call stamp,$@,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/tile/abstract.tcl $(TILE_COMMON),$(TILE_LAYOUT_WORDS))
+
+$(TILE_BUILD)/ssbic_tile.lef: $(TILE_STAMPS)/views.sum
+	@env $(TILE_LAYOUT_ENV) $(call layout,flow/tile/abstract.tcl,$(TILE_LOGS)/abstract.log) || \
+	    { tail -20 $(TILE_LOGS)/abstract.log; exit 1; }
+	@grep -h '^tile ' $(TILE_LOGS)/abstract.log
+
+$(TILE_BUILD)/ssbic_tile_%.lib: $(TILE_STAMPS)/views.sum
+	@env $(TILE_LAYOUT_ENV) TILE_CORNERS=$* $(call layout,flow/tile/views.tcl,$(TILE_LOGS)/views_$*.log) || \
+	    { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
+	@grep -h '^tile ' $(TILE_LOGS)/views_$*.log
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

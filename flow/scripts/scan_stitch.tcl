@@ -1,7 +1,7 @@
 # Scan chain stitch
 
 # scan_stitch -clock CLOCK -chains N ?-first INDEX? ?-scan_in PORT? ?-scan_out PORT?
-#             ?-max_flops COUNT? ?-run COUNT?
+#             ?-max_flops COUNT? ?-run COUNT? ?-exclude {PATTERN ..}?
 #
 # Stitches the placed scan flops of one clock into N chains by location, from scan_in[INDEX] to
 # scan_out[INDEX] onwards. Flops are cut into strips along the edge that holds the scan ports; each
@@ -9,12 +9,13 @@
 # starts and ends near its ports. A flop whose output feeds only the D pin of another flop of the
 # clock is followed by that flop in its chain (runs of up to -run flops), which reuses the wire
 # and keeps a synchronizer's first stage off the end of a chain. Chains never leave the clock, so
-# no lockup latch is needed.
+# no lockup latch is needed. Flops named by -exclude (the reset synchronizers that scan_swap left
+# as they were) stay out; any other flop of the clock without a scan input stops the run.
 #
 # Note that QN of the kit's scan flops is the inverse of the captured bit in its cell models, so
 # a chain inverts at every flop.
 proc scan_stitch {args} {
-    set options [dict merge {-first 0 -scan_in scan_in -scan_out scan_out -max_flops 400 -run 16} $args]
+    set options [dict merge {-first 0 -scan_in scan_in -scan_out scan_out -max_flops 400 -run 16 -exclude {}} $args]
     foreach key {-clock -chains} {
         if {![dict exists $options $key]} { error "scan_stitch: $key is required" }
     }
@@ -28,6 +29,11 @@ proc scan_stitch {args} {
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
         set inst [$block findInst [get_full_name $cell]]
         if {$inst eq "NULL"} { error "scan_stitch: no instance [get_full_name $cell]" }
+        set excluded 0
+        foreach pattern [dict get $options -exclude] {
+            if {[string match $pattern [$inst getName]]} { set excluded 1 }
+        }
+        if {$excluded} continue
         set scan_in [$inst findITerm SI]
         if {$scan_in eq "NULL"} { error "scan_stitch: [$inst getName] is no scan flop" }
         if {[$scan_in getNet] ne "NULL"} continue

@@ -11,6 +11,7 @@ asap7_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120
 ASAP7_LIBS_SS = $(call asap7_libs,SS)
 ASAP7_LIBS_TT = $(call asap7_libs,TT)
 ASAP7_LIBS_FF = $(call asap7_libs,FF)
+ASAP7_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 # Cells never used
 # Fractional-size cells crowd M1 and M2 pins. DFFHQx4 has no scan twin, and SLVT flops and clock
@@ -38,8 +39,12 @@ TILE_MAX_FANOUT = 24
 TILE_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Clock tree
-TILE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-TILE_CTS_CLUSTER = 24
+TILE_CTS_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TILE_CTS_CLUSTER = 32
+
+# Fill
+TILE_FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
+    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavor)))
 
 # Routing
 # flow/tile.mk copies these two at once, because other levels use the same names.

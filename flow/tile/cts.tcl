@@ -8,8 +8,6 @@ set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LAYERS)
 
 # Build the tree
-# Clock wires are estimated on M5, where the tree is routed, not by the kit's average.
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $::env(TILE_CTS_BUFFERS) -sink_clustering_size $::env(TILE_CTS_CLUSTER) \
     {*}$::env(LAYOUT_CTS_OPTIONS)
 
@@ -24,7 +22,9 @@ report_tile_latency tree
 # Repair hold and setup behind the tree
 # Hold is repaired at both corners, scan shift paths included, since scan_en is free here.
 repair_timing -hold
-repair_timing -setup -skip_vt_swap
+# Setup repair leaves the tree alone (-skip_last_gasp), so that the port registers keep one
+# latency, and keeps each cell's threshold, so that the SLVT share does not grow.
+repair_timing -setup -skip_vt_swap -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

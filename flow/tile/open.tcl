@@ -1,10 +1,13 @@
 # Tile session set-up
 
 # Read the kit
+# Layout steps load the slow and fast corners together; a timing view loads its own corner alone.
 foreach lef $::env(TILE_LEFS) { read_lef $lef }
-define_corners slow fast
-foreach lib $::env(TILE_LIBS_SLOW) { read_liberty -corner slow $lib }
-foreach lib $::env(TILE_LIBS_FAST) { read_liberty -corner fast $lib }
+set corners [expr {[info exists ::env(TILE_CORNERS)] ? $::env(TILE_CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env(TILE_LIBS_[string toupper $corner]) { read_liberty -corner $corner $lib }
+}
 
 # Read the tile's constraints
 # The flow times the functional mode with scan_en free, so shift paths get hold repair too.
@@ -13,6 +16,9 @@ proc read_tile_constraints {} {
     set ::sdc_scan_free 1
     read_sdc $::env(TILE_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(LAYOUT_SESSION_HOOK)] && $::env(LAYOUT_SESSION_HOOK) ne ""} {
+        source $::env(LAYOUT_SESSION_HOOK)
+    }
 }
 
 # Report a stage
@@ -41,8 +47,16 @@ proc report_tile_stage {stage} {
 }
 
 # Report clock latency at the port registers and at all registers
-# The latency is the late arrival at the slow corner. Clock, scan and static control ports are
-# left out: only data ports go register to register across a channel.
+# The latency is taken midway between the early and late arrival at the slow corner. Clock, scan
+# and static control ports are left out: only data ports go register to register across a channel.
+proc slow_latency {pin} {
+    with_output_to_variable text { report_arrival -scene slow $pin }
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
 proc report_tile_latency {stage} {
     set ports {}
     foreach port [get_ports *] {
@@ -63,8 +77,8 @@ proc report_tile_latency {stage} {
             }
         }
     }
-    set port_times [lmap name [dict keys $clock_pins] { get_property [get_pins $name] arrival_max_rise }]
-    set all_times [lmap pin [all_registers -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+    set port_times [lmap name [dict keys $clock_pins] { slow_latency [get_pins $name] }]
+    set all_times [lmap pin [all_registers -edge_triggered -clock_pins] { slow_latency $pin }]
     foreach {label times} [list "port registers" $port_times "all registers" $all_times] {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]

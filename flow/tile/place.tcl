@@ -30,7 +30,7 @@ detailed_placement
 
 # Repair setup
 estimate_parasitics -placement
-repair_timing -setup -skip_vt_swap
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,7 +18,9 @@ report_tile_stage global_route
 # Repair on global routes
 repair_design
 repair_timing -hold
-repair_timing -setup -skip_vt_swap
+# Setup repair leaves the tree alone (-skip_last_gasp), so that the port registers keep one
+# latency, and keeps each cell's threshold, so that the SLVT share does not grow.
+repair_timing -setup -skip_vt_swap -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TILE_BUILD)/reports/congestion_repair.rpt

@@ -1,0 +1,29 @@
+# Tile final database
+
+set flow [file dirname [info script]]
+source $flow/open.tcl
+read_db $::env(TILE_BUILD)/route.odb
+set ::clock_tree_built 1
+read_tile_constraints
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+filler_placement $::env(TILE_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Extract and time
+# The kit has one set of rules. The SPEF is read back for each corner, because extraction alone
+# annotates only one of them.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TILE_BUILD)/final.spef
+foreach corner $corners { read_spef -corner $corner $::env(TILE_BUILD)/final.spef }
+report_tile_stage final
+report_tile_latency final
+report_clock_skew -setup > $::env(TILE_BUILD)/reports/final.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TILE_BUILD)/reports/final.electrical.rpt
+
+# Save
+write_verilog $::env(TILE_BUILD)/final.v
+write_def $::env(TILE_BUILD)/final.def
+write_db $::env(TILE_BUILD)/final.odb
