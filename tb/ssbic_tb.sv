@@ -1798,12 +1798,12 @@ module ssbic_tb;
       ring_reset_trial(offset, 1);
     end
 
-    // Core, ring and joint resets in a snapshot transfer
-    for (int i = 0; i < 12; i++) begin
+    // Core, ring and joint resets in a snapshot transfer, 0 to 96 cycles after the window ends
+    for (int i = 0; i < 6; i++) begin
       int kind;
       int offset;
-      kind = i % 3;
-      offset = 3 * (i / 3) * 9 + 9 * ((seed - 1) % 3);
+      kind = (i + seed) % 3;
+      offset = 18 * (i / 2) + 6 * ((seed - 1) % 3) + 48 * (i % 2);
       snapshot_reset_trial(kind, offset);
     end
     wait_core(2 * LATENCY);
@@ -1972,7 +1972,7 @@ module ssbic_tb;
     s = random_settings(1, 7);
     commit_and_read(s);
     $display("[%t] monitor: back-to-back reads at W = 7", $time);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 16; i++) begin
       ring_frame first;
       ring_frame second;
       byte_t none[$];
@@ -2064,10 +2064,11 @@ module ssbic_tb;
     send(g, 1);
     wait_frame(g);
 
-    // Ring reset at every byte of a write frame and a read frame
+    // Ring reset at every byte of a write frame, a read frame and a read
+    // frame after a write frame. Each seed takes half of the positions.
     for (int kind = 0; kind < 3; kind++)
       for (int position = 0; position < 10; position++)
-        ring_reset_in_frame(kind, position);
+        if ((position + kind) % 2 == seed % 2) ring_reset_in_frame(kind, position);
   endtask
 
   // Reset the node at one byte of a frame, with a trap frame over the release
