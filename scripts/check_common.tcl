@@ -224,6 +224,12 @@ proc net_loads {net} {
 # Flat design of the top with every tile from its own netlist and parasitics
 # This runs in sta, which keeps the hierarchy, so that each level's parasitics join at the
 # tiles' pins.
+# File of one corner: {corner} stands for SS, TT or FF, and {speed} for slow, typical or fast
+proc check_corner_file {pattern corner} {
+    set speed [dict get {SS slow TT typical FF fast} $corner]
+    return [check_require_file [string map [list "{corner}" $corner "{speed}" $speed] $pattern]]
+}
+
 proc check_read_flat {corner} {
     if {[info commands ord::get_db_block] ne ""} {
         puts "FAIL inputs: the flat design is read in sta, not openroad"
@@ -231,8 +237,8 @@ proc check_read_flat {corner} {
     }
     set tile_netlist [check_require_file [check_require CHECK_TILE_NETLIST]]
     set top_netlist [check_require_file [check_require CHECK_TOP_NETLIST]]
-    set tile_spef [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TILE_SPEF]]]
-    set top_spef [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TOP_SPEF]]]
+    set tile_spef [check_corner_file [check_require CHECK_TILE_SPEF] $corner]
+    set top_spef [check_corner_file [check_require CHECK_TOP_SPEF] $corner]
     check_read_liberty $corner
     puts "Reading $tile_netlist and $top_netlist"
     read_verilog $tile_netlist

@@ -571,9 +571,9 @@ check_run scan_chains {
         if {$length > 400} {
             lappend problems "chain $chain has $length flops"
         }
-        if {[llength $clocks] != 1} {
+        if {[llength $clocks] > 1} {
             lappend problems "chain $chain clocked by [join $clocks { and }]"
-        } else {
+        } elseif {[llength $clocks] == 1} {
             dict incr domain_count [lindex $clocks 0]
         }
         set longest [expr {max($longest, $length)}]

@@ -34,8 +34,8 @@ if {$view ne ""} {
     } elseif {$view eq "model"} {
         # Time the top as sign-off does, with each tile by its Liberty view
         set top_netlist [check_require_file [check_require CHECK_TOP_NETLIST]]
-        set tile_lib [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TILE_LIB]]]
-        set top_spef [check_require_file [string map [list {{corner}} $corner] [check_require CHECK_TOP_SPEF]]]
+        set tile_lib [check_corner_file [check_require CHECK_TILE_LIB] $corner]
+        set top_spef [check_corner_file [check_require CHECK_TOP_SPEF] $corner]
         check_read_liberty $corner
         puts "Reading $tile_lib"
         read_liberty $tile_lib

@@ -94,12 +94,8 @@ module xcheck_tb;
     @(negedge ring_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    $display("xcheck: resets released at %0t", $time);
-
-    // Allow the reset synchronizers their two stages
-    repeat (4) @(posedge ring_clk);
     checking = 1'b1;
-    $display("xcheck: checking from %0t", $time);
+    $display("xcheck: resets released at %0t, checking from here on", $time);
 
     // Ring frames
 {chr(10).join(ring_lines)}
@@ -169,7 +165,7 @@ def main():
         return 1
     errors = int(summary[-1].split()[2].rstrip(","))
     if errors:
-        print(f"FAIL xcheck: {errors} cycles with an unknown control output (none)")
+        print(f"FAIL xcheck: {errors} cycles with an unknown control output (none after reset)")
         return 1
     print("PASS xcheck: out_valid, ring_out_valid and ring_out_data known in every cycle after reset")
     return 0

@@ -1,0 +1,168 @@
+#!/usr/bin/env bash
+# Faults planted in copies of the checks' inputs
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+scripts=$root/scripts
+folder=${FAULT_FOLDER:-build/checks/faults}
+openroad=${OPENROAD_EXE:-openroad}
+sta=${STA_EXE:-sta}
+python=${PYTHON_EXE:-python3}
+
+# Inputs, by default the flow's
+tile_layout=${TILE_LAYOUT:-build/ssbic_tile/place.def}
+tile_settings=${TILE_SETTINGS:-flow/tile/config.mk}
+top_layout=${TOP_LAYOUT:-build/ssbic/place.def}
+top_settings=${TOP_SETTINGS:-flow/top/config.mk}
+tile_lef=${TILE_LEF:-build/ssbic_tile/ssbic_tile.lef}
+tile_cts_layout=${TILE_CTS_LAYOUT:-build/ssbic_tile/cts.def}
+tile_cts_spef=${TILE_CTS_SPEF:-}
+tile_sdc=${TILE_SDC:-constraints/ssbic_tile.sdc}
+top_sdc=${TOP_SDC:-constraints/ssbic.sdc}
+tile_synth=${TILE_SYNTH:-build/ssbic_tile/synth.v}
+tile_netlist=${TILE_NETLIST:-build/ssbic_tile/final.v}
+top_netlist=${TOP_NETLIST:-build/ssbic/final.v}
+tile_spef=${TILE_SPEF:-build/ssbic_tile/final.spef}
+top_spef=${TOP_SPEF:-build/ssbic/final.spef}
+tile_lib=${TILE_LIB:-build/ssbic_tile/ssbic_tile_@speed@.lib}
+tile_lib=${tile_lib//@speed@/\{speed\}}
+rtl=${RTL:-$(ls rtl/ssbic*.sv 2>/dev/null | tr '\n' ' ')}
+
+failures=0
+mkdir -p "$folder"
+
+# Run a check on its good input, then on the faulted copy, which must fail it
+# try NAME CHECK GOOD_COMMAND -- FAULTED_COMMAND
+try() {
+    local name=$1 check=$2
+    shift 2
+    local good=() bad=()
+    while [ "$1" != "--" ]; do good+=("$1"); shift; done
+    shift
+    bad=("$@")
+    local log=$folder/$name
+    echo "Fault $name: good input"
+    "${good[@]}" > "$log.good.log" 2>&1
+    local line
+    line=$(grep -E "^(PASS|FAIL) $check[ :]" "$log.good.log" | head -1)
+    echo "  ${line:-no result line, see $log.good.log}"
+    echo "Fault $name: faulted copy"
+    "${bad[@]}" > "$log.fault.log" 2>&1
+    local status=$?
+    line=$(grep -E "^FAIL $check[ :]" "$log.fault.log" | head -1)
+    if [ $status -ne 0 ] && [ -n "$line" ]; then
+        echo "  $line"
+        if grep -qE "^FAIL $check[ :]" "$log.good.log"; then
+            echo "PASS fault $name: $check fails on the fault, but fails on the good input too"
+        else
+            echo "PASS fault $name: $check fails on the fault"
+        fi
+    else
+        echo "  exit $status, log in $log.fault.log"
+        echo "FAIL fault $name: $check did not fail on the fault"
+        failures=$((failures + 1))
+    fi
+}
+
+# Plant a layout fault in a DEF copy
+plant() {
+    local fault=$1 input=$2 output=$3 lefs=${4:-}
+    FAULT=$fault FAULT_OUTPUT=$output CHECK_DATABASE=$input CHECK_LEFS=$lefs \
+        "$openroad" -no_init -exit "$root/tests/faults/plant_layout.tcl" > "$output.log" 2>&1 && return 0
+    echo "FAIL fault $fault: could not plant it, see $output.log"
+    failures=$((failures + 1))
+    return 1
+}
+
+floorplan() {
+    local check="$openroad -no_init -exit $scripts/check_floorplan.tcl"
+    plant pin_moved "$tile_layout" "$folder/pin_moved.def" &&
+    try floorplan_pin pins env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/pin_moved.def" CHECK_SETTINGS="$tile_settings" $check
+    plant chain_cut "$tile_layout" "$folder/chain_cut.def" &&
+    try floorplan_chain scan_chains env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/chain_cut.def" CHECK_SETTINGS="$tile_settings" $check
+    plant tile_rotated "$top_layout" "$folder/tile_rotated.def" "$tile_lef" &&
+    try floorplan_macro macros env CHECK_LEVEL=ssbic CHECK_DATABASE="$top_layout" CHECK_LEFS="$tile_lef" CHECK_SETTINGS="$top_settings" $check \
+        -- env CHECK_LEVEL=ssbic CHECK_DATABASE="$folder/tile_rotated.def" CHECK_LEFS="$tile_lef" CHECK_SETTINGS="$top_settings" $check
+}
+
+slvt() {
+    # Every RVT cell becomes SLVT
+    sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$tile_synth" > "$folder/slvt.v"
+    try slvt slvt_share "$python" "$scripts/count_slvt.py" "$tile_synth" \
+        -- "$python" "$scripts/count_slvt.py" "$folder/slvt.v"
+}
+
+delay_bits() {
+    # Two more stages on the raw delay line, as copies of the last stage's flops
+    "$python" - "$tile_synth" "$folder/delay_bits.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+flops = re.findall(r"^\s*((?:DFF|SDF)\w+)\s+(\\?raw_delay\S*)\s*\((.*?)\);", text, re.S | re.M)
+copies = []
+for stage in (13, 14):
+    for index, (master, name, pins) in enumerate(flops[:80]):
+        pins = re.sub(r"\.(QN?)\s*\([^)]*\)", lambda m: f".{m.group(1)}(delay_copy_{stage}_{index})", pins)
+        copies.append(f"  {master} \\raw_delay[{stage}][{index}]$copy  ({pins});\n")
+if not flops:
+    sys.exit("no raw_delay flops in the netlist")
+end = text.rindex("endmodule")
+open(sys.argv[2], "w").write(text[:end] + "".join(copies) + text[end:])
+EOF
+    try delay_bits delay_bits "$python" "$scripts/count_delay_bits.py" "$tile_synth" --patterns "$scripts/delay_registers.txt" \
+        -- "$python" "$scripts/count_delay_bits.py" "$folder/delay_bits.v" --patterns "$scripts/delay_registers.txt"
+}
+
+clock_tree() {
+    local check="$openroad -no_init -exit $scripts/check_clock_tree.tcl"
+    plant clock_delayed "$tile_cts_layout" "$folder/clock_delayed.def" &&
+    try clock_tree boundary env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_cts_layout" CHECK_SPEF="$tile_cts_spef" CHECK_SDC="$tile_sdc" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/clock_delayed.def" CHECK_SPEF="$tile_cts_spef" CHECK_SDC="$tile_sdc" $check
+}
+
+flat_timing() {
+    # The slow corner's tile view given for the fast corner
+    local slow_lib=${tile_lib//\{corner\}/SS}
+    slow_lib=${slow_lib//\{speed\}/slow}
+    local inputs=(CHECK_TILE_NETLIST="$tile_netlist" CHECK_TOP_NETLIST="$top_netlist" CHECK_TILE_SPEF="$tile_spef"
+                  CHECK_TOP_SPEF="$top_spef" CHECK_SDC="$top_sdc" CHECK_CORNERS=FF CHECK_MODES=func)
+    try flat_timing model_agreement env "${inputs[@]}" CHECK_TILE_LIB="$tile_lib" CHECK_FOLDER="$folder/flat_good" \
+            "$sta" -no_init -exit "$scripts/flat_timing.tcl" \
+        -- env "${inputs[@]}" CHECK_TILE_LIB="$slow_lib" CHECK_FOLDER="$folder/flat_fault" \
+            "$sta" -no_init -exit "$scripts/flat_timing.tcl"
+}
+
+scan_shift() {
+    # Tie the scan input of one flop low, which stops its chain
+    "$python" - "$tile_netlist" "$folder/scan_shift.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+inputs = [m for m in re.finditer(r"\.SI\s*\(([^()]*)\)", text)]
+if len(inputs) < 100:
+    sys.exit("fewer than 100 scan inputs in the netlist")
+middle = inputs[len(inputs) // 2]
+open(sys.argv[2], "w").write(text[:middle.start()] + ".SI(1'b0)" + text[middle.end():])
+EOF
+    try scan_shift scan_shift "$python" "$scripts/scan_shift_sim.py" "$tile_netlist" --top ssbic_tile --folder "$folder/scan_good" \
+        -- "$python" "$scripts/scan_shift_sim.py" "$folder/scan_shift.v" --top ssbic_tile --folder "$folder/scan_fault"
+}
+
+xcheck() {
+    # Leave ring_out_valid without its reset
+    rm -rf "$folder/rtl"
+    mkdir -p "$folder/rtl"
+    cp $rtl "$folder/rtl/"
+    grep -q "ring_out_valid <= 1'b0;" "$folder/rtl/ssbic_ring_node.sv" ||
+        { echo "FAIL fault xcheck: the reset of ring_out_valid is not where it was"; failures=$((failures + 1)); return; }
+    sed -i "/ring_out_valid <= 1'b0;/d" "$folder/rtl/ssbic_ring_node.sv"
+    try xcheck xcheck "$python" "$scripts/xcheck.py" $rtl --folder "$folder/xcheck_good" \
+        -- "$python" "$scripts/xcheck.py" "$folder"/rtl/*.sv --folder "$folder/xcheck_fault"
+}
+
+checks=${*:-floorplan slvt delay_bits clock_tree flat_timing scan_shift xcheck}
+for name in $checks; do
+    $name
+done
+echo "$failures fault(s) not caught"
+[ $failures -eq 0 ]
