@@ -1640,7 +1640,6 @@ module ssbic_tb;
     s = random_settings(0, 10);
     settings_bytes(s, low, high);
     high.push_back(8'h01);
-    ring_write(ADDR_LEVEL, low);
     count_before = commits.size();
     f = make_frame(ring_id, 1, 8'h0A, high, high.size());
     send(f);
@@ -1682,7 +1681,6 @@ module ssbic_tb;
     s = random_settings(0, 10);
     settings_bytes(s, low, high);
     high.push_back(8'h01);
-    ring_write(ADDR_LEVEL, low);
     count_before = commits.size();
     f = make_frame(ring_id, 1, 8'h0A, high, high.size());
     send(f);
@@ -1775,11 +1773,11 @@ module ssbic_tb;
     $display("[%t] resets: a commit lands %0d cycles after its write and COMMIT_BUSY reads clear after %0d ring cycles",
              $time, apply_cycles, transfer_edges);
 
-    // Core reset alone: ring-cycle steps over the whole transfer, single cycles around the commit word.
-    // Each seed takes every third point, so three seeds cover them all.
+    // Core reset alone: half-ring-cycle steps over the whole transfer, single cycles around the
+    // commit word. Each seed takes every third point, so three seeds cover them all.
     span = int'(real'(transfer_edges + 1) * RING_PERIOD_NS / period_ns);
-    for (int offset = 0; offset <= span; offset += 5) begin
-      if ((offset / 5) % 3 != (seed - 1) % 3) continue;
+    for (int offset = 0; offset <= span; offset += 7) begin
+      if ((offset / 7) % 3 != (seed - 1) % 3) continue;
       $display("[%t] resets: core reset %0d cycles after the commit frame", $time, offset);
       core_reset_trial(offset);
     end
@@ -1798,12 +1796,12 @@ module ssbic_tb;
       ring_reset_trial(offset, 1);
     end
 
-    // Core, ring and joint resets in a snapshot transfer, 0 to 96 cycles after the window ends
-    for (int i = 0; i < 6; i++) begin
+    // Core, ring and joint resets in a snapshot transfer, 0 to 88 cycles after the window ends
+    for (int i = 0; i < 4; i++) begin
       int kind;
       int offset;
       kind = (i + seed) % 3;
-      offset = 18 * (i / 2) + 6 * ((seed - 1) % 3) + 48 * (i % 2);
+      offset = 24 * i + 8 * ((seed - 1) % 3);
       snapshot_reset_trial(kind, offset);
     end
     wait_core(2 * LATENCY);

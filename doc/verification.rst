@@ -1,0 +1,201 @@
+Verification
+============
+
+The canceller is verified at the top level by one self-checking testbench (``tb/ssbic_tb.sv``,
+top module ``ssbic_tb``, instance ``dut``) against a bit-exact reference model
+(``tb/ssbic_model.sv``). Both were written from the specification and the interface document
+alone. The tiles are tested where they stand, inside the top.
+
+Reference model
+---------------
+
+The model computes one output word from the five input words around it (two before, two after)
+and the settings of each of those words, which is exactly the reach of four iterations (36 samples
+each way). Settings are held per word, so a commit is modelled by giving every word from its
+``N`` on the new level, gains and bypass bits, and the mixed filter windows around ``N`` follow
+from the formulas. The same file holds the monitor window sums and the ring node's register map
+and frame parser.
+
+``tb/ssbic_model_check.sv`` checks the model on its own: an impulse worked through one iteration
+by hand (including a rounding tie), an impulse across a word boundary with that word's own gain,
+the zero estimate after a bypassed word, saturation of the carrier subtraction, and 8,448 output
+samples compared against a separately written whole-stream form of the formulas with random
+settings, gaps and bypass bits. It is not part of the runs. Build it with module
+``ssbic_model_check`` as the top, and it prints ``MODEL PASS``.
+
+How the testbench checks
+------------------------
+
+Every rising edge of ``clk`` is one slot, and the word sampled in slot ``s`` must leave on
+``out_data`` and ``out_valid`` at slot ``s + 62`` (latency 63). The testbench records every input
+word and every output word, and checks each output word once the settings of its five words are
+known. In every cycle it compares ``out_valid`` and all 32 lanes of ``out_data``, including words
+with ``out_valid`` low, whose values the formulas also define.
+
+A commit is placed at its word ``N`` in one of two ways:
+
+* normally, by polling ``STATUS`` until ``COMMIT_BUSY`` clears and reading ``COMMIT_WORD``, which
+  must lie after the commit's write and within 16 ring cycles of it;
+* where ``COMMIT_WORD`` cannot be read (a ring reset clears it, or a second commit follows at
+  once), by trying every possible ``N`` and taking the one that explains every checked output
+  word. The commit may then also be found not applied, which is allowed only where the
+  specification allows it (a ring reset within two cycles of the frame's end, or both resets).
+
+The ring is checked byte by byte in every ring cycle: every byte must leave two cycles after it
+arrives, unchanged, except placeholders of read frames for this node, which must carry the
+register byte. Registers with a fixed value are compared at once. ``STATUS``, ``COMMIT_WORD`` and
+the monitor results change with the crossings, so they are checked once the output checker has
+passed the time of the read:
+
+* each ``STATUS`` bit must be 1 (or 0) wherever the history of commits, resets and windows
+  forces it, and may be either within six ring cycles of a change;
+* every monitor read must equal the sums of one complete window that ended before the read, all
+  bytes of one frame from the same window. Between two reads ``MON_COUNT`` must move by the
+  windows that ended, less the rise of ``MON_LOST``, and ``MON_LOST`` may rise only by windows
+  that ended while a read frame for this node was in progress. A window that ended more than 400
+  cycles before a read, with no read in progress, must not be missing.
+
+Rules where the specification leaves the timing open
+----------------------------------------------------
+
+The testbench applies these rules. Each follows from the interface document, and each is the
+weakest check that the document still supports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - rule
+   * - words in flight when ``rst_n`` is asserted
+     - Output words that leave from the first edge in reset on, and whose input words entered
+       before the reset or within three slots after it, are not checked. Words that entered
+       later must leave as zeros with ``out_valid`` low.
+   * - word numbering
+     - Word 0 is sampled at the third rising edge of ``clk`` after ``rst_n`` rises. Words
+       before it are zero with default settings.
+   * - ring node after ``ring_rst_n``
+     - The node takes bytes from the third rising edge of ``ring_clk`` after the release, and
+       only after it has seen ``ring_in_valid`` low at such an edge. The testbench starts no
+       frame on the first three edges, because the document does not say whether an idle cycle
+       seen during the synchronizer's two edges counts.
+   * - ring bytes in flight when ``ring_rst_n`` is asserted
+     - The outputs of the two bytes sampled before the first edge in reset are not checked.
+       From then on ``ring_out_valid`` must stay low until the node takes bytes again.
+   * - a write frame ending at a ring reset
+     - A frame whose last byte arrives within two edges of the reset may or may not be applied.
+   * - short read frame
+     - Its placeholders may be forwarded as received or replaced.
+   * - ``MON_WINDOW`` writes
+     - Only values below 32 are written, because it is open whether bits 7:5 take part in the
+       clamp to 7 to 20.
+   * - monitor samples
+     - ``MON_SUM`` and ``MON_SQUARES`` are sums of the unsigned input samples, not of ``raw``.
+
+Runs
+----
+
+The runs are listed in ``tb/runs.txt``, one plusargs entry a line, and ``+period_ns`` is added to
+each. Every run starts with both resets asserted together for the minimum 16 ring cycles, uses
+its own seed for the ring node address (``ring_id``), the phase of ``ring_clk`` against ``clk``
+and all stimulus, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Samples are a carrier with a
+small four-level signal and noise, unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - what it checks
+     - review rows
+   * - ``workload``
+     - About 13,000 cycles of sustained traffic with ``in_valid`` always high, commits of level and
+       gains over the ring, monitor reads at ``W = 7`` and frames for other nodes. Prints the
+       output rate (``FIGURE samples_per_cycle``), the cycles measured and the traffic interval
+       (``traffic_start_ns``, ``traffic_end_ns``) for the power window.
+     - throughput, activity for power
+   * - ``resets``
+     - A random start state (seed 1). Firmware writes only gain 0 and commits. A commit written
+       while ``rst_n`` is low, with a gain written after it, loads only the committed values, and
+       a second commit written then is queued and applied. ``rst_n`` alone for 128 cycles at
+       seven-cycle steps over the whole commit transfer and at single cycles around its commit
+       word. ``ring_rst_n`` alone and both resets together for 16 ring cycles at every ring cycle
+       from inside the commit frame to the end of the transfer. Each reset 0 to 88 cycles after a
+       monitor window ends. After every reset a sample word enters at word 0 and a ring frame
+       starts at the first cycle the node accepts. The three seeds share the steps.
+     - R3, S1
+   * - ``gaps``
+     - Single-cycle ``in_valid`` gaps, long gaps and short bursts, then samples of 0 and 255
+       with level -512 and 511 and gains -512 and 511, and uniform samples with random gains.
+     - saturation
+   * - ``commits``
+     - Commits of level and gains at random ring phases, each placed by ``COMMIT_WORD``, bit-exact
+       through the change. Each row's bypass set and cleared over long spans and by two commit
+       frames one idle cycle apart, every row bypassed, and the lowest two rows bypassed.
+     - R1, R2
+   * - ``monitor``
+     - ``MON_WINDOW`` clamps. ``W = 7`` with 16 pairs of back-to-back eight-byte reads, then
+       quiet windows, windows stretched by gaps, a change to ``W = 8``, a commit that keeps the
+       window running, and the monitor disabled.
+     - R4
+   * - ``ring``
+     - Frames for other nodes, reads and writes of this node, a write then a read of the same
+       register one idle cycle apart, short and over-long frames, a short read for the monitor
+       with a write frame for another node one idle cycle behind it, and ``ring_rst_n`` at every
+       byte of a write frame, a read frame and a read frame that follows a write frame. Half of
+       the resets end inside a frame of bytes shaped like write headers, which the node must
+       ignore. Every register is read back after each reset. The two seeds share the positions.
+     - R5, S2
+   * - model
+     - ``ssbic_model_check``, outside the runs.
+     - formulas, rounding, saturation
+
+Running the testbench
+---------------------
+
+``tb/run_bench.sh`` builds the testbench once with Verilator (``--binary --timing``) from every
+``rtl/*.sv``, the PDK's clock-gate cell model and the two testbench files, then runs every entry
+from the project root and prints each run's verdict, time and figures, and a closing line such as
+``12 passed, 0 failed``. Logs go to ``build/tb/bench/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``--no-build``
+     - runs the last build again
+   * - ``PATTERN`` (argument)
+     - runs only the entries that contain it, for example ``resets``
+   * - ``SIM``
+     - the compiler, which must take Verilator's options (default ``verilator``)
+   * - ``PERIOD_NS``
+     - the ``clk`` period passed as ``+period_ns`` (default 0.709)
+
+A run also takes ``+cycles=N`` (workload length) and ``+limit_ns=T`` (watchdog, 400 us).
+
+Results
+-------
+
+On the RTL as first landed, all 12 runs pass and take about 20 s together on the 15-core machine,
+with ``FIGURE samples_per_cycle 32.00``. The ``commits`` and ``resets`` runs also pass in the
+four-state simulator from a random two-state start. From an unknown (X) start in four-state simulation no commit is ever
+applied, because the request and acknowledge flops of the crossings have no reset and stay
+unknown, so those runs must start from a two-state state.
+
+Each check was seen to fail once on a deliberately wrong copy of the testbench: a Hilbert tap of
+79 instead of 78 (every run fails on the data), an ID of 0x5D (ring run), a window one word
+longer (workload, resets and monitor runs), and inverted ``STATUS`` expectations (every run tried).
+
+Not covered
+-----------
+
+* A bypass span of a single word. Through the ring the shortest span between two commits is one
+  commit transfer, about 99 words, which the ``commits`` run uses.
+* ``MON_LOST`` saturating at 255 and ``MON_COUNT`` wrapping at 256, which need several hundred
+  windows.
+* Whether a core reset in the last cycles of a commit transfer also applies the commit a second
+  time after the reset. The second application would show only in the ``STATUS.CORE_RESET`` bit,
+  and the first only in output words that the reset discards, so the testbench cannot tell the
+  two apart.
+* Iteration counts other than 4, because the testbench does not override parameters.
