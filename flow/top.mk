@@ -31,7 +31,9 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_HALO_X=$(TOP_HALO_X) TOP_HALO_Y=$(TOP_HALO_Y) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
     TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_TREE_BUFFER=$(TOP_TREE_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
     TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
-    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+    TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+    TOP_SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" TOP_CORE_CHAINS=$(TOP_CORE_CHAINS) TOP_RING_CHAINS=$(TOP_RING_CHAINS) \
+    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX)
 
 HELP_TARGETS += top-synth top-floorplan top-place top-cts top-outlines top-clean
 .PHONY: top-synth top-floorplan top-place top-cts top-outlines top-clean
@@ -75,8 +77,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	@grep -h '^top ' $(TOP_LOGS)/$(1).log || true
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl))
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 
 # The tile's views come from the tile flow
@@ -95,3 +97,10 @@ top-outlines:
 
 top-clean:
 	rm -rf $(BUILD)/$(TOP)
+
+# Run a script of your own in a session with the top's settings
+# make top-script SCRIPT=file.tcl LOG=file.log
+.PHONY: top-script
+top-script:
+	@test -n "$(SCRIPT)" || { echo "give SCRIPT=file.tcl"; exit 1; }
+	env $(TOP_LAYOUT_ENV) $(call layout,$(SCRIPT),$(or $(LOG),$(TOP_LOGS)/script.log))

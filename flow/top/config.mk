@@ -16,6 +16,13 @@ TOP_TAP_DISTANCE = 25
 TOP_HALO_X = 1.0
 TOP_HALO_Y = 1.08
 
+# Scan
+# The reset synchronizers' flops clear asynchronously and stay out of the chains.
+TOP_SCAN_EXCLUDE = u_core_reset_sync* u_ring_reset_sync*
+TOP_CORE_CHAINS = 8
+TOP_RING_CHAINS = 2
+TOP_CHAIN_MAX = 400
+
 # Placement
 TOP_PLACE_DENSITY = 0.60
 TOP_MAX_FANOUT = 24

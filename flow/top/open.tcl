@@ -13,6 +13,9 @@ proc read_top_constraints {} {
     set ::sdc_scan_free 1
     read_sdc $::env(TOP_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(LAYOUT_SESSION_HOOK)] && $::env(LAYOUT_SESSION_HOOK) ne ""} {
+        source $::env(LAYOUT_SESSION_HOOK)
+    }
 }
 
 # Report a stage
