@@ -178,8 +178,8 @@ Results
 -------
 
 On the RTL as first landed, all 12 runs pass and take about 20 s together on the 15-core machine,
-with ``FIGURE samples_per_cycle 32.00``. The ``commits`` and ``resets`` runs also pass in the
-four-state simulator from a random two-state start. From an unknown (X) start in four-state simulation no commit is ever
+with ``FIGURE samples_per_cycle 32.00``. Every test also passes in the four-state simulator from a
+random two-state start of the design (one seed each, one to four minutes a run). From an unknown (X) start in four-state simulation no commit is ever
 applied, because the request and acknowledge flops of the crossings have no reset and stay
 unknown, so those runs must start from a two-state state.
 
