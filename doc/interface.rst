@@ -135,7 +135,9 @@ What each reset does:
   window count, empties the pipeline and sets ``STATUS.CORE_RESET``, which stays set until the
   core applies a commit. Programmer registers on the ring side keep their values. A commit that
   the ring side has started is applied once the core leaves reset, never lost or doubled. A
-  snapshot on its way to the ring side completes, and no snapshot of a window cut by the reset is
+  commit that the core has loaded but not yet acknowledged when the reset arrives is loaded again
+  after the reset, because the reset discarded its first loading together with every word that
+  used it. A snapshot on its way to the ring side completes, and no snapshot of a window cut by the reset is
   sent.
 * ``ring_rst_n`` alone returns the programmer registers to their defaults, drops a frame in
   progress and a queued commit, and clears the ring-side copies (``COMMIT_WORD``, the monitor
@@ -144,7 +146,8 @@ What each reset does:
 * Both together reset everything, including the handshakes.
 
 After ``ring_rst_n`` ends, the node takes and forwards nothing until it has seen
-``ring_in_valid`` low for at least one cycle. This keeps it from parsing a data byte as a header.
+``ring_in_valid`` low for at least one cycle after its synchronizer has released it. Start no
+frame in the first three cycles of ``ring_clk`` after ``ring_rst_n`` rises. This keeps it from parsing a data byte as a header.
 
 Settings and defaults
 ---------------------
@@ -250,7 +253,7 @@ addresses read 0 and ignore writes, and writes to read-only registers are ignore
    * - 0x0D
      - ``MON_WINDOW``
      - RW
-     - ``W``, bits 4:0; a written value below 7 is stored as 7 and above 20 as 20
+     - ``W``, bits 4:0; a written byte below 7 is stored as 7 and above 20 as 20
    * - 0x0E
      - ``MON_CTRL``
      - RW
@@ -316,7 +319,7 @@ of reset, and ``COMMIT_BUSY`` clears within 16 more.
 Monitor
 -------
 
-With the monitor enabled, the core sums the samples and the squares of the samples of every
+With the monitor enabled, the core sums the unsigned input samples and their squares over every
 valid word, from the first word ``N`` of the commit that enabled it, in windows of ``2^W`` valid
 words that follow each other without a gap. A commit that changes ``W`` or the enable restarts
 the window at its word ``N``, discarding the partial one. A commit that changes neither leaves the
