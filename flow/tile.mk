@@ -39,9 +39,10 @@ TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC
     TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
     TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
 
-HELP_TARGETS += tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
+HELP_TARGETS += tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
 
+tile: tile-gds tile-views
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/place.odb
