@@ -82,6 +82,15 @@ floorplan() {
     plant chain_cut "$tile_layout" "$folder/chain_cut.def" &&
     try floorplan_chain scan_chains env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
         -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/chain_cut.def" CHECK_SETTINGS="$tile_settings" $check
+    plant plain_flop "$tile_layout" "$folder/plain_flop.def" &&
+    try floorplan_flop scan_flops env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/plain_flop.def" CHECK_SETTINGS="$tile_settings" $check
+    plant die_widened "$tile_layout" "$folder/die_widened.def" &&
+    try floorplan_outline outline env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/die_widened.def" CHECK_SETTINGS="$tile_settings" $check
+    sed -e 's/\bM5\b/M6/g' "$tile_settings" > "$folder/settings.mk"
+    try floorplan_layers layers env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$folder/settings.mk" $check
     plant tile_rotated "$top_layout" "$folder/tile_rotated.def" "$tile_lef" &&
     try floorplan_macro macros env CHECK_LEVEL=ssbic CHECK_DATABASE="$top_layout" CHECK_LEFS="$tile_lef" CHECK_SETTINGS="$top_settings" $check \
         -- env CHECK_LEVEL=ssbic CHECK_DATABASE="$folder/tile_rotated.def" CHECK_LEFS="$tile_lef" CHECK_SETTINGS="$top_settings" $check

@@ -75,6 +75,22 @@ switch $fault {
         $clock_pin connect $net
         puts "three buffers ahead of [$flop getName]/CLK"
     }
+    plain_flop {
+        # Add a flop without scan on the clock net
+        set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+        set flop [odb::dbInst_create $block $master fault_plain_flop]
+        lassign [[lindex [$block getInsts] 0] getLocation] x y
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        [$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+        puts "added [$flop getName]"
+    }
+    die_widened {
+        # Widen the die by a tenth
+        set die [$block getDieArea]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$die dx] / 10}] [$die yMax]]
+        puts "die widened to [um [[$block getDieArea] dx]] um"
+    }
     default {
         error "unknown fault $fault"
     }

@@ -1,0 +1,204 @@
+Project checks
+==============
+
+``ssbic`` and ``ssbic_tile`` are signed off by the sign-off command, which times the layout, checks
+the netlists and the layout, and runs the testbench. A few targets of the specification lie
+outside what it measures: the floorplan and scan targets, the SLVT share, the delay-matching
+bits, the clock tree figures, flat timing across the hierarchy, the scan shift and the four-state
+behaviour after reset. The scripts in ``scripts/`` check these. Each prints its progress, one
+closing line per check (``PASS name: figure`` or ``FAIL name: figure (limit)``) and exits non-zero
+on any failure. A missing file, an unread report section or a figure that cannot be found is a
+failure, never a pass.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 20 26
+
+   * - check
+     - holds the design to
+     - limit from
+     - seen to fail on
+   * - ``utilization``
+     - tile cells (taps and fill aside) over the core, 66% to 72% when placed
+     - floorplan, *Outline* (68% at the floorplan, with scan flops)
+     - not planted
+   * - ``outline``
+     - tile square within 1%, block aspect at most 1.2
+     - floorplan, *Outline*
+     - the tile's die widened by a tenth
+   * - ``layers``
+     - router settings and signal pins up to M5 (tile) or M7 (top), supply grid on M5 (tile) or
+       M8 and M9 (top), no signal wire on M8 or M9
+     - floorplan, *Routing layers*
+     - the router's layers raised to M6 in the settings
+   * - ``pins``
+     - tile: south and north pins on M5, west and east on M4, every facing pair at one
+       coordinate. Top: sample, ring, clock and reset pins on the south edge in lane order, scan
+       pins on the west and east edges beside their rows
+     - floorplan, *Pins*
+     - ``clean_out[5]`` moved 1 um east
+   * - ``macros``
+     - 4 tiles a row at R0, aligned in rows and columns, channels at most 10 um (top), no macro
+       (tile)
+     - floorplan, *South strip and channels*
+     - one tile mirrored to MX
+   * - ``scan_flops``
+     - every flop an SDFH scan flop
+     - specification, *Clocking, scan and layout*
+     - a flop without scan added on the clock
+   * - ``scan_chains``
+     - 10 chains a tile, 8 on ``clk`` and 2 on ``ring_clk`` in the top, each traced from
+       ``scan_in`` to ``scan_out`` through at most 400 flops on one clock, every scan flop on a
+       chain, every ``SE`` from ``scan_en``, tile chains wired to their top ports
+     - specification, *Clocking, scan and layout*
+     - a scan input fed from the chain's port (fork)
+   * - ``slvt_share``
+     - SLVT cells at most 28% of a partition's cells
+     - specification's targets
+     - every RVT cell turned SLVT
+   * - ``delay_bits``
+     - delay-matching flops of the tile at most 1,500 bits
+     - specification, *Tile*
+     - two more stages on the raw delay line (1,526 bits)
+   * - ``insertion``, ``skew``, ``boundary``
+     - tile: clk pin to every flop 150 to 200 ps at SS, skew at most 60 ps, port registers within
+       10 ps
+     - tile budgets, *Clock*
+     - three buffers on the clock of the flop that captures ``raw_in[0]``
+   * - ``block_insertion``, ``block_skew``, ``tile_insertion``
+     - top, flat: at most 650 ps to any flop, skew at most 120 ps, every tile instance 150 to
+       200 ps from its pin with skew at most 60 ps
+     - floorplan, *Clock plan*
+     - not planted
+   * - ``flat_setup``, ``flat_hold``, ``tile_input_hold``
+     - flat timing of the top at SS, TT and FF in ``func`` and ``shift``: no negative setup or
+       hold slack, none at any tile input
+     - tile budgets, *Hold*
+     - not planted
+   * - ``model_agreement``
+     - slack at every tile input and top endpoint from the tiles' Liberty views within 10 ps of
+       flat timing
+     - specification's hand-off
+     - the slow tile view given for the fast corner
+   * - ``scan_shift``
+     - a random pattern comes out of every chain of a stitched netlist, shifted by at most 400
+       flops
+     - specification, *Clocking, scan and layout*
+     - one scan input tied low
+   * - ``xcheck``
+     - ``out_valid`` and ``ring_out_valid`` known in every cycle after the joint reset, and
+       ``ring_out_data`` whenever it is valid, through ring frames, a commit and each reset alone
+     - interface, *Reset and word numbering*
+     - ``ring_out_valid`` without its reset
+
+Running the checks
+------------------
+
+Run every command from the repository's root. The Tcl checks take their inputs from environment
+variables, because neither ``openroad`` nor ``sta`` passes arguments to a script. A layout can be
+an ``.odb`` that ``openroad`` can read or a DEF, which is read over the kit's LEFs.
+
+Floorplan and scan, on the placed tile and top (about 5 s):
+
+.. code-block:: sh
+
+   CHECK_LEVEL=ssbic_tile CHECK_DATABASE=build/ssbic_tile/place.def \
+   CHECK_SETTINGS=flow/tile/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+   CHECK_LEVEL=ssbic CHECK_DATABASE=build/ssbic/place.def CHECK_LEFS=build/ssbic_tile/ssbic_tile.lef \
+   CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+``CHECK_SETTINGS`` names the flow's settings file. Every ``MAX_ROUTING_LAYER`` and every range
+``*_ROUTE_LAYERS`` or ``*_CLOCK_LAYERS`` in it (or ``MAX_ROUTING_LAYER`` in the environment) counts
+by its highest layer. Before the chains are stitched, set ``CHECK_SCAN=unstitched``. The check then
+prints ``NOT RUN scan_chains: not stitched`` and judges the rest. Without that setting an
+unstitched layout fails ``scan_chains``.
+
+SLVT share and delay-matching bits, on a netlist (the SLVT count also on a DEF):
+
+.. code-block:: sh
+
+   python3 scripts/count_slvt.py build/ssbic_tile/synth.v
+   python3 scripts/count_slvt.py build/ssbic/final.v
+   python3 scripts/count_delay_bits.py build/ssbic_tile/synth.v --patterns scripts/delay_registers.txt
+
+The SLVT count leaves out ``ssbic_tile`` instances at the top, since each partition is counted on
+its own. ``scripts/delay_registers.txt`` lists the delay-matching registers by their RTL names,
+one pattern a line. A pattern is matched against each flop's instance name, its output net and
+the nets one inverter or buffer further on. Keep the list with the tile RTL: a pattern that
+matches no flop fails the check, so that a renamed register cannot drop out of the count.
+
+Clock tree of the tile, after the tree is built (about 20 s), and of the flat top, in ``sta``:
+
+.. code-block:: sh
+
+   CHECK_LEVEL=ssbic_tile CHECK_DATABASE=build/ssbic_tile/final.def \
+   CHECK_SPEF=build/ssbic_tile/final.spef CHECK_SDC=constraints/ssbic_tile.sdc \
+   openroad -no_init -exit scripts/check_clock_tree.tcl
+
+   CHECK_LEVEL=ssbic CHECK_TILE_NETLIST=build/ssbic_tile/final.v CHECK_TOP_NETLIST=build/ssbic/final.v \
+   CHECK_TILE_SPEF=build/ssbic_tile/final.spef CHECK_TOP_SPEF=build/ssbic/final.spef \
+   CHECK_SDC=constraints/ssbic.sdc sta -no_init -exit scripts/check_clock_tree.tcl
+
+Without ``CHECK_SPEF`` the tile's wires are estimated from placement. These estimates read the
+boundary spread about twice as wide as extraction on the same tile (17 against 8 ps), so give the
+SPEF wherever there is one. ``CHECK_CORNER`` (default ``SS``) selects the kit's Liberty. In the
+top, a tile's pin is taken at the first cells that its clock net reaches inside the tile.
+
+Flat timing (one ``sta`` session for each view, corner and mode, twelve in all):
+
+.. code-block:: sh
+
+   CHECK_TILE_NETLIST=build/ssbic_tile/final.v CHECK_TOP_NETLIST=build/ssbic/final.v \
+   CHECK_TILE_SPEF=build/ssbic_tile/final.spef CHECK_TOP_SPEF=build/ssbic/final.spef \
+   CHECK_TILE_LIB='build/ssbic_tile/ssbic_tile_{speed}.lib' CHECK_SDC=constraints/ssbic.sdc \
+   sta -no_init -exit scripts/flat_timing.tcl
+
+In a file name, ``{corner}`` stands for ``SS``, ``TT`` or ``FF`` and ``{speed}`` for ``slow``,
+``typical`` or ``fast``. ``CHECK_CORNERS`` and ``CHECK_MODES`` narrow the runs, ``STA_EXE`` names
+the timer and ``CHECK_FOLDER`` (default ``build/checks/flat_timing``) keeps each session's log and
+slack table. The model view is the top as the sign-off command times it, with each tile by its
+Liberty view. The flat view reads both netlists, the top's SPEF, and the tile's SPEF once for
+each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. A tile
+input has no timing node of its own in the flat view, and its slack there is the worst at the
+cells that it drives inside the tile.
+
+Scan shift and the four-state check run on a simulator that you name by a command line in ``SIM``
+(or ``--sim``), in which ``{filelist}`` stands for the file list, ``{top}`` for the testbench
+module and ``{dir}`` for the working folder. The team's command lines are in ``tools/``. Both
+checks compile the kit's cell models, with copies for the LVT and SLVT names, because the kit ships
+RVT models only.
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift_sim.py build/ssbic_tile/final.v --top ssbic_tile
+   python3 scripts/scan_shift_sim.py build/ssbic/final.v build/ssbic_tile/final.v --top ssbic
+   python3 scripts/xcheck.py rtl/ssbic*.sv
+   python3 scripts/xcheck.py --netlist build/ssbic/final.v build/ssbic_tile/final.v
+
+The scan shift holds ``scan_en`` high, shifts 880 random words through all chains at once and
+finds, for each chain, the length and inversion that explain what comes out. A chain that gives
+no such answer, or more than 400 flops, fails. The lengths can be compared with those that the
+floorplan check traces. The four-state check drives ``in_data`` unknown whenever ``in_valid`` is
+low and ``ring_in_data`` unknown between bytes.
+
+Faults
+------
+
+``tests/faults/check_faults.sh`` shows that each check fails on a bad input. For each fault it
+runs the check on the good input, plants the fault in a copy under ``build/checks/faults`` and
+runs the check again, which must fail:
+
+.. code-block:: sh
+
+   tests/faults/check_faults.sh                         # every fault
+   tests/faults/check_faults.sh floorplan delay_bits    # some of them
+
+The inputs default to the flow's files in ``build/`` and can be set by ``TILE_LAYOUT``,
+``TOP_LAYOUT``, ``TILE_LEF``, ``TILE_SETTINGS``, ``TOP_SETTINGS``, ``TILE_CTS_LAYOUT``,
+``TILE_CTS_SPEF``, ``TILE_SDC``, ``TOP_SDC``, ``TILE_SYNTH``, ``TILE_NETLIST``, ``TOP_NETLIST``,
+``TILE_SPEF``, ``TOP_SPEF``, ``TILE_LIB`` and ``RTL``. A line ``PASS fault`` that adds "but fails
+on the good input too" shows the check working but the design not yet meeting it.
