@@ -26,3 +26,5 @@ export LAYOUT_CTS_OPTIONS := -max_skew 25
 
 # Settings that only this layout tool knows, sourced by every layout session after its constraints
 export LAYOUT_SESSION_HOOK := $(TOOLS_DIR)/hooks/session.tcl
+
+-include tools/verify.mk
