@@ -10,7 +10,8 @@ EQUIV_TOOL := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
 EQUIV_THREADS ?= 2
 EQUIV_WALL_S ?= 1800
-EQUIV_LIBERTY = $(subst ' ',', ',$(foreach lib,$(ASAP7_LIBS_SS),'$(lib)'))
+equiv_comma := ,
+EQUIV_LIBERTY = $(subst ' ','$(equiv_comma) ',$(foreach lib,$(ASAP7_LIBS_SS),'$(lib)'))
 
 # $(call equivalence,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES)
 # Proves NETLIST equal to the RTL in SOURCES in functional mode, with scan_en held low and the scan
@@ -25,7 +26,7 @@ define equivalence
 	python3 $(TOOLS_DIR)/eqcheck/remove_ports.py $(2) $(4)/in/net.v --top $(1) --port scan_out
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	    $(TOOLS_DIR)/eqcheck/$(1).yaml > $(4)/job.yaml
-	cd "$$(realpath $(4))" && timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
-	    status=$$?; grep -h -m1 'Verdict:' $(4)/run.log | sed 's/.*Verdict: /equivalence: /' | cut -c1-400; \
-	    echo "equivalence of $(1): exit code $$status"; exit $$status
+	cd "$$(realpath $(4))" && { timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h -m1 'Verdict:' run.log | sed 's/.*Verdict: /equivalence: /' | cut -c1-400; \
+	    echo "equivalence of $(1): exit code $$status"; exit $$status; }
 endef
