@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Flow figures against signoff/pending"""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# Figures of a stage's summary lines: pending key, pattern, and whether the figure is a slack
+STAGE_FIGURES = [
+    ("slack:setup", r"setup WNS (-?[0-9.]+) ps", True),
+    ("slack:hold", r"hold WNS (-?[0-9.]+) ps", True),
+    ("constrained:endpoints", r"unconstrained endpoints (\d+)", False),
+    ("exceptions:unmatched", r"unmatched constraints (\d+)", False),
+    ("grid:unconnected", r"unconnected supply pins (\d+)", False),
+]
+ROUTED_FIGURES = [
+    ("routing:unrouted", r"unrouted nets (\d+)", False),
+]
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, level, figure):
+    check, item = figure.split(":")
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) < 2 or not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != check:
+            continue
+        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
+            return key
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a level's flow figures to zero and its slack to positive")
+    parser.add_argument("--level", required=True, help="sign-off name, ssbic_tile or ssbic")
+    parser.add_argument("--log", required=True, help="log of the last stage")
+    parser.add_argument("--prefix", required=True, help="start of that stage's summary lines")
+    parser.add_argument("--drc", help="the router's violation report, for a routed level")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    try:
+        keys = read_pending(arguments.pending)
+        with open(arguments.log) as handle:
+            lines = [line.strip() for line in handle if line.startswith(arguments.prefix)]
+        figures = STAGE_FIGURES + (ROUTED_FIGURES if arguments.drc else [])
+        drc_text = None
+        if arguments.drc:
+            with open(arguments.drc) as handle:
+                drc_text = handle.read()
+    except OSError as error:
+        print(f"FAIL inputs: {error}")
+        return 2
+
+    print(f"{arguments.level}: {len(lines)} summary lines '{arguments.prefix}' in {arguments.log}")
+    failures = 0
+
+    # Read each figure from the last line that gives it
+    values = []
+    for figure, pattern, is_slack in figures:
+        found = [re.search(pattern, line) for line in lines]
+        found = [match for match in found if match]
+        if not found:
+            values.append((figure, None, is_slack))
+        else:
+            values.append((figure, float(found[-1].group(1)), is_slack))
+    if drc_text is not None:
+        count = len(re.findall(r"^\s*violation type", drc_text, re.M))
+        if drc_text.strip() and not count:
+            print(f"FAIL inputs: {arguments.drc} holds no violation that can be read")
+            return 2
+        values.append(("routing:drc", float(count), False))
+
+    for figure, value, is_slack in values:
+        name = f"{arguments.level}:{figure}"
+        if value is None:
+            print(f"FAIL {name}: no figure in the summary lines of {arguments.log}")
+            failures += 1
+            continue
+        text = f"{value:.1f} ps" if is_slack else f"{value:.0f}"
+        missed = value < 0 if is_slack else value != 0
+        if not missed:
+            print(f"PASS {name}: {text}")
+            continue
+        key = listed(keys, arguments.level, figure)
+        if key:
+            print(f"OPEN {name}: {text}, listed as {key}")
+        else:
+            print(f"FAIL {name}: {text}")
+            failures += 1
+
+    print(f"{arguments.level}: {failures} figures failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,147 @@
+# Continuous integration
+
+CI_BUILD := $(BUILD)/ci
+CI_RESULTS := $(CI_BUILD)/results
+CI_SIGNOFF := $(CI_BUILD)/signoff
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+# Threads
+# Five parts run at once: the two sign-off runs and the layout at 4 threads each, and two small
+# parts beside them (equivalence at 2, the rest at 1), so that CI never takes more than 15.
+CI_JOBS := 5
+CI_THREADS := 4
+
+CI_PARTS := function-ssbic_tile function-ssbic flow-ssbic_tile flow-ssbic \
+    figures-ssbic_tile early-ssbic_tile equiv-ssbic_tile floorplan-ssbic_tile slvt-ssbic_tile delay-bits \
+    figures-ssbic early-ssbic equiv-ssbic floorplan-ssbic slvt-ssbic
+
+# $(call ci_start,PART) and $(call ci_pass,PART) record a part's start and its pass with its time
+ci_start = mkdir -p $(CI_RESULTS) && date +%s > $(CI_RESULTS)/$(1).start && echo "ci: $(1) started"
+ci_pass = echo $$(( $$(date +%s) - $$(cat $(CI_RESULTS)/$(1).start) )) > $(CI_RESULTS)/$(1).pass && \
+    echo "ci: $(1) passed in $$(cat $(CI_RESULTS)/$(1).pass) s"
+
+HELP_TARGETS += ci check-tools
+.PHONY: ci check-tools $(addprefix ci-,$(CI_PARTS))
+
+# Run every part and count them
+# The sign-off configurations read the layouts under build/, so the build link must lead to BUILD.
+ci: check-tools
+	@test "$$(realpath build)" = "$$(realpath $(BUILD))" || \
+	    { echo "ci: build/ must be a link to $(BUILD), where the sign-off configurations find the layouts"; exit 1; }
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS) && date +%s > $(CI_RESULTS)/start
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=line TOOL_THREADS=$(CI_THREADS) \
+	    $(addprefix ci-,$(CI_PARTS)) || true
+	@echo; echo "ci: parts and their times"; passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    if [ -f $(CI_RESULTS)/$$part.pass ]; then \
+	        passed=$$((passed + 1)); printf 'PASS  %-22s %6s s\n' $$part "$$(cat $(CI_RESULTS)/$$part.pass)"; \
+	    elif [ -f $(CI_RESULTS)/$$part.start ]; then \
+	        failed=$$((failed + 1)); printf 'FAIL  %-22s see its lines above\n' $$part; \
+	    else \
+	        failed=$$((failed + 1)); printf 'FAIL  %-22s not run, because a part that it needs failed\n' $$part; \
+	    fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_RESULTS)/start) )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Check the tools and the kit
+check-tools:
+	@for tool in bash python3 sha256sum realpath timeout git openroad yosys verilator signoff \
+	    $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@for file in $(ASAP7_LEFS) $(ASAP7_LIBS_SS) $(ASAP7_LIBS_FF) $(ASAP7_LIBS_TT) $(PLATFORM_DIR)/setRC.tcl; do \
+	    test -f $$file || { echo "check-tools: the kit lacks $$file"; exit 1; }; \
+	done
+	@test -n "$(SYNTH_VERSION)" -a -n "$(LAYOUT_VERSION)" -a -n "$(EQUIV_VERSION)" || \
+	    { echo "check-tools: a tool gives no version"; exit 1; }
+	@echo "check-tools: synthesis $(SYNTH_VERSION), layout $(LAYOUT_VERSION), equivalence $(EQUIV_VERSION)"
+	@echo "check-tools: $$(signoff --version 2>&1 | head -1), $$(openroad -version 2>&1 | head -1), kit in $(PLATFORM_DIR)"
+
+# Sign-off of the function
+ci-function-ssbic_tile ci-function-ssbic: ci-function-%:
+	@$(call ci_start,function-$*)
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_SIGNOFF)/$*
+	@$(call ci_pass,function-$*)
+
+# Tile flow through routing, and its views for the top
+ci-flow-ssbic_tile:
+	@$(call ci_start,flow-ssbic_tile)
+	$(MAKE) --no-print-directory -j 1 tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+	@$(call ci_pass,flow-ssbic_tile)
+
+# Top flow as far as it goes
+# The equivalence check and the sign-off read a netlist and a DEF, which the clock tree stage does
+# not write, so they are written here from its database.
+ci-flow-ssbic: ci-flow-ssbic_tile
+	@$(call ci_start,flow-ssbic)
+	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts
+	@mkdir -p $(CI_BUILD)/ssbic
+	@printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $(TOP_BUILD)/cts.odb \
+	    $(CI_BUILD)/ssbic/cts.v $(CI_BUILD)/ssbic/cts.def > $(CI_BUILD)/ssbic/export.tcl
+	$(call layout,$(CI_BUILD)/ssbic/export.tcl,$(CI_BUILD)/ssbic/export.log) || \
+	    { tail -20 $(CI_BUILD)/ssbic/export.log; exit 1; }
+	@$(call ci_pass,flow-ssbic)
+
+# Flow figures
+ci-figures-ssbic_tile: ci-flow-ssbic_tile
+	@$(call ci_start,figures-ssbic_tile)
+	python3 .ci/flow_figures.py --level ssbic_tile --log $(TILE_LOGS)/final.log --prefix 'tile final:' \
+	    --drc $(TILE_BUILD)/reports/route_drc.rpt
+	@$(call ci_pass,figures-ssbic_tile)
+
+ci-figures-ssbic: ci-flow-ssbic
+	@$(call ci_start,figures-ssbic)
+	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/cts.log --prefix 'top cts:'
+	@$(call ci_pass,figures-ssbic)
+
+# Early sign-off on the placed layouts
+ci-early-ssbic_tile: ci-flow-ssbic_tile
+	@$(call ci_start,early-ssbic_tile)
+	signoff run signoff/ssbic_tile.toml --early $(TILE_BUILD)/place.def -j 1 --out $(CI_SIGNOFF)/ssbic_tile.early
+	@$(call ci_pass,early-ssbic_tile)
+
+ci-early-ssbic: ci-flow-ssbic
+	@$(call ci_start,early-ssbic)
+	signoff run signoff/ssbic.toml --early $(TOP_BUILD)/place.def -j 1 --out $(CI_SIGNOFF)/ssbic.early
+	@$(call ci_pass,early-ssbic)
+
+# Equivalence of the last netlists with the RTL
+ci-equiv-ssbic_tile: ci-flow-ssbic_tile
+	@$(call ci_start,equiv-ssbic_tile)
+	$(call equivalence,ssbic_tile,$(TILE_BUILD)/final.v,$(TILE_RTL),$(CI_BUILD)/equiv/ssbic_tile)
+	@$(call ci_pass,equiv-ssbic_tile)
+
+ci-equiv-ssbic: ci-flow-ssbic
+	@$(call ci_start,equiv-ssbic)
+	$(call equivalence,ssbic,$(CI_BUILD)/ssbic/cts.v,$(TOP_RTL),$(CI_BUILD)/equiv/ssbic,ssbic_tile)
+	@$(call ci_pass,equiv-ssbic)
+
+# Project checks on the layouts
+ci-floorplan-ssbic_tile: ci-flow-ssbic_tile
+	@$(call ci_start,floorplan-ssbic_tile)
+	CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
+	    openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	@$(call ci_pass,floorplan-ssbic_tile)
+
+ci-floorplan-ssbic: ci-flow-ssbic
+	@$(call ci_start,floorplan-ssbic)
+	CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/place.def CHECK_LEFS=$(TOP_TILE_LEF) \
+	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	@$(call ci_pass,floorplan-ssbic)
+
+ci-slvt-ssbic_tile: ci-flow-ssbic_tile
+	@$(call ci_start,slvt-ssbic_tile)
+	python3 scripts/count_slvt.py $(TILE_BUILD)/final.v
+	@$(call ci_pass,slvt-ssbic_tile)
+
+ci-slvt-ssbic: ci-flow-ssbic
+	@$(call ci_start,slvt-ssbic)
+	python3 scripts/count_slvt.py $(CI_BUILD)/ssbic/cts.v
+	@$(call ci_pass,slvt-ssbic)
+
+ci-delay-bits: ci-flow-ssbic_tile
+	@$(call ci_start,delay-bits)
+	python3 scripts/count_delay_bits.py $(TILE_BUILD)/final.v --patterns scripts/delay_registers.txt
+	@$(call ci_pass,delay-bits)
