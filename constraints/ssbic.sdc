@@ -106,3 +106,10 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Layout with scan_en free
+# scan_en is held constant in both modes, but left free it would count as a crossing from clk into
+# every ring_clk scan flop. Those paths are not timed during layout.
+if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
