@@ -16,6 +16,7 @@ TOP_RTL ?= $(sort $(wildcard rtl/ssbic*.sv) $(TOP_TILE_RTL))
 TOP_TILE_LEF ?= $(BUILD)/ssbic_tile/ssbic_tile.lef
 TOP_TILE_LIB_SLOW ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_slow.lib)
 TOP_TILE_LIB_FAST ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_fast.lib)
+TOP_TILE_GDS ?= $(wildcard $(BUILD)/ssbic_tile/final.gds)
 
 # Stage inputs
 TOP_SYNTH_SCRIPT := $(TOOLS_DIR)/synth_top.tcl
@@ -33,15 +34,20 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
     TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
     TOP_SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" TOP_CORE_CHAINS=$(TOP_CORE_CHAINS) TOP_RING_CHAINS=$(TOP_RING_CHAINS) \
-    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX)
+    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
-HELP_TARGETS += top-synth top-floorplan top-place top-cts top-outlines top-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-outlines top-clean
+HELP_TARGETS += top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds \
+    top-outlines top-clean top-script
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-outlines top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # Synthesis
 $(TOP_STAMPS)/synth.sum: FORCE
@@ -71,7 +77,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
 	@echo "$(1) of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/$(1).log"
 	@rm -f $$@
-	env $(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
+	@env $(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
 	    { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@grep -h '^top ' $(TOP_LOGS)/$(1).log || true
@@ -80,6 +86,27 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
+$(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,flow/top/final.tcl))
+
+# GDS, merged with the tile's
+# The stream merge reads the LEFs relative to the DEF, so the technology file is made for the
+# build folder.
+$(TOP_STAMPS)/gds.sum: FORCE | $(TOP_BUILD)/final.odb
+	@test -n "$(TOP_TILE_GDS)" || { echo "no tile GDS in $(BUILD)/ssbic_tile: the merge would leave the tiles empty"; exit 1; }
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(ASAP7_GDS) $(ASAP7_LEFS) $(TOP_TILE_LEF) $(TOP_TILE_GDS),)
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sum
+	@echo "GDS of $(TOP): log in $(TOP_LOGS)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(ASAP7_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP_BUILD) \
+	    > $(TOP_LOGS)/gds.log 2>&1
+	@klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(ASAP7_GDS) $(TOP_TILE_GDS)" \
+	    -rd seal_file="" -rd out_file=$(TOP_BUILD)/final.part.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@mv $(TOP_BUILD)/final.part.gds $@
+	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/gds.log || true
 
 # The tile's views come from the tile flow
 .PHONY: top-tile-views
@@ -100,7 +127,6 @@ top-clean:
 
 # Run a script of your own in a session with the top's settings
 # make top-script SCRIPT=file.tcl LOG=file.log
-.PHONY: top-script
 top-script:
 	@test -n "$(SCRIPT)" || { echo "give SCRIPT=file.tcl"; exit 1; }
 	env $(TOP_LAYOUT_ENV) $(call layout,$(SCRIPT),$(or $(LOG),$(TOP_LOGS)/script.log))

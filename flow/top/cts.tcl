@@ -118,7 +118,10 @@ proc mean_arrival {pins} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 set leaf_pins [lmap net $leaf_nets { get_pins [[[lindex [$net getITerms] 0] getInst] getName]/Y }]
-set register_clocks [all_registers -clock clk -clock_pins -edge_triggered]
+set register_clocks {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ssbic_tile"} { lappend register_clocks $pin }
+}
 set target [expr {[mean_arrival $leaf_pins] + $::env(TOP_TILE_LATENCY)}]
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 set head [$block findInst clk_tree_registers]
@@ -151,18 +154,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report the tree
-proc spread {pins} {
-    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
-}
-lassign [spread $leaf_pins] tile_low tile_high
-lassign [spread $register_clocks] low high
-puts [format "top tree: tiles' clock pins %.1f to %.1f ps, registers %.1f to %.1f ps" $tile_low $tile_high $low $high]
-puts [format "top tree: insertion %.1f ps, skew %.1f ps, counting %d ps from a tile's pin to its flops" \
-    [expr {max($high, $tile_high + $::env(TOP_TILE_LATENCY))}] \
-    [expr {max($high, $tile_high + $::env(TOP_TILE_LATENCY)) - min($low, $tile_low + $::env(TOP_TILE_LATENCY))}] \
-    $::env(TOP_TILE_LATENCY)]
-
+report_top_tree cts
 report_top_stage cts
 write_db $::env(TOP_BUILD)/cts.odb

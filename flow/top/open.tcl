@@ -43,3 +43,30 @@ proc report_top_stage {stage} {
         $stage [expr {[$die dx] / sqrt($square)}] [expr {[$die dy] / sqrt($square)}] \
         $cells $area [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 }
+
+# Report the clock tree
+# A tile's flops count at its clock pin's arrival plus its own pin to flop latency.
+proc report_top_tree {stage} {
+    set tile_pins {}
+    foreach cell [get_cells -quiet -filter "ref_name == ssbic_tile" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "clk"} { lappend tile_pins $pin }
+        }
+    }
+    set register_pins {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "ssbic_tile"} { lappend register_pins $pin }
+    }
+    set tile_times [lmap pin $tile_pins { get_property $pin arrival_max_rise }]
+    set register_times [lmap pin $register_pins { get_property $pin arrival_max_rise }]
+    set latency $::env(TOP_TILE_LATENCY)
+    set tile_low [tcl::mathfunc::min {*}$tile_times]
+    set tile_high [tcl::mathfunc::max {*}$tile_times]
+    set low [tcl::mathfunc::min {*}$register_times]
+    set high [tcl::mathfunc::max {*}$register_times]
+    set insertion [expr {max($high, $tile_high + $latency)}]
+    puts [format "top %s tree: tiles' clock pins %.1f to %.1f ps, registers %.1f to %.1f ps" \
+        $stage $tile_low $tile_high $low $high]
+    puts [format "top %s tree: insertion %.1f ps, skew %.1f ps, counting %d ps from a tile's pin to its flops" \
+        $stage $insertion [expr {$insertion - min($low, $tile_low + $latency)}] $latency]
+}
