@@ -158,9 +158,10 @@ Flat timing (one ``sta`` session for each view, corner and mode, twelve in all):
    sta -no_init -exit scripts/flat_timing.tcl
 
 In a file name, ``{corner}`` stands for ``SS``, ``TT`` or ``FF`` and ``{speed}`` for ``slow``,
-``typical`` or ``fast``. ``CHECK_CORNERS`` and ``CHECK_MODES`` narrow the runs, ``STA_EXE`` names
-the timer and ``CHECK_FOLDER`` (default ``build/checks/flat_timing``) keeps each session's log and
-slack table. The model view is the top as the sign-off command times it, with each tile by its
+``typical`` or ``fast``. ``CHECK_CORNERS`` and ``CHECK_MODES`` narrow the runs, ``CHECK_JOBS``
+(default 3, at most 4) sets how many sessions run at once, ``STA_EXE`` names the timer and
+``CHECK_FOLDER`` (default ``build/checks/flat_timing``) keeps each session's log and slack table.
+On the placed top with the routed tile, one session took about two minutes. The model view is the top as the sign-off command times it, with each tile by its
 Liberty view. The flat view reads both netlists, the top's SPEF, and the tile's SPEF once for
 each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. A tile
 input has no timing node of its own in the flat view, and its slack there is the worst at the

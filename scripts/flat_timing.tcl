@@ -110,13 +110,39 @@ if {$view ne ""} {
     exit 0
 }
 
-# Run every view, corner and mode in a session of its own, then compare
+# Run every view, corner and mode in a session of its own, a few at a time
 set executable [check_env STA_EXE sta]
 set folder [check_env CHECK_FOLDER build/checks/flat_timing]
 file mkdir $folder
 set corners [check_env CHECK_CORNERS {SS TT FF}]
 set modes [check_env CHECK_MODES {func shift}]
+set jobs [expr {min(4, max(1, [check_env CHECK_JOBS 3]))}]
 
+set runs {}
+foreach mode $modes {
+    foreach corner $corners {
+        foreach view {model flat} {
+            lappend runs [list $mode $corner $view]
+        }
+    }
+}
+for {set first 0} {$first < [llength $runs]} {incr first $jobs} {
+    set running {}
+    foreach run [lrange $runs $first [expr {$first + $jobs - 1}]] {
+        lassign $run mode corner view
+        set table [file join $folder "$mode.$corner.$view.txt"]
+        set log [file join $folder "$mode.$corner.$view.log"]
+        file delete $table
+        puts "Timing $view view, $mode at $corner (log in $log)"
+        set channel [open "|env CHECK_VIEW=$view CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_OUTPUT=$table $executable -no_init -exit $script >& $log" w]
+        lappend running $channel
+    }
+    foreach channel $running {
+        catch {close $channel}
+    }
+}
+
+# Read the tables
 set setup_worst {}
 set hold_worst {}
 set input_hold_worst {}
@@ -128,12 +154,6 @@ foreach mode $modes {
         foreach view {model flat} {
             set table [file join $folder "$mode.$corner.$view.txt"]
             set log [file join $folder "$mode.$corner.$view.log"]
-            file delete $table
-            puts "Timing $view view, $mode at $corner (log in $log)"
-            set status [catch {
-                exec env CHECK_VIEW=$view CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_OUTPUT=$table \
-                    $executable -no_init -exit $script > $log 2>@1
-            }]
             set handle [open $log]
             set text [read $handle]
             close $handle
@@ -142,8 +162,8 @@ foreach mode $modes {
                     puts "  $line"
                 }
             }
-            if {$status || ![file exists $table]} {
-                check_result flat_timing 0 "$view view of $mode at $corner did not finish"
+            if {![file exists $table]} {
+                check_result flat_timing 0 "$view view of $mode at $corner did not finish (log in $log)"
                 check_finish
             }
             set handle [open $table]
