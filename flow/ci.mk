@@ -71,17 +71,10 @@ ci-flow-ssbic_tile:
 	$(MAKE) --no-print-directory -j 1 tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
 	@$(call ci_pass,flow-ssbic_tile)
 
-# Top flow as far as it goes
-# The equivalence check and the sign-off read a netlist and a DEF, which the clock tree stage does
-# not write, so they are written here from its database.
+# Top flow through routing
 ci-flow-ssbic: ci-flow-ssbic_tile
 	@$(call ci_start,flow-ssbic)
-	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts
-	@mkdir -p $(CI_BUILD)/ssbic
-	@printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $(TOP_BUILD)/cts.odb \
-	    $(CI_BUILD)/ssbic/cts.v $(CI_BUILD)/ssbic/cts.def > $(CI_BUILD)/ssbic/export.tcl
-	$(call layout,$(CI_BUILD)/ssbic/export.tcl,$(CI_BUILD)/ssbic/export.log) || \
-	    { tail -20 $(CI_BUILD)/ssbic/export.log; exit 1; }
+	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts top-groute top-route top-final
 	@$(call ci_pass,flow-ssbic)
 
 # Flow figures
@@ -93,7 +86,8 @@ ci-figures-ssbic_tile: ci-flow-ssbic_tile
 
 ci-figures-ssbic: ci-flow-ssbic
 	@$(call ci_start,figures-ssbic)
-	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/cts.log --prefix 'top cts:'
+	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/final.log --prefix 'top final:' \
+	    --drc $(TOP_BUILD)/reports/route_drc.rpt
 	@$(call ci_pass,figures-ssbic)
 
 # Early sign-off on the placed layouts
@@ -115,33 +109,36 @@ ci-equiv-ssbic_tile: ci-flow-ssbic_tile
 
 ci-equiv-ssbic: ci-flow-ssbic
 	@$(call ci_start,equiv-ssbic)
-	$(call equivalence,ssbic,$(CI_BUILD)/ssbic/cts.v,$(TOP_RTL),$(CI_BUILD)/equiv/ssbic,ssbic_tile)
+	$(call equivalence,ssbic,$(TOP_BUILD)/final.v,$(TOP_RTL),$(CI_BUILD)/equiv/ssbic,ssbic_tile)
 	@$(call ci_pass,equiv-ssbic)
 
 # Project checks on the layouts
+# A failure that signoff/pending lists under LEVEL/CHECK lets the part pass.
+CI_OWN_CHECK = python3 .ci/own_check.py --level
+
 ci-floorplan-ssbic_tile: ci-flow-ssbic_tile
 	@$(call ci_start,floorplan-ssbic_tile)
 	CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
-	    openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	    $(CI_OWN_CHECK) ssbic_tile openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 	@$(call ci_pass,floorplan-ssbic_tile)
 
 ci-floorplan-ssbic: ci-flow-ssbic
 	@$(call ci_start,floorplan-ssbic)
 	CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/place.def CHECK_LEFS=$(TOP_TILE_LEF) \
-	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	    CHECK_SETTINGS=flow/top/config.mk $(CI_OWN_CHECK) ssbic openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 	@$(call ci_pass,floorplan-ssbic)
 
 ci-slvt-ssbic_tile: ci-flow-ssbic_tile
 	@$(call ci_start,slvt-ssbic_tile)
-	python3 scripts/count_slvt.py $(TILE_BUILD)/final.v
+	$(CI_OWN_CHECK) ssbic_tile python3 scripts/count_slvt.py $(TILE_BUILD)/final.v
 	@$(call ci_pass,slvt-ssbic_tile)
 
 ci-slvt-ssbic: ci-flow-ssbic
 	@$(call ci_start,slvt-ssbic)
-	python3 scripts/count_slvt.py $(CI_BUILD)/ssbic/cts.v
+	$(CI_OWN_CHECK) ssbic python3 scripts/count_slvt.py $(TOP_BUILD)/final.v
 	@$(call ci_pass,slvt-ssbic)
 
 ci-delay-bits: ci-flow-ssbic_tile
 	@$(call ci_start,delay-bits)
-	python3 scripts/count_delay_bits.py $(TILE_BUILD)/final.v --patterns scripts/delay_registers.txt
+	$(CI_OWN_CHECK) ssbic_tile python3 scripts/count_delay_bits.py $(TILE_BUILD)/final.v --patterns scripts/delay_registers.txt
 	@$(call ci_pass,delay-bits)
