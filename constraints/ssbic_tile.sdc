@@ -65,9 +65,8 @@ set_output_delay {*}$core -max $output_max $data_out
 set_output_delay {*}$core -min -30 $data_out
 
 # Column select
-# tile_first is tied in the top, so it arrives at the edge. Its path through the exchange
-# multiplexer to west_real_out is then timed without an exception.
-set_input_delay {*}$core -max 0 [get_ports tile_first]
+# tile_first is tied in the top, so it settles long before the edge; 100 ps covers the tie cell's wire.
+set_input_delay {*}$core -max 100 [get_ports tile_first]
 set_input_delay {*}$core -min 0 [get_ports tile_first]
 
 # Scan enable

@@ -110,9 +110,9 @@ Other inputs
      - input delay
      - reason
    * - ``tile_first``
-     - 0 ps, min and max
-     - tied in the top, so it settles at the edge; its path through the exchange multiplexer to
-       ``west_real_out`` is timed without an exception
+     - 100 ps max, 0 ps min
+     - tied in the top, so it settles long before the edge; inside the tile it feeds only register
+       loads and two clock-gate enables
    * - ``scan_en``
      - 338 ps max, 5 ps min
      - static in each mode; the layout times it at the functional clock, and its buffer tree inside
