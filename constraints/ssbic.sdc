@@ -85,9 +85,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # In func the chains carry no function (scan_en is low and the scan outputs are unused, as the
 # interface states), so their ports are not timed against the 709 ps clock. Shift times them.
+# Layout, which times func with scan_en free, keeps their hold checks, so that hold repair also
+# covers the shift paths from the scan inputs.
 if {$mode eq "func"} {
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to [get_ports {scan_out[*]}]
+    set scan_paths [expr {[info exists ::sdc_scan_free] && $::sdc_scan_free ? "-setup" : ""}]
+    set_false_path {*}$scan_paths -from [get_ports {scan_in[*]}]
+    set_false_path {*}$scan_paths -to [get_ports {scan_out[*]}]
 }
 
 # Asynchronous resets
@@ -95,6 +98,7 @@ if {$mode eq "func"} {
 # so that every stage of a synchronizer sees the edge in the same cycle, and has no hold check.
 set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# The ring reset has the same bound, for the same reason.
 set_max_delay 709 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -104,8 +108,15 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # crossing path is bounded to one core period, and hold does not apply between the clocks.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The snapshot crossing back to ring_clk has the same bound.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Constant tile outputs
+# A power sum is never negative, so each tile ties the sign bits of its power-sum outputs (bits 9
+# and 19) low, and its timing view has no arc to them. The history wrap registers that take them
+# from column 3 are constant.
+set_case_analysis 0 [get_pins {g_row[*].g_col[3].u_tile/east_sum_out[9] g_row[*].g_col[3].u_tile/east_sum_out[19]}]
 
 # Layout with scan_en free
 # scan_en is held constant in both modes, but left free it would count as a crossing from clk into
