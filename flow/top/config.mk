@@ -29,17 +29,17 @@ TOP_MAX_FANOUT = 24
 
 # Clock tree
 # The register branch is delayed to the tiles' own pin to flop latency, which the tile's final
-# database gives as 158 ps at the slow corner (154 to 164 ps over its registers).
+# database gives as 162 ps at the slow corner (158 to 167 ps over its registers).
 TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_CLUSTER = 24
-TOP_TILE_LATENCY = 158
+TOP_TILE_LATENCY = 162
 
 # Routing
 TOP_ROUTE_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
-TOP_LAYER_ADJUSTMENT = 0.20
+TOP_LAYER_ADJUSTMENT = 0.10
 
 # Fill
 TOP_FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \

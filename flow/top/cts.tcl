@@ -111,8 +111,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the register branch to the tiles' latency
-# Buffers go in before the branch's first buffer until its registers' mean arrival is within half
-# a buffer of the tiles' clock pins plus the tiles' own pin to flop delay.
+# Buffers go in before the branch's first buffer while each one brings its registers' mean
+# arrival nearer to the tiles' clock pins plus the tiles' own pin to flop delay. One that
+# overshoots by more than it gains is taken out again.
 proc mean_arrival {pins} {
     set times [lmap pin $pins { get_property $pin arrival_max_rise }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
@@ -126,7 +127,7 @@ set target [expr {[mean_arrival $leaf_pins] + $::env(TOP_TILE_LATENCY)}]
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 set head [$block findInst clk_tree_registers]
 set added 0
-while {$target - [mean_arrival $register_clocks] > 8.0 && $added < 40} {
+while {[set early [expr {$target - [mean_arrival $register_clocks]}]] > 0 && $added < 40} {
     set input [[$head findITerm A] getNet]
     set inst [odb::dbInst_create $block $delay_master clk_tree_delay_$added]
     $inst setLocation {*}[$head getLocation]
@@ -139,6 +140,14 @@ while {$target - [mean_arrival $register_clocks] > 8.0 && $added < 40} {
     [$head findITerm A] connect $net
     global_connect
     estimate_parasitics -placement
+    if {[mean_arrival $register_clocks] - $target > $early} {
+        [$head findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        [$head findITerm A] connect $input
+        estimate_parasitics -placement
+        break
+    }
     incr added
 }
 detailed_placement
