@@ -116,6 +116,17 @@ top-tile-views:
 
 $(TOP_STAMPS)/floorplan.sum: | top-tile-views
 
+# Layout picture for the documents, from the final DEF
+HELP_TARGETS += top-picture
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/final.gds
+	@mkdir -p doc/images
+	@PICTURE_LEFS="$(ASAP7_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/final.def \
+	    PICTURE_FILE=$(abspath doc/images/$(TOP)_layout.png) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/scripts/top_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || \
+	    { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+	@grep -h '^picture' $(TOP_LOGS)/picture.log
+
 # Outline check at every accepted size
 top-outlines:
 	$(MAKE) top-place ITERATIONS=2
