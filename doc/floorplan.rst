@@ -10,7 +10,7 @@ columns they feed, the wrap register of each row sits in the middle channel, and
 at the middle of the south edge.
 
 The floorplan script derives every size below from the tile's LEF and from ``ITERATIONS`` when
-it runs, so the numbers here are those of the current tile (61.56 um square). You build the top
+it runs, so the numbers here are those of the current tile (62.1 um square). You build the top
 with ``make top-place`` (``ITERATIONS=2`` or ``3`` for the smaller sizes), and ``make
 top-outlines`` builds all three sizes.
 
@@ -25,13 +25,13 @@ Outline
      - value at 4 iterations
    * - tile
      - read from the tile's LEF
-     - 61.560 x 61.560 um
+     - 62.100 x 62.100 um
    * - tile pitch across
      - tile width plus 9 um, rounded up to 0.432 um (sites and M5 tracks)
-     - 70.848 um (channel 9.288 um)
+     - 71.280 um (channel 9.180 um)
    * - tile pitch upward
      - tile height plus 9 um, rounded up to 0.048 um (M4 tracks)
-     - 70.560 um (channel 9.000 um)
+     - 71.136 um (channel 9.036 um)
    * - side margins
      - 6.048 um west, at least that east
      - 6.048 um
@@ -40,10 +40,10 @@ Outline
      - 20.016 um
    * - north margin
      - at least 4 um, the rest of a whole row
-     - 4.014 um
+     - 4.176 um
    * - core
      - the die less 1.08 um (four rows) on every side
-     - 284.256 x 295.110 um
+     - 285.984 x 297.540 um
 
 The tiles are placed at R0 with their lower left corners on the grid points above, so that the
 tile pins fall on the top's routing tracks and facing pins line up across each channel. Channels
@@ -61,17 +61,17 @@ With fewer rows the array is as wide but shorter, so the south strip grows until
      - aspect
      - south strip (um)
    * - 4
-     - 286.416 x 297.270
-     - 1.038
+     - 288.144 x 299.700
+     - 1.040
      - 20.016
    * - 3
-     - 286.416 x 240.840
-     - 1.189
-     - 34.032
+     - 288.144 x 242.190
+     - 1.190
+     - 33.792
    * - 2
-     - 286.416 x 240.840
-     - 1.189
-     - 104.592
+     - 288.144 x 242.190
+     - 1.190
+     - 104.928
 
 A channel is wide enough for rows of repeaters and the row's clock branch beside 1 um halos
 (1.08 um above and below a tile), and narrow enough that an exchange wire from register to
@@ -84,8 +84,8 @@ South strip and channels
 The south strip holds the input registers beside their pins, the carrier subtraction, the output
 registers, the monitor's per-column squarers under their columns, and the ring node, configuration
 registers and crossings in the middle. At four iterations the top's own logic takes about
-1,860 um2 after placement, a third of the strip. Placement may also use the channels, which is
-where the repeaters of the future wrap go.
+2,650 um2 when routed, 19,900 cells, of which about 6,000 are repeaters and port buffers.
+Placement may also use the channels, which is where the repeaters of the wraps go.
 
 Each row's history wrap register is held in the middle channel beside its row by a placement
 region. Without it, the placer puts the register beside column 0, and the wire from column 3
@@ -146,6 +146,27 @@ Routing layers
 
 Signals use M2 to M7, and the clock M4 to M7. M8 and M9 carry only the power mesh. The tiles use
 M1 to M5 inside, so the top routes over them on M6 and M7, which is where the wraps cross each row.
+
+The global router keeps 10% of every layer's tracks in reserve. With 15% or more it left one or two
+edges over the reduced capacity in the south strip, beside the middle channel under row 0, where
+the strip's logic, the clock root and the pins of the middle channel meet. Real tracks were free
+there, and the detailed router has ended with no violation at every setting tried.
+
+Scan
+----
+
+Besides the 160 tile chains, which the RTL wires straight from ``scan_in`` through each tile to
+``scan_out``, the top has its own chains: eight in the ``clk`` domain on ``scan_in[40 I]`` to
+``[40 I + 7]`` and two in the ``ring_clk`` domain on ``[40 I + 8]`` and ``[40 I + 9]``. Every
+top flop is swapped for a scan flop after the floorplan, except the four flops of the two reset
+synchronizers, which clear asynchronously and which no ASAP7 scan flop can replace. After global
+placement the flops are stitched by location, in bands across the strip, and the layout is then
+placed again for timing. At four iterations the ``clk`` chains hold 310 or 311 flops and the
+``ring_clk`` chains 183 each, under the limit of 400. The stitch script stops the flow if a chain
+would end on a synchronizer's first stage.
+
+``scan_en`` reaches every scan flop and the 16 tiles through a buffer tree, which the fan-out limit
+of 24 in design repair builds.
 
 Power grid
 ----------
@@ -213,5 +234,31 @@ The trunk, the H of every row and one buffer under each tile's clock pin are pla
 script itself, so the tree builder does not buffer them again. The tree builder then builds only
 the register branch and the ring clock's tree. The register branch leaves the root beside the
 trunk, and the script adds delay buffers at its start until its registers' mean arrival equals the
-tiles' clock pins plus 175 ps, the middle of the tiles' window. Once the tile's timing views
-exist, that figure is replaced by the tiles' measured pin to flop latency.
+tiles' clock pins plus the tiles' own pin to flop latency, within half a buffer. That latency is the
+mean that the tile's final database reports at the slow corner, 162 ps (158 to 167 ps over its
+registers), and it is set in the top's flow settings, so you must update it whenever the tile is
+routed again.
+
+.. list-table:: Clock tree of the routed top, slow corner, extracted
+   :header-rows: 1
+
+   * - item
+     - value
+     - limit
+   * - tiles' clock pins
+     - 224 to 242 ps
+     -
+   * - tiles' flops (pins plus 162 ps)
+     - 386 to 404 ps
+     - 150 to 200 ps pin to flop
+   * - top registers
+     - 379 to 392 ps
+     -
+   * - insertion
+     - 404 ps
+     - 650 ps
+   * - skew across the block
+     - 25 ps
+     - 120 ps
+
+The tile figures rest on the tile's own report of its pin to flop latency, not on flat timing.
