@@ -122,7 +122,7 @@ sign-off and the floorplan and scan checks pass at both levels.
    FAIL ssbic_tile:slack:hold: -2.3 ps
    FAIL ssbic_tile:constrained:endpoints: no figure in the summary lines of .../ssbic_tile/logs/final.log
    PASS ssbic_tile:routing:drc: 0
-   equivalence: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0 ...
+   equivalence of ssbic_tile: exit code 0
    FAIL slvt_share: 30.5% of 18595 cells in ssbic_tile (5674 SLVT) (at most 28%)
    PASS delay_bits: 1366 flop bits of delay matching in ssbic_tile
 
