@@ -17,10 +17,15 @@ report_tile_stage global_route
 
 # Repair on global routes
 repair_design
-repair_timing -hold
+# Repair with some slack in hand, because extraction after detailed routing takes some back.
+repair_timing -hold -hold_margin 10
 # Setup repair leaves the tree alone (-skip_last_gasp), so that the port registers keep one
-# latency, and keeps each cell's threshold, so that the SLVT share does not grow.
-repair_timing -setup -skip_vt_swap -skip_last_gasp
+# latency. It still swapped 2,214 cells to SLVT despite -skip_vt_swap (30.5% against the cap of
+# 28%), so SLVT cells are barred while it runs.
+set_dont_use [concat $::env(TILE_DONT_USE) *_ASAP7_75t_SL]
+repair_timing -setup -skip_vt_swap -skip_last_gasp -setup_margin 8
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $::env(TILE_DONT_USE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TILE_BUILD)/reports/congestion_repair.rpt
