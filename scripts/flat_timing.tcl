@@ -13,6 +13,10 @@ proc slack_value {pin kind} {
     return $value
 }
 
+proc picoseconds {value} {
+    return [expr {$value eq "INF" ? "INF" : [format %.1f $value]}]
+}
+
 proc worst {values} {
     set result INF
     foreach value $values {
@@ -132,6 +136,10 @@ for {set first 0} {$first < [llength $runs]} {incr first $jobs} {
         lassign $run mode corner view
         set table [file join $folder "$mode.$corner.$view.txt"]
         set log [file join $folder "$mode.$corner.$view.log"]
+        if {[check_env CHECK_REUSE] eq "1" && [file exists $table]} {
+            puts "Reusing $table"
+            continue
+        }
         file delete $table
         puts "Timing $view view, $mode at $corner (log in $log)"
         set channel [open "|env CHECK_VIEW=$view CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_OUTPUT=$table $executable -no_init -exit $script >& $log" w]
@@ -147,7 +155,9 @@ set setup_worst {}
 set hold_worst {}
 set input_hold_worst {}
 set difference_worst {}
+set port_difference {}
 set unmatched {}
+set model_only 0
 foreach mode $modes {
     foreach corner $corners {
         set tables {}
@@ -190,17 +200,28 @@ foreach mode $modes {
             if {$kind eq "tile" && $flat_min ne "INF"} {
                 lappend input_hold_worst [list $flat_min "$pin, $place"]
             }
+            # Paths from the top's ports count from the mean clock arrival, which the two views find
+            # apart by a constant, so they are compared for information only.
+            set judged [expr {$kind eq "tile" && ![regexp {/scan_in\[\d+\]$} $pin]}]
             if {![dict exists $tables model $name]} {
-                lappend unmatched "$pin ($place)"
+                if {$judged} {
+                    lappend unmatched "$pin ($place)"
+                }
                 continue
             }
-            lassign [dict get $tables model $name] kind pin model_max model_min
+            lassign [dict get $tables model $name] model_kind model_pin model_max model_min
             foreach {flat model what} [list $flat_max $model_max setup $flat_min $model_min hold] {
-                if {($flat eq "INF") != ($model eq "INF")} {
-                    lappend unmatched "$what at $pin ($place): $model in the model, $flat flat"
-                } elseif {$flat ne "INF"} {
-                    lappend difference_worst [list [expr {abs($flat - $model)}] \
-                        [format "%s %s: model %.1f, flat %.1f ps (%s)" $what $pin $model $flat $place]]
+                set item "$what $pin: model [picoseconds $model], flat [picoseconds $flat] ps ($place)"
+                if {$flat eq "INF" && $model eq "INF"} {
+                    continue
+                } elseif {$model eq "INF"} {
+                    lappend unmatched $item
+                } elseif {$flat eq "INF"} {
+                    incr model_only
+                } elseif {$judged} {
+                    lappend difference_worst [list [expr {abs($flat - $model)}] $item]
+                } else {
+                    lappend port_difference [list [expr {abs($flat - $model)}] $item]
                 }
             }
         }
@@ -225,13 +246,27 @@ if {![llength $input_hold_worst]} {
     check_result tile_input_hold [expr {$value >= 0}] \
         [format "worst %.1f ps at %s" $value $place] "not negative at any tile input"
 }
+if {[llength $port_difference]} {
+    lassign [most $port_difference] value place
+    puts [format "Top endpoints and tile scan inputs, not judged: largest difference %.1f ps, %s" $value $place]
+}
+if {$model_only} {
+    puts "$model_only checks at tile inputs are timed in the model alone (the tile view keeps them in every mode)"
+}
 if {![llength $difference_worst]} {
-    check_result model_agreement 0 "no pin was compared"
+    check_result model_agreement 0 "no tile input was compared"
 } else {
     lassign [most $difference_worst] value place
-    set figure [format "%d comparisons, largest %.1f ps, %s" [llength $difference_worst] $value $place]
+    set over 0
+    foreach item $difference_worst {
+        if {[lindex $item 0] > 10} {
+            incr over
+        }
+    }
+    set figure [format "%d comparisons at tile inputs, %d over 10 ps, largest %.1f ps, %s" \
+        [llength $difference_worst] $over $value $place]
     if {[llength $unmatched]} {
-        append figure ", [llength $unmatched] unmatched, first [lindex $unmatched 0]"
+        append figure ", [llength $unmatched] timed flat but not in the model, first [lindex $unmatched 0]"
     }
     check_result model_agreement [expr {$value <= 10 && ![llength $unmatched]}] $figure "within 10 ps"
 }
