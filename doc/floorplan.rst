@@ -162,7 +162,7 @@ top flop is swapped for a scan flop after the floorplan, except the four flops o
 synchronizers, which clear asynchronously and which no ASAP7 scan flop can replace. After global
 placement the flops are stitched by location, in bands across the strip, and the layout is then
 placed again for timing. At four iterations the ``clk`` chains hold 310 or 311 flops and the
-``ring_clk`` chains 183 each, under the limit of 400. The stitch script stops the flow if a chain
+``ring_clk`` chains 183 each, under the limit of 400. The placement script stops the flow if a chain
 would end on a synchronizer's first stage.
 
 ``scan_en`` reaches every scan flop and the 16 tiles through a buffer tree, which the fan-out limit

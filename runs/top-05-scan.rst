@@ -58,5 +58,11 @@ item:
 
 That check counts every flop, and the reset synchronizers cannot be scan flops in this kit, so
 the failure stands until the check leaves them out. It does not show a fault of the layout. No
-chain ends on a synchronizer's first stage. A shift simulation through the top's chains was not
-run here.
+chain ends on a synchronizer's first stage.
+
+The project's scan shift simulation on the routed top's netlist, with the tile's routed netlist in
+every tile, shifted a pattern through all 170 chains:
+
+.. code-block:: text
+
+   PASS scan_shift: 170 chains shift, 183 to 323 flops
