@@ -342,9 +342,9 @@ Two handshakes cross between the clocks, the commit (ring to core) and the snaps
 ring). Each is a toggle handshake: the sender holds its data register stable and inverts a
 request flop, the receiver sees the change through a two-stage synchronizer, takes the data and
 inverts its acknowledge flop, which returns through a two-stage synchronizer. The data registers
-and the request and acknowledge flops have no reset. While both resets are asserted together, the
-receiving side copies the synchronized request into its acknowledge flop, which aligns the two
-sides at power-up. A reset of one side alone therefore never fires, loses or tears a transfer.
+have no reset. The request and acknowledge flops are cleared only while both resets are asserted
+together, which aligns the two sides at power-up and leaves no unknown state behind. A reset of
+one side alone leaves them, so it never fires, loses or tears a transfer.
 
 The ``CORE_RESET`` flag and the ring reset (for the joint-reset rule) each cross through a
 two-stage synchronizer.

@@ -29,6 +29,7 @@ module ssbic #(
 
   logic                     commit_request;
   logic                     commit_acknowledge;
+  logic                     joint_reset;
   logic [9:0]               hold_level;
   logic [39:0]              hold_gain;
   logic [3:0]               hold_bypass;
@@ -121,6 +122,7 @@ module ssbic #(
     .hold_window        (hold_window),
     .hold_enable        (hold_enable),
     .commit_acknowledge (commit_acknowledge),
+    .joint_reset        (joint_reset),
     .commit_word        (commit_word),
     .core_reset_flag    (core_reset_flag),
     .level              (level),
@@ -237,6 +239,7 @@ module ssbic #(
   ssbic_snapshot_sync u_snapshot_sync (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .joint_reset          (joint_reset),
     .total_valid          (total_valid),
     .sample_total         (sample_total),
     .square_total         (square_total),

@@ -13,6 +13,7 @@ module ssbic_commit_sync #(
   input  logic [4:0]               hold_window,
   input  logic                     hold_enable,
   output logic                     commit_acknowledge,
+  output logic                     joint_reset,
   output logic [31:0]              commit_word,
   output logic                     core_reset_flag,
   output logic [9:0]               level,
@@ -53,11 +54,13 @@ module ssbic_commit_sync #(
   assign finish = rst_n && travel_active && travel_count == LAST_ARRIVAL;
 
   // Acknowledge when the settings have reached the last row
-  // Under a joint reset the acknowledge copies the request, which aligns
-  // both sides. A core reset alone leaves it, so a cut commit is applied again.
+  // Only a joint reset clears the acknowledge, and the ring side clears its
+  // request then too. A core reset alone leaves it, so a cut commit is applied again.
+  assign joint_reset = !rst_n && !ring_rst_n_sync;
+
   always_ff @(posedge clk) begin
-    if (!rst_n && !ring_rst_n_sync) begin
-      commit_acknowledge <= request_sync;
+    if (joint_reset) begin
+      commit_acknowledge <= 1'b0;
     end else if (finish) begin
       commit_acknowledge <= ~commit_acknowledge;
     end

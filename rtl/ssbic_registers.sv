@@ -129,9 +129,17 @@ module ssbic_registers (
     end
   end
 
+  // Clear the request only under a joint reset, so a ring reset alone keeps a transfer
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n && !core_rst_n_sync) begin
+      commit_request <= 1'b0;
+    end else if (commit_send) begin
+      commit_request <= ~commit_request;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (commit_send) begin
-      commit_request <= ~commit_request;
       hold_level <= level;
       hold_gain <= gain;
       hold_bypass <= bypass;
@@ -163,8 +171,8 @@ module ssbic_registers (
   );
 
   // Snapshot receiver
-  // Under a joint reset the acknowledge copies the request, which aligns both
-  // sides. A ring reset alone leaves it, so a snapshot on its way is taken later.
+  // Only a joint reset clears the acknowledge, and the core clears its request
+  // then too. A ring reset alone leaves it, so a snapshot on its way is taken later.
   ssbic_sync u_core_reset_sync (
     .clk (ring_clk),
     .d   (core_rst_n),
@@ -181,7 +189,7 @@ module ssbic_registers (
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n && !core_rst_n_sync) begin
-      snapshot_acknowledge <= snapshot_request_sync;
+      snapshot_acknowledge <= 1'b0;
     end else if (snapshot_take) begin
       snapshot_acknowledge <= ~snapshot_acknowledge;
     end

@@ -3,6 +3,7 @@
 module ssbic_snapshot_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        joint_reset,
   input  logic        total_valid,
   input  logic [32:0] sample_total,
   input  logic [40:0] square_total,
@@ -30,9 +31,17 @@ module ssbic_snapshot_sync (
   assign send = total_valid && !held;
   assign lose = total_valid && held;
 
+  // Clear the request only under a joint reset, so a core reset alone keeps a transfer
+  always_ff @(posedge clk) begin
+    if (joint_reset) begin
+      snapshot_request <= 1'b0;
+    end else if (send) begin
+      snapshot_request <= ~snapshot_request;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send) begin
-      snapshot_request <= ~snapshot_request;
       snapshot_sum <= sample_total;
       snapshot_squares <= square_total;
       snapshot_lost <= lost_count;
