@@ -2,7 +2,8 @@ Tile sign-off
 =============
 
 The tile was rebuilt after two changes and then signed off as a whole (``signoff run
-signoff/ssbic_tile.toml --record``, RTL of commit 5910334, flow of commit 7396205). The first whole
+signoff/ssbic_tile.toml --record``, tile RTL of commit b00073c, flow of commit 7396205, the
+block testbench on the top RTL before commit 5910334). The first whole
 run, on the layout of commit bd0b045, failed ``structure`` on the constant sign bits of the power
 sums and ``sdc`` on tile ports that the configuration gave no budget. The configuration now lists
 both, and ``tile_first`` got an input delay of 100 ps in place of a zero-width one.
