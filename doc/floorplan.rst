@@ -84,8 +84,9 @@ South strip and channels
 The south strip holds the input registers beside their pins, the carrier subtraction, the output
 registers, the monitor's per-column squarers under their columns, and the ring node, configuration
 registers and crossings in the middle. At four iterations the top's own logic takes about
-2,650 um2 when routed, 19,900 cells, of which about 6,000 are repeaters and port buffers.
-Placement may also use the channels, which is where the repeaters of the wraps go.
+2,630 um2 when routed, 19,600 cells, of which 7,800 are repeaters, port buffers, clock buffers
+and hold buffers added in layout. Placement may also use the channels, which is where the
+repeaters of the wraps go.
 
 Each row's history wrap register is held in the middle channel beside its row by a placement
 region. Without it, the placer puts the register beside column 0, and the wire from column 3
@@ -246,19 +247,19 @@ routed again.
      - value
      - limit
    * - tiles' clock pins
-     - 224 to 242 ps
+     - 231 to 248 ps
      -
    * - tiles' flops (pins plus 162 ps)
-     - 386 to 404 ps
+     - 393 to 410 ps
      - 150 to 200 ps pin to flop
    * - top registers
-     - 379 to 392 ps
+     - 381 to 395 ps
      -
    * - insertion
-     - 404 ps
+     - 410 ps
      - 650 ps
    * - skew across the block
-     - 25 ps
+     - 29 ps
      - 120 ps
 
 The tile figures rest on the tile's own report of its pin to flop latency, not on flat timing.
