@@ -91,9 +91,13 @@ module ssbic_ring_node (
   end
 
   // Collect write data
+  // Give each byte slot its own enable. Yosys writes a part-select write at a variable offset
+  // back out as a select that starts below bit 0, and Verilator ignores the offset of that form.
   always_ff @(posedge ring_clk) begin
-    if (store) begin
-      write_data[8*data_index[2:0] +: 8] <= receive_data;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (store && data_index[2:0] == 3'(slot)) begin
+        write_data[8*slot +: 8] <= receive_data;
+      end
     end
   end
 
