@@ -2,42 +2,30 @@
 """Flow figures against signoff/pending"""
 
 import argparse
-import fnmatch
 import re
 import sys
 
-# Figures of a stage's summary lines: pending key, pattern, and whether the figure is a slack
+# Figures of a stage's summary lines: name, pattern, and whether the figure is a slack
 STAGE_FIGURES = [
-    ("slack:setup", r"setup WNS (-?[0-9.]+) ps", True),
-    ("slack:hold", r"hold WNS (-?[0-9.]+) ps", True),
-    ("constrained:endpoints", r"unconstrained endpoints (\d+)", False),
-    ("exceptions:unmatched", r"unmatched constraints (\d+)", False),
-    ("grid:unconnected", r"unconnected supply pins (\d+)", False),
+    ("setup_wns", r"setup WNS (-?[0-9.]+) ps", True),
+    ("hold_wns", r"hold WNS (-?[0-9.]+) ps", True),
+    ("unconstrained_endpoints", r"unconstrained endpoints (\d+)", False),
+    ("unmatched_constraints", r"unmatched constraints (\d+)", False),
+    ("unconnected_supply_pins", r"unconnected supply pins (\d+)", False),
 ]
 ROUTED_FIGURES = [
-    ("routing:unrouted", r"unrouted nets (\d+)", False),
+    ("unrouted_nets", r"unrouted nets (\d+)", False),
 ]
 
 
 def read_pending(path):
-    keys = []
+    keys = set()
     with open(path) as handle:
         for line in handle:
             line = line.strip()
             if line and not line.startswith("#"):
-                keys.append(line.split()[0])
+                keys.add(line.split()[0])
     return keys
-
-
-def listed(keys, level, figure):
-    check, item = figure.split(":")
-    for key in keys:
-        parts = key.split(":")
-        if len(parts) < 2 or not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != check:
-            continue
-        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
-            return key
-    return None
 
 
 def main():
@@ -79,10 +67,10 @@ def main():
         if drc_text.strip() and not count:
             print(f"FAIL inputs: {arguments.drc} holds no violation that can be read")
             return 2
-        values.append(("routing:drc", float(count), False))
+        values.append(("router_violations", float(count), False))
 
     for figure, value, is_slack in values:
-        name = f"{arguments.level}:{figure}"
+        name = f"{arguments.level}/{figure}"
         if value is None:
             print(f"FAIL {name}: no figure in the summary lines of {arguments.log}")
             failures += 1
@@ -92,9 +80,8 @@ def main():
         if not missed:
             print(f"PASS {name}: {text}")
             continue
-        key = listed(keys, arguments.level, figure)
-        if key:
-            print(f"OPEN {name}: {text}, listed as {key}")
+        if name in keys:
+            print(f"OPEN {name}: {text}, listed in {arguments.pending}")
         else:
             print(f"FAIL {name}: {text}")
             failures += 1

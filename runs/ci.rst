@@ -88,26 +88,29 @@ router's violations from its report:
      - key in ``signoff/pending``
    * - setup and hold WNS
      - ``setup WNS ... ps``, ``hold WNS ... ps``
-     - ``LEVEL:slack:setup``, ``LEVEL:slack:hold``
+     - ``LEVEL/setup_wns``, ``LEVEL/hold_wns``
    * - unconstrained endpoints
      - ``unconstrained endpoints N``
-     - ``LEVEL:constrained:endpoints``
+     - ``LEVEL/unconstrained_endpoints``
    * - constraints that match nothing
      - ``unmatched constraints N``
-     - ``LEVEL:exceptions:unmatched``
+     - ``LEVEL/unmatched_constraints``
    * - supply pins on no supply net
      - ``unconnected supply pins N``
-     - ``LEVEL:grid:unconnected``
+     - ``LEVEL/unconnected_supply_pins``
    * - unrouted nets
      - ``unrouted nets N``
-     - ``LEVEL:routing:unrouted``
+     - ``LEVEL/unrouted_nets``
    * - router violations
      - ``reports/route_drc.rpt``
-     - ``LEVEL:routing:drc``
+     - ``LEVEL/router_violations``
 
 A figure that the log does not give fails, as does a report that cannot be read. A miss passes
-only where ``signoff/pending`` lists it under its key, with its figure and cause. Failures of the
-project checks pass the same way under ``LEVEL/CHECK`` (``ssbic/scan_flops``).
+only where ``signoff/pending`` lists it under its key, with its figure and cause. The keys have no
+colon, because these are the project's own figures: the whole sign-off times the layout again,
+with its own modes and corners, and a row under one of its checks would stand where it finds
+nothing. Failures of the project checks pass the same way under ``LEVEL/CHECK``
+(``ssbic/scan_flops``).
 
 Result
 ------
