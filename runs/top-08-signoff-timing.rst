@@ -39,36 +39,43 @@ above them. Each pair now has its own.
      - 23.4
      - 4.7
      - 6 of 6
-   * - final layout (adjustment 0.10, 162 ps tile latency)
+   * - adjustment 0.10, 162 ps tile latency
      - 26.3
      - 5.5
      - 6 of 6
+   * - tile's later views, scan_en setup left out in layout
+     - 41.8
+     - 3.7
+     - 6 of 6
 
-The final run (``build/signoff-top-timing``) gives, per mode and corner:
+The last run (``build/signoff-top-timing``) gives, per mode and corner:
 
-.. list-table:: Final slack by corner (ps), func and shift alike for hold
+.. list-table:: Slack of the last run by corner (ps)
    :header-rows: 1
 
    * - corner
      - func setup
      - shift setup
-     - hold
+     - func hold
+     - shift hold
    * - SS
-     - 26.3
-     - 353.4
-     - 26.5
+     - 41.8
+     - 347.1
+     - 29.4
+     - 29.4
    * - TT
-     - 226.3
-     - 476.8
-     - 12.9
+     - 204.4
+     - 473.8
+     - 15.6
+     - 15.6
    * - FF
-     - 271.7
-     - 542.6
-     - 5.5
+     - 254.2
+     - 540.2
+     - 5.2
+     - 3.7
 
-Its clock figures count the top's own registers only: latency 357 ps at SS, skew 14 ps, port
-skew 7 ps and clock slew 25 ps.
+Its clock figures count the top's own registers only: latency 357 ps at SS, skew 12 ps, port
+skew 6 ps and clock slew 25 ps.
 
-These figures rest on the tile views that the top was routed with. The tile flow has written
-new views since, on which the top must be built and timed again. The tiles are timed by their Liberty as given, not flat, so paths inside the tiles and the agreement
+The run read the same tile views that the top was routed with. The tiles are timed by their Liberty as given, not flat, so paths inside the tiles and the agreement
 of the views with flat timing are not judged here. The other sign-off groups were not run.
