@@ -1,0 +1,45 @@
+# Whole sign-off of every level
+
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+OWN_CHECKS := $(BUILD)/checks
+
+HELP_TARGETS += signoff own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+# Build both levels to GDS, then sign off the tile before the top, which needs its verdict
+signoff: own-checks
+	@echo "signoff: tile and top verdicts in $(SIGNOFF_LOGS)"
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(SIGNOFF_LOGS)/ssbic.log
+
+signoff-tile: tile
+	@mkdir -p $(SIGNOFF_LOGS)
+	set -o pipefail; signoff run signoff/ssbic_tile.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic_tile.log | grep -v '^ *note:'
+
+signoff-top: signoff-tile top-gds
+	set -o pipefail; signoff run signoff/ssbic.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic.log | grep -v '^ *note:'
+
+# Run the project's own checks on the final layouts, and count their failures
+own-checks: signoff-top
+	@mkdir -p $(OWN_CHECKS); failed=0; \
+	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
+	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/final.def CHECK_SETTINGS=flow/tile/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
+	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run python3 scripts/count_slvt.py $(TILE_BUILD)/final.v; \
+	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
+	run python3 scripts/count_delay_bits.py $(TILE_BUILD)/synth.v --patterns scripts/delay_registers.txt; \
+	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/final.def CHECK_SPEF=$(TILE_BUILD)/final.spef \
+	    CHECK_SDC=constraints/ssbic_tile.sdc openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run env CHECK_LEVEL=ssbic CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
+	    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
+	    CHECK_SDC=constraints/ssbic.sdc sta -no_init -exit scripts/check_clock_tree.tcl; \
+	run env CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
+	    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
+	    CHECK_TILE_LIB='$(TILE_BUILD)/ssbic_tile_{speed}.lib' CHECK_SDC=constraints/ssbic.sdc \
+	    sta -no_init -exit scripts/flat_timing.tcl; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TILE_BUILD)/final.v --top ssbic_tile; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v --top ssbic; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py rtl/ssbic*.sv; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v; \
+	echo "own-checks: $$failed failed"; test $$failed -eq 0
