@@ -248,7 +248,9 @@ The core clock ``clk`` runs at 709 ps and the ring clock ``ring_clk`` at 10 ns, 
 it. In scan shift both run at 10 ns with ``scan_en`` high. Every flop is scanned, with at most 400
 flops a chain, each chain inside one tile or the top and inside one clock domain, so no lockup
 latches are needed. A tile has 10 chains. The top has 8 chains in the ``clk`` domain and 2 in the
-``ring_clk`` domain. Clock gates take ``scan_en`` on their test input.
+``ring_clk`` domain. Clock gates take ``scan_en`` on their test input. The four flops of the two
+reset synchronizers are not scanned, because they clear asynchronously and the kit has no scan
+flop with an asynchronous clear. Every other flop is on a chain.
 
 The floorplan, the pin order, the clock trees, the power grid and their budgets are derived in the
 floorplan document (:doc:`floorplan`) and the tile budgets in :doc:`tile_budgets`.
