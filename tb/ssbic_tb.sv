@@ -1729,12 +1729,23 @@ module ssbic_tb;
     core_joint_request = 0;
     core_assert_request = 1;
     @(core_tick);
-    s = random_settings(0, 10);
+    s = random_settings(1, 7);
     write_settings(s, 1, c);
     gain.delete();
     gain.push_back(8'(pick(80, 120)));
     gain.push_back(8'h00);
     ring_write(8'h06, gain);
+
+    // Change every other programmer register too; none of it may reach the core
+    gain.delete();
+    gain.push_back(8'(pick(1, 200)));
+    gain.push_back(8'h01);
+    ring_write(ADDR_LEVEL, gain);
+    gain.delete();
+    gain.push_back(8'h0f);
+    gain.push_back(8'd9);
+    gain.push_back(8'h00);
+    ring_write(8'h0c, gain);
     ring_read(ADDR_STATUS, 1, data);
     if (data[0][1:0] != 2'b11) fail($sformatf("STATUS reads %02h with a commit waiting in core reset", data[0]));
     wait_core(160);
@@ -1744,6 +1755,11 @@ module ssbic_tb;
     read_commit_word(word);
     resolve_commit(c, current_word0() + word);
     $display("[%t] resets: commit held over a core reset applied at word %0d", $time, word);
+
+    // Read the monitor after a few windows of the committed length
+    wait_core(4 * 128);
+    ring_read(ADDR_MON_SUM, 8, data);
+    ring_read(ADDR_MON_SQUARES, 8, data);
 
     // A second commit while one waits in reset is queued, not lost
     core_assert_request = 1;
