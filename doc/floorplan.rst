@@ -262,4 +262,6 @@ routed again.
      - 29 ps
      - 120 ps
 
-The tile figures rest on the tile's own report of its pin to flop latency, not on flat timing.
+The tile figures count the tile's own report of its pin to flop latency. Timed flat, with every
+tile by its routed netlist and parasitics, the tree reaches 54,083 flops within 410.5 ps of the
+``clk`` pin with a skew of 30.0 ps, and each tile's flops lie 150.4 to 160.5 ps behind its pin.

@@ -67,3 +67,22 @@ The routed tree puts the tiles' clock pins at 231 to 248 ps and the top's regist
 395 ps, for an insertion of 410 ps and a skew of 29 ps across the block, with the tile's 162 ps
 counted from its pin to its flops. The floorplan and scan check and the scan shift simulation
 gave the same results as in the scan record.
+
+The project's clock tree and flat timing checks were run on this layout, with every tile by the
+tile's routed netlist and parasitics:
+
+.. code-block:: text
+
+   PASS block_insertion: 410.5 ps from the clk pin at most
+   PASS block_skew: 30.0 ps over 54083 flops
+   PASS tile_insertion: 16 tiles, 150.4 to 160.5 ps from their pins, skew at most 9.8 ps
+   PASS flat_setup: worst 2.7 ps (func SS)
+   PASS flat_hold: worst 5.9 ps (func FF)
+   PASS tile_input_hold: worst 10.3 ps at g_row[0].g_col[3].u_tile/raw_in[10], func FF
+   FAIL model_agreement: 65280 comparisons at tile inputs, 774 over 10 ps, largest 51.4 ps, hold g_row[0].g_col[0].u_tile/bypass: model 289.2, flat 340.7 ps (func SS) (within 10 ps)
+
+Flat setup (2.7 ps) is far below the top's own 41.8 ps because it includes the paths inside the
+tiles. The comparisons over 10 ps are all at three kinds of tile input: ``return_in`` (52 to 68
+at each corner in func), the hold of ``bypass`` (14 or 15) and, in shift, ``scan_in`` (160).
+At every other tile input the tile's Liberty views agree with flat timing within 10 ps. The
+differences lie in the tile's timing views rather than in the top's layout, and stay open.
