@@ -84,5 +84,6 @@ tile's routed netlist and parasitics:
 Flat setup (2.7 ps) is far below the top's own 41.8 ps because it includes the paths inside the
 tiles. The comparisons over 10 ps are all at three kinds of tile input: ``return_in`` (52 to 68
 at each corner in func), the hold of ``bypass`` (14 or 15) and, in shift, ``scan_in`` (160).
-At every other tile input the tile's Liberty views agree with flat timing within 10 ps. The
-differences lie in the tile's timing views rather than in the top's layout, and stay open.
+At every other tile input the tile's Liberty views agree with flat timing within 10 ps. Both
+views read the same top netlist and parasitics, so the differences come from the tile's views or
+from where the tile's parasitics join at its pins. They stay open.
