@@ -22,56 +22,57 @@ counted as failed and not run.
 
    * - part
      - runs
-     - fresh (s)
+     - empty cache (s)
      - cached (s)
    * - ``function-ssbic_tile``
      - sign-off of lock, design, bench and mutants (4 cores)
-     - 285
-     - 337
+     - 300
+     - 450
    * - ``function-ssbic``
      - the same for the top
-     - 149
-     - 192
+     - 168
+     - 652
    * - ``flow-ssbic_tile``
      - the tile from synthesis through routing and its final stage, and its LEF and Liberty views
-     - 39
-     - 1
+     - 51
+     - 0
    * - ``flow-ssbic``
      - the top from synthesis through routing and its final stage, on the tile's views
-     - 78
-     - 78
+     - 66
+     - 1
    * - ``figures-ssbic_tile``, ``figures-ssbic``
      - flow figures of the final stage (see below)
-     - 0
-     - 0
+     - 0, 0
+     - 0, 0
    * - ``early-ssbic_tile``, ``early-ssbic``
-     - early sign-off on the placed DEF of each level
-     - 97, 128
-     - 124, 148
+     - early sign-off on the placed DEF of each level (1 core)
+     - 112, 139
+     - 129, 214
    * - ``equiv-ssbic_tile``, ``equiv-ssbic``
      - equivalence of the final netlist with the RTL, the top with its tiles at their pins
-     - 6, 11
-     - 6, 14
+     - 5, 17
+     - 5, 10
    * - ``floorplan-ssbic_tile``, ``floorplan-ssbic``
      - floorplan and scan check on the placed DEF
-     - 2, 2
-     - 2, 2
+     - 2, 4
+     - 2, 5
    * - ``slvt-ssbic_tile``, ``slvt-ssbic``, ``delay-bits``
      - SLVT share of each final netlist, delay-matching bits of the tile
-     - 1, 1, 0
-     - 2, 2, 0
+     - 1, 2, 1
+     - 0, 2, 1
    * - whole run
      - ``.ci/run`` from a fresh clone, with an empty HOME
-     - 286
-     - 337
+     - 301
+     - 653
 
-The fresh column is a run into an empty ``BUILD_ROOT`` on commit ``9c76122``, with the top still
-ending at its clock tree. The cached column is the next run on commit ``cb5d218``, in which the
-tile came from the cache and the top, whose flow had changed, was redone through routing. The
-tile's mutant run sets the length of both. Every part is pinned: the two sign-off runs and the
-layout take 4 threads each, equivalence 2 and the other parts 1, so that CI never uses more than
-15 threads. The whole run stays far inside the 180 minutes that CI is allowed, and inside the 30
-minutes that it aims at.
+The empty-cache column is a run on commit ``4fa3f19`` into an empty ``/var/cache/ssbic/ci-build``.
+Its top mutant run stopped at the first unmutated run, which failed then, so it was short. The
+cached column is a run on commit ``6d01ddb``, in which both layouts came from the cache and the
+top's mutant run judged all 50 mutants. That run now sets the length of CI whether the cache is
+full or empty, because the two flows take under two minutes together and run beside it. Every part
+is pinned: the two sign-off runs and the layout take 4 threads each, equivalence 2 and the other
+parts 1, so that CI never uses more than 15 threads. About 11 minutes is far inside the 180 that
+CI is allowed, and inside the 30 that it aims at.
 
 Flow figures
 ------------
@@ -115,30 +116,58 @@ nothing. Failures of the project checks pass the same way under ``LEVEL/CHECK``
 Result
 ------
 
-On commit ``af3b38c`` CI ends with ``12 passed, 3 failed`` in 5 minutes 22 seconds. Both levels
-route with no router violation, both final netlists are proved equal to the RTL, and the early
-sign-off and the floorplan and scan checks pass at both levels.
+On commit ``6d01ddb`` CI ends with ``13 passed, 2 failed`` in 10 minutes 53 seconds. Both levels
+route with no router violation, both final netlists are proved equal to the RTL, the early
+sign-off passes at both levels, and so do the floorplan and scan, SLVT and delay-matching checks
+but for the misses listed below.
 
 .. code-block:: text
 
-   PASS ssbic_tile:slack:setup: 2.9 ps
-   FAIL ssbic_tile:slack:hold: -2.3 ps
-   FAIL ssbic_tile:constrained:endpoints: no figure in the summary lines of .../ssbic_tile/logs/final.log
-   PASS ssbic_tile:routing:drc: 0
+   OPEN ssbic_tile/setup_wns: -3.1 ps, listed in signoff/pending
+   OPEN ssbic_tile/hold_wns: -3.2 ps, listed in signoff/pending
+   FAIL ssbic_tile/unconstrained_endpoints: no figure in the summary lines of .../ssbic_tile/logs/final.log
+   PASS ssbic_tile/router_violations: 0
    equivalence of ssbic_tile: exit code 0
-   FAIL slvt_share: 30.5% of 18595 cells in ssbic_tile (5674 SLVT) (at most 28%)
+   PASS slvt_share: 21.3% of 18688 cells in ssbic_tile (3982 SLVT)
    PASS delay_bits: 1366 flop bits of delay matching in ssbic_tile
+   PASS ssbic/setup_wns: 31.7 ps
+   PASS ssbic/hold_wns: 5.9 ps
+   PASS slvt_share: 9.2% of 19569 cells in ssbic (1803 SLVT)
 
-The three failures are these:
+The two failures are ``figures-ssbic_tile`` and ``figures-ssbic``: neither final stage prints its
+unconstrained endpoints, unmatched constraints, unconnected supply pins or unrouted nets yet, and
+CI cannot pass a figure that it cannot read.
 
-* ``figures-ssbic_tile`` and ``figures-ssbic``: neither final stage prints its unconstrained
-  endpoints, unmatched constraints, unconnected supply pins or unrouted nets yet. The tile's hold
-  WNS is -2.3 ps. The top's slack and router figures pass (setup 16.8 ps, hold 5.9 ps, no router
-  violation).
-* ``slvt-ssbic_tile``: 30.5% of the routed tile's cells are SLVT, against at most 28%.
+The mutant runs catch these shares:
 
-The tile's hold and SLVT figures came with the constraints of ``af3b38c``. On ``cb5d218`` the
-same tile had passed both:
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants
+     - control mutants
+     - survivors
+   * - ``ssbic_tile``
+     - 30 of 30
+     - 10 of 20 (at least 14)
+     - 10, all in the clock-gate enables ``stage_load`` (``rtl/ssbic_tile.sv`` lines 72 and 96)
+   * - ``ssbic``
+     - 30 of 30
+     - 19 of 20
+     - ``commit_send`` stuck at 1 as the load condition of the hold registers
+       (``rtl/ssbic_registers.sv`` line 142)
+
+Until commit ``96fc835`` the top's mutant run could judge no mutant, because its unmutated
+workload run failed on the RTL as the mutant check reads it (12,364 of 14,255 valid output words
+wrong). The ring node's data bytes are now written through constant part-selects, and that run
+passes.
+
+``signoff/pending`` lists what CI lets pass: the tile's control mutants, the tile's final-stage
+slack (-3.1 ps setup on ``clean_out[1]``, -3.2 ps hold on ``west_real_out[24]``, where the tile's
+whole sign-off meets both by 7.2 ps), and the top's 4 reset synchronizer flops that have no scan
+twin.
+
+The tile's figures moved with the constraints and repair settings of the last commits:
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +187,15 @@ same tile had passed both:
      - -2.3
      - 30.5%
      - 74.6%
-
-``signoff/pending`` lists the misses that CI lets pass: the tile's 10 surviving control mutants
-(50% caught against 70%), the top's mutant run, whose workload run fails on the RTL as the mutant
-check reads it (slot 621, lane 31: 131 where 130 is expected), and the top's 4 reset synchronizer
-flops that have no scan twin.
+   * - ``6d01ddb``
+     - -3.1
+     - -3.2
+     - 21.3%
+     - 74.4%
 
 The equivalence check was seen to fail (exit code 1) on a copy of the routed tile's netlist in
-which one AND cell was made an OR, and the flow figures fail on a log that lacks them, as above.
+which one AND cell was made an OR. The flow figures fail on a log that lacks them, as above, and
+counted 3,498 violations in the report of a trial route of the tile on M2 and M3 alone.
 
 Not run
 -------
