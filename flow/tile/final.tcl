@@ -23,6 +23,10 @@ report_tile_latency final
 report_clock_skew -setup > $::env(TILE_BUILD)/reports/final.skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TILE_BUILD)/reports/final.electrical.rpt
 
+# Count what must be zero
+source $flow/../scripts/final_figures.tcl
+report_final_figures "tile final:" $::env(TILE_SDC)
+
 # Save
 write_verilog $::env(TILE_BUILD)/final.v
 write_def $::env(TILE_BUILD)/final.def
