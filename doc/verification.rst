@@ -179,9 +179,9 @@ Results
 
 On the RTL as first landed, all 12 runs pass and take about 20 s together on the 15-core machine,
 with ``FIGURE samples_per_cycle 32.00``. Every test also passes in the four-state simulator from a
-random two-state start of the design (one seed each, one to four minutes a run). From an unknown (X) start in four-state simulation no commit is ever
-applied, because the request and acknowledge flops of the crossings have no reset and stay
-unknown, so those runs must start from a two-state state.
+random two-state start of the design (one seed each, one to four minutes a run). The request and acknowledge flops of the crossings are cleared by the joint reset, so a
+four-state start also leaves no unknown control output after reset (the project's four-state
+check).
 
 Each check was seen to fail once on a deliberately wrong copy of the testbench: a Hilbert tap of
 79 instead of 78 (every run fails on the data), an ID of 0x5D (ring run), a window one word
@@ -194,8 +194,16 @@ Not covered
   commit transfer, about 99 words, which the ``commits`` run uses.
 * ``MON_LOST`` saturating at 255 and ``MON_COUNT`` wrapping at 256, which need several hundred
   windows.
-* Whether a core reset in the last cycles of a commit transfer also applies the commit a second
-  time after the reset. The second application would show only in the ``STATUS.CORE_RESET`` bit,
-  and the first only in output words that the reset discards, so the testbench cannot tell the
-  two apart.
+* That a commit cut by a core reset before its acknowledge is loaded again after the reset, as
+  the interface specifies. Its first loading shows only in output words that the reset discards,
+  so the testbench checks only the second.
 * Iteration counts other than 4, because the testbench does not override parameters.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 96fc835. The last two RTL changes before it came from reports: the
+four-state check found the handshake toggles unknown after reset (commit 5910334), and the
+mutant check's reading of the ring node lost every written byte but the first (commit 96fc835).
+Coverage is checked in CI from this point on. A later RTL change needs a reason from a report, a
+review or a failing test.

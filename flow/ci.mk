@@ -3,7 +3,7 @@
 CI_BUILD := $(BUILD)/ci
 CI_RESULTS := $(CI_BUILD)/results
 CI_SIGNOFF := $(CI_BUILD)/signoff
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Threads
 # Five parts run at once: the two sign-off runs and the layout at 4 threads each, and two small

@@ -46,7 +46,7 @@ merged GDS with its timing groups passing; its whole sign-off run and flat timin
 [runs/](runs/). The design is not signed off. Open items, each with its figure, are listed in
 [signoff/pending](signoff/pending).
 
-RTL freeze has not been declared.
+The RTL is frozen at commit 96fc835 (see doc/verification.rst); coverage runs in CI from there on.
 
 ## Building and testing
 
