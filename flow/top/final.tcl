@@ -30,3 +30,7 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(TOP_BUILD)/final.s
 report_top_tree final
 report_top_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TOP_BUILD)/reports/final.electrical.rpt
+
+# Count what must be zero
+source [file join $here .. scripts final_figures.tcl]
+report_final_figures "top final:" $::env(TOP_SDC)
