@@ -188,6 +188,18 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - 2,634
      - 19,569
      - 0f065c3
+   * - top-10-signoff
+     - top
+     - whole block sign-off, crossings listed, open only on the tile's level
+     - sign-off
+     - 41.8
+     - 0
+     - 3.7
+     - 0
+     - 0
+     - 2,634
+     - 19,569
+     - RTL 96fc835, layout 0ae79a3
    * - ci
      - tile and top
      - make ci checks both levels at full size

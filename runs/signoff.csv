@@ -1,4 +1,22 @@
 name,figure,value
+ssbic,bench_cycles,13419
+ssbic,bench_samples_per_cycle,32
+ssbic,bench_traffic_end_ns,10206.1
+ssbic,bench_traffic_start_ns,692
+ssbic,cell_area_um2,2633.96
+ssbic,core_area_um2,85091.7
+ssbic,die_area_um2,86356.8
+ssbic,excepted_endpoints,1084
+ssbic,exceptions,12
+ssbic,hold_slack_ns,0.00372
+ssbic,max_delays_ns,0.709
+ssbic,period_ns,0.709
+ssbic,power_mw,320.492
+ssbic,setup_slack_ns,0.041764
+ssbic,synth_cells,11738
+ssbic,throughput_gsps,45.134
+ssbic,timed_endpoints,25988
+ssbic,wire_length_um,422709
 ssbic_tile,bench_cycles,13419
 ssbic_tile,bench_samples_per_cycle,32
 ssbic_tile,bench_traffic_end_ns,10206.1

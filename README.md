@@ -16,37 +16,41 @@ in [doc/interface.rst](doc/interface.rst), and the floorplan and clocking are de
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records are in [runs/](runs/).
-"Tile" figures are from the routed tile of commit 7396205, "block" figures from the routed top.
+Figures come from the runs named in the last column, whose records are in [runs/](runs/) and
+whose table is [runs/README.rst](runs/README.rst). Tile figures are from the routed tile of the
+flow of commit 7396205 and the RTL of commit b00073c. Block figures are from the routed top of
+commit 0ae79a3 on the frozen RTL of commit 96fc835.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, setup | 709 ps, 21 ps uncertainty, 5% OCV | tile +7.2 ps; block own paths +26.3 ps | runs/tile-05, runs/top-08 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +7.2 ps; block own paths +5.5 ps | runs/tile-05, runs/top-08 |
-| throughput | 45.1 GSa/s | 32 samples per cycle at 709 ps: 45.1 GSa/s | tile sign-off bench figure |
-| SLVT share per partition | at most 28% | tile 21.3%, top 8.5% | runs/tile-05, runs/top-07 |
-| tile utilization at start | 68% | 67.9% at floorplan, 74.4% routed | runs/tile-04, runs/tile-05 |
-| block aspect, channels | at most 1.2, at most 10 um | 1.04; 9.3 um across, 9.0 um upward | runs/top-01, doc/floorplan.rst |
+| core clock at SS 0.63 V 100 C, setup | 709 ps, 21 ps uncertainty, 5% OCV | tile +7.2 ps, block +41.8 ps | runs/tile-05, runs/top-10 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +7.2 ps, block +3.7 ps | runs/tile-05, runs/top-10 |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-10 |
+| SLVT share per partition | at most 28% | tile 21.3%, top 9.2% | runs/tile-05, runs/ci |
+| tile utilization at start | 68% | 67.9% at floorplan (74.4% routed) | runs/tile-04, runs/tile-05 |
+| block aspect and channels | at most 1.2, at most 10 um | 1.04, channels 9.3 um and 9.0 um | runs/top-10, doc/floorplan.rst |
 | aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19 | runs/top-01 |
-| scan chains | at most 400 flops, inside a tile or the top | tile 10 chains of 322 to 323; top 10 chains, longest 311 | runs/tile-02, runs/top-05 |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 12.8 ps; block 29 ps | tile sign-off, runs/top-09 |
-| insertion delay | tile pin to flop 150 to 200 ps; block at most 650 ps | tile alone 157 to 166 ps at SS; in the block 143.5 to 154.7 ps (miss); block 410 ps | runs/tile-05, doc/checks.rst, runs/top-09 |
-| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.44% (sign-off); top 1.6% (flow estimate) | runs/tile-04, runs/top-02 |
-| delay-matching flops | under 1,500 bits a tile | 1,366 | scripts/count_delay_bits.py |
-| size | about 300,000 placed cells | 16 x 18,688 + 19,569 = 318,577 | runs/tile-05, runs/top-09 |
+| scan chains | at most 400 flops, inside a tile or the top | tile 10 chains of 322 to 323, top 10 chains of at most 311 | runs/tile-02, runs/top-05 |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 12.8 ps, block 30.0 ps | runs/tile-04, own clock tree check |
+| insertion delay | tile pin to flop 150 to 200 ps, block at most 650 ps | 150.4 to 160.5 ps in every tile instance, block 410.5 ps | own clock tree check on the top of commit 0ae79a3 |
+| static IR drop | 3% a rail, 1% in the tile and 2% in the top | tile 0.44%, top 1.65% | runs/tile-04, runs/top-10 |
+| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/ci |
+| tile-to-tile slack, models against flat timing | within 10 ps | 774 of 65,280 tile-input comparisons over 10 ps, up to 51 ps (miss) | runs/top-10 |
+| size | about 300,000 placed cells | 16 x 18,688 + 19,569 = 318,577 | runs/tile-05, runs/top-10 |
 
-The top holds about 12,000 synthesized cells of its own against the planned 26,000. Nothing was
-added to reach the estimate.
+The top holds 11,738 synthesized cells of its own against the planned 26,000. Nothing was added
+to reach the estimate.
 
 ## Status
 
-The tile signs off as `SIGNOFF OPEN`: every check passes but the control mutants, whose ten
-survivors are clock-gate enables that no port can show (signoff/pending). The top is routed to a
-merged GDS with its timing groups passing; its whole sign-off run and flat timing are in
-[runs/](runs/). The design is not signed off. Open items, each with its figure, are listed in
-[signoff/pending](signoff/pending).
+The tile signs off as `SIGNOFF OPEN`. Every check passes but the control mutants, whose ten
+survivors are clock-gate enables that no port can show. The block's whole run passed 27 checks and
+failed `crossings`, since listed and passing, and `levels`, which follows the tile's verdict. The
+design is not signed off. Every open item stands in [signoff/pending](signoff/pending) with its
+figure.
 
-The RTL is frozen at commit 96fc835 (see doc/verification.rst); coverage runs in CI from there on.
+The RTL is frozen at commit 96fc835 (see doc/verification.rst), and coverage runs in CI from there
+on.
 
 ## Building and testing
 
