@@ -35,7 +35,8 @@ commit 0ae79a3 on the frozen RTL of commit 96fc835.
 | insertion delay | tile pin to flop 150 to 200 ps, block at most 650 ps | 150.4 to 160.5 ps in every tile instance, block 410.5 ps | own clock tree check on the top of commit 0ae79a3 |
 | static IR drop | 3% a rail, 1% in the tile and 2% in the top | tile 0.44%, top 1.65% | runs/tile-04, runs/top-10 |
 | delay-matching flops | under 1,500 bits a tile | 1,366 | runs/ci |
-| tile-to-tile slack, models against flat timing | within 10 ps | 774 of 65,280 tile-input comparisons over 10 ps, up to 51 ps (miss) | runs/top-10 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.7 ps, hold +5.9 ps, tile-input hold at least +10.3 ps | own flat timing check on the top of commit 0ae79a3 |
+| tile-to-tile slack, models against flat timing | within 10 ps | 774 of 65,280 tile-input comparisons over 10 ps, up to 51.4 ps (miss) | runs/top-10 |
 | size | about 300,000 placed cells | 16 x 18,688 + 19,569 = 318,577 | runs/tile-05, runs/top-10 |
 
 The top holds 11,738 synthesized cells of its own against the planned 26,000. Nothing was added
