@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from pending import read_pending
+
 # Figures of a stage's summary lines: name, pattern, and whether the figure is a slack
 STAGE_FIGURES = [
     ("setup_wns", r"setup WNS (-?[0-9.]+) ps", True),
@@ -16,16 +18,6 @@ STAGE_FIGURES = [
 ROUTED_FIGURES = [
     ("unrouted_nets", r"unrouted nets (\d+)", False),
 ]
-
-
-def read_pending(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def main():

@@ -6,17 +6,9 @@ import re
 import subprocess
 import sys
 
+from pending import read_pending
+
 RESULT = re.compile(r"^(PASS|FAIL|NOT RUN) ([A-Za-z0-9_]+):")
-
-
-def read_pending(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def main():
