@@ -67,3 +67,9 @@ against = "mean"
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 45.1
+
+# outline at RTL freeze: 4 x 4 square tiles at 68% starting utilization (62.1 um), channels of
+# 10 um at most, the south strip and margins; 290.6 x 302.6 um with the channels at their limit
+[[goal]]
+figure = "die_area_um2"
+max = 88000

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: square at 68% starting utilization, 62.1 um a side, with 1% in hand
+[[goal]]
+figure = "die_area_um2"
+max = 3900
