@@ -208,6 +208,106 @@ differ:
   G and ``west_sum_out`` from P directly, without the extra register. This path is one cycle across
   the whole row, with repeaters in the channels, and is the longest top-level path.
 
+Tile ports, cycle by cycle
+--------------------------
+
+This section states what every tile output carries in every cycle, valid or not, so that a tile
+can be tested alone at its ports. Edges are the rising edges of ``clk``. A register's content
+"after edge ``t``" is what it holds from edge ``t`` to edge ``t + 1``.
+
+*Input and control registers.* At every edge the input register takes ``raw_in``, ``clean_in``
+and ``gain``, the flag register ``b0`` takes ``bypass``, and the reset register takes ``rst_n``.
+The flags ``b1`` to ``b13`` form a shift register behind ``b0``, so ``bs`` is the flag of the word
+in stage ``s`` (``b13`` is the flag of the word before the one in stage 12). At an edge at which
+the reset register holds 0, that is at the edge after one that sampled ``rst_n`` low, all
+fourteen flags are cleared instead of shifted. Only the flags are reset. The data registers have
+no reset, keep loading during a reset, and are unknown after power-up until a word has reached
+them.
+
+*Load rule.* The registers of stage ``s``, for ``s`` from 1 to 12, load at an edge unless both
+``b(s-1)`` and ``bs`` are set just before that edge, that is unless both the word arriving and the
+word held are bypassed. Otherwise they keep their content. When ``scan_en`` is high, every stage
+loads at every edge. The input register, the flags, the ``raw`` delay, ``clean_out`` and
+``return_out`` load at every edge.
+
+.. list-table:: Tile registers and what each loads, by stage
+   :header-rows: 1
+
+   * - stage
+     - loads (when its load rule allows)
+   * - 1
+     - ``clean`` and ``gain`` of the input register, as the product in carry-save form
+   * - 2 (G)
+     - ``re = sat(rnd(clean * gain, 7))`` of the product held in stage 1, for local lanes 0 to 7
+   * - 3
+     - G
+   * - 4
+     - the window: ``west_real_in`` sample ``j`` as local lane ``j - 7``, stage 3 as lanes 0 to 7,
+       ``east_real_in`` sample ``j`` as lane ``8 + j``, all taken at the same edge
+   * - 5
+     - the Hilbert sum of the window held in stage 4, in carry-save form, and the window's lanes 0
+       to 7
+   * - 6
+     - ``im`` of lanes 0 to 7 (the formula of *Function* on the window that stage 5 holds), and
+       ``re`` of lanes 0 to 7 from stage 5
+   * - 7
+     - ``re^2 + im^2`` of stage 6, in carry-save form
+   * - 8 (P)
+     - ``p = sat(rnd(re^2 + im^2, 6))`` of the sum held in stage 7, 9 bits unsigned
+   * - 9
+     - P
+   * - 10
+     - the power window: ``west_sum_in`` samples 0 and 1 as local lanes -2 and -1, stage 9 as
+       lanes 0 to 7, ``east_sum_in`` samples 0 and 1 as lanes 8 and 9, bits 8 to 0 of each sample
+   * - 11
+     - the low-pass sum of the window held in stage 10, in carry-save form
+   * - 12
+     - ``est`` of lanes 0 to 7 (the formula of *Function* on the window that stage 11 holds), 9
+       bits unsigned
+
+A carry-save register holds a function of what it loaded, so a model may keep the loaded values
+in its place and compute the sum when the next stage loads.
+
+The two west exchange registers follow the load rule of another stage. In a tile with
+``tile_first`` low, the real-part register loads G's lanes 0 to 6 under the rule of stage 3, and
+the power-sum register loads P's lanes 0 and 1 under the rule of stage 9. With ``tile_first``
+high, the real-part register loads ``re`` of the product in stage 1 (what G loads at the same
+edge) under the rule of stage 2, and the power-sum register loads ``p`` of the sum in stage 7
+(what P loads at the same edge) under the rule of stage 8.
+
+.. list-table:: Tile outputs in every cycle
+   :header-rows: 1
+
+   * - output
+     - after edge ``t`` it carries
+   * - ``raw_out``
+     - ``raw_in`` sampled at edge ``t - 13``
+   * - ``clean_out``
+     - for the word whose ``raw`` the delay line holds in stage 12 just before edge ``t``:
+       that ``raw`` if ``b12`` or ``b13`` is set just before edge ``t``, else
+       ``sat(raw - est)`` with ``est`` from stage 12
+   * - ``return_out``
+     - ``return_in`` sampled at edge ``t``
+   * - ``east_real_out`` sample ``j``
+     - stage 3, lane ``j + 1``
+   * - ``west_real_out`` sample ``j``
+     - the west real-part register, lane ``j``
+   * - ``east_sum_out`` sample ``j``
+     - stage 9, lane ``6 + j``, with bit 9 zero
+   * - ``west_sum_out`` sample ``j``
+     - the west power-sum register, lane ``j``, with bit 9 zero
+   * - ``scan_out``
+     - zero in the RTL; the chains are stitched in the layout
+
+So during a bypass the exchange outputs and the stage registers hold the last word that their
+stage loaded, and they move again at the first edge at which the arriving word is not bypassed.
+``clean_out`` carries ``raw`` for every bypassed word and for the first word after the bypass
+clears, and for that word the estimate path has already loaded the new word's neighbours, so the
+first word whose estimate is used reads only registers loaded after the bypass. After a reset the
+flags are clear, every stage loads, and the outputs keep following the table. After power-up an
+output is known once every register on its path has loaded, which takes at most 14 edges with
+the load rule allowing every load.
+
 Top
 ---
 
