@@ -25,14 +25,18 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Drivers and loads
-set driver ""
-foreach flavor {R L SL} {
-    if {[llength [get_lib_cells -quiet */BUFx4_ASAP7_75t_$flavor]]} {
-        set driver BUFx4_ASAP7_75t_$flavor
-        break
+# Timing views are written without the driving cell, which would otherwise count into every arc
+# of the view. The flow sets sdc_views for that session only.
+if {![info exists ::sdc_views] || !$::sdc_views} {
+    set driver ""
+    foreach flavor {R L SL} {
+        if {[llength [get_lib_cells -quiet */BUFx4_ASAP7_75t_$flavor]]} {
+            set driver BUFx4_ASAP7_75t_$flavor
+            break
+        }
     }
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell $driver -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Hold the scan enable per mode
