@@ -10,10 +10,11 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | grep -m1 '^$(SYNT
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | grep -m1 '^$(LAYOUT_TOOL) ')
 
 # Synthesis
-# $(call synthesize,LOG) runs tools/synth_block.tcl on the SYNTH_* variables of the environment:
-# SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_LIBS, SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_BLACKBOXES,
-# SYNTH_NETLIST and SYNTH_REPORTS.
-SYNTH_SCRIPT := $(TOOLS_DIR)/synth_block.tcl
+# $(call synthesize,LOG) runs tools/synth.tcl on the SYNTH_* variables of the environment:
+# SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_LIBS, SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_NETLIST and
+# SYNTH_REPORTS, and for a level with hardened blocks SYNTH_BLACKBOXES, SYNTH_BLOCK_LIBERTY and
+# SYNTH_PARAMETERS.
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 
 # Layout

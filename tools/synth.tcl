@@ -1,32 +1,31 @@
-# Top synthesis
+# Synthesis
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    if {$default eq ""} { error "synth_top.tcl: $name is not set" }
+    if {$default eq ""} { error "synth.tcl: $name is not set" }
     return $default
 }
 
-set iterations [setting SYNTH_ITERATIONS 4]
+set top [setting SYNTH_TOP]
 set netlist [setting SYNTH_NETLIST]
 set reports [setting SYNTH_REPORTS]
 file mkdir $reports
-puts "synthesis of ssbic at ITERATIONS=$iterations into $netlist"
+puts "synthesis of $top into $netlist"
 
 # Read libraries and layers
-set_thread_count [setting SYNTH_THREADS 4]
+set_thread_count [setting SYNTH_THREADS 8]
 read_liberty [setting SYNTH_LIBS]
 foreach lef [setting SYNTH_LEFS none] {
     if {$lef ne "none"} { read_lef $lef }
 }
 set_dont_use [setting SYNTH_DONT_USE]
 
-# Read the tile's slow view last, once the tile flow has written it
-set tile_liberty [setting SYNTH_TILE_LIBERTY none]
-if {$tile_liberty ne "none"} {
-    puts "tile timing from $tile_liberty"
-    read_liberty $tile_liberty
-} else {
-    puts "no tile timing view yet: paths at the tile pins take the black-box guesses"
+# Read the timing views of hardened blocks, once their flow has written them
+foreach view [setting SYNTH_BLOCK_LIBERTY none] {
+    if {$view ne "none"} {
+        puts "block timing from $view"
+        read_liberty $view
+    }
 }
 
 # Keep every register of the source
@@ -36,9 +35,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design with the tile as a black box
-read_rtl -top ssbic -parameter ITERATIONS=$iterations -blackbox ssbic_tile -ignore_assertions \
-    {*}[setting SYNTH_SOURCES]
+# Read the design
+set options [list -top $top -ignore_assertions]
+foreach module [setting SYNTH_BLACKBOXES none] {
+    if {$module ne "none"} { lappend options -blackbox $module }
+}
+foreach parameter [setting SYNTH_PARAMETERS none] {
+    if {$parameter ne "none"} { lappend options -parameter $parameter }
+}
+read_rtl {*}$options {*}[setting SYNTH_SOURCES]
 
 # Read constraints
 # The functional mode is built, with scan_en free as in the layout flow.
@@ -60,4 +65,4 @@ report_cell_usage -flat > $reports/cells.txt
 report_estimate -path_count 4 > $reports/estimate.txt
 report_checks -path_count 20 > $reports/paths.txt
 report_results
-puts "synthesis of ssbic done"
+puts "synthesis of $top done"
