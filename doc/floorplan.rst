@@ -159,8 +159,7 @@ Scan
 Besides the 160 tile chains, which the RTL wires straight from ``scan_in`` through each tile to
 ``scan_out``, the top has its own chains: eight in the ``clk`` domain on ``scan_in[40 I]`` to
 ``[40 I + 7]`` and two in the ``ring_clk`` domain on ``[40 I + 8]`` and ``[40 I + 9]``. Every
-top flop is swapped for a scan flop after the floorplan, except the four flops of the two reset
-synchronizers, which clear asynchronously and which no ASAP7 scan flop can replace. After global
+top flop is swapped for a scan flop after the floorplan, the reset synchronizers' included. After global
 placement the flops are stitched by location, in bands across the strip, and the layout is then
 placed again for timing. At four iterations the ``clk`` chains hold 310 or 311 flops and the
 ``ring_clk`` chains 183 each, under the limit of 400. The placement script stops the flow if a chain

@@ -102,14 +102,14 @@ word appear together.
 Reset and word numbering
 ------------------------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. Once
-``rst_n`` has risen, the core leaves reset at the second rising edge of ``clk``. The word on
+``rst_n`` is sampled on ``clk`` by a two-stage synchronizer of plain flops, so both its
+assertion and its release reach the core at the second rising edge of ``clk`` after the change.
+Once ``rst_n`` has risen, the core leaves reset at the second rising edge of ``clk``. The word on
 ``in_data`` at the third rising edge is word 0, and every later edge takes the next word. Words
 sampled while the core is in reset, including the first two edges after ``rst_n`` rises, are
 taken as zeros with ``in_valid`` low, so no transfer is accepted while the core is in reset.
 
-``ring_rst_n`` is asserted asynchronously and released through a two-stage synchronizer into
-``ring_clk`` in the same way.
+``ring_rst_n`` is sampled on ``ring_clk`` by a two-stage synchronizer in the same way.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

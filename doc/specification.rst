@@ -328,8 +328,9 @@ The top holds these units, all in the core clock domain unless stated:
   snapshot.
 * Ring node and configuration registers, in the ``ring_clk`` domain, with the commit and snapshot
   crossings.
-* Reset synchronizers for ``rst_n`` and ``ring_rst_n``. All other registers take synchronous
-  resets, because the ASAP7 scan flops have no asynchronous reset. Datapath registers have no
+* Reset synchronizers for ``rst_n`` and ``ring_rst_n``, two plain flops each. Every register
+  takes a synchronous reset, because the ASAP7 scan flops have no asynchronous reset, so an
+  asynchronous assertion would gain nothing. Datapath registers have no
   reset: a word with ``in_valid`` low, and every word while the core is in reset, enters as zeros,
   so the pipeline flushes to a known state.
 
@@ -348,9 +349,8 @@ The core clock ``clk`` runs at 709 ps and the ring clock ``ring_clk`` at 10 ns, 
 it. In scan shift both run at 10 ns with ``scan_en`` high. Every flop is scanned, with at most 400
 flops a chain, each chain inside one tile or the top and inside one clock domain, so no lockup
 latches are needed. A tile has 10 chains. The top has 8 chains in the ``clk`` domain and 2 in the
-``ring_clk`` domain. Clock gates take ``scan_en`` on their test input. The four flops of the two
-reset synchronizers are not scanned, because they clear asynchronously and the kit has no scan
-flop with an asynchronous clear. Every other flop is on a chain.
+``ring_clk`` domain. Clock gates take ``scan_en`` on their test input. Every flop is on a chain, the
+reset synchronizers' included, and no chain ends on a synchronizer's first stage.
 
 The floorplan, the pin order, the clock trees, the power grid and their budgets are derived in the
 floorplan document (:doc:`floorplan`) and the tile budgets in :doc:`tile_budgets`.

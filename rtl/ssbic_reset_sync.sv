@@ -8,15 +8,12 @@ module ssbic_reset_sync (
 
   logic first_stage;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      first_stage <= 1'b0;
-      rst_n <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      rst_n <= first_stage;
-    end
+  // Sample the reset on the clock
+  // Every register that the reset reaches clears synchronously, so assertion through the two
+  // stages costs nothing, and plain flops take scan like any other.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n_async;
+    rst_n <= first_stage;
   end
 
 endmodule
