@@ -4,8 +4,7 @@
 ITERATIONS ?= 4
 
 # Cells never used
-# The reset synchronizers assert asynchronously, so the top keeps the kit's flop with clear.
-TOP_DONT_USE = $(filter-out DFFASRHQN*,$(ASAP7_DONT_USE))
+TOP_DONT_USE = $(ASAP7_DONT_USE)
 
 # Synthesis
 TOP_LEAK_PRICE = 0.1
@@ -17,8 +16,6 @@ TOP_HALO_X = 1.0
 TOP_HALO_Y = 1.08
 
 # Scan
-# The reset synchronizers' flops clear asynchronously and stay out of the chains.
-TOP_SCAN_EXCLUDE = u_core_reset_sync* u_ring_reset_sync*
 TOP_CORE_CHAINS = 8
 TOP_RING_CHAINS = 2
 TOP_CHAIN_MAX = 400

@@ -56,10 +56,8 @@ tapcell -distance $::env(TOP_TAP_DISTANCE) -tapcell_master $tap_cell -endcap_mas
 source [file join $here pdn.tcl]
 
 # Swap the flops for scan flops
-# The reset synchronizers clear asynchronously, and no scan flop can, so they stay plain and
-# out of the chains.
 source [file join $here .. scripts scan_swap.tcl]
-scan_swap -enable scan_en -exclude $::env(TOP_SCAN_EXCLUDE)
+scan_swap -enable scan_en
 
 write_db $::env(TOP_BUILD)/floorplan.odb
 report_top_stage floorplan

@@ -14,30 +14,26 @@ global_placement -density $::env(TOP_PLACE_DENSITY)
 
 # Stitch the top's own chains by location
 # The stitch takes every register of its clock, so the tiles, whose chains are wired in the RTL,
-# and the reset synchronizers' flops, which have no scan twin, are taken off the clock while it
-# runs and put back after.
+# are taken off the clock while it runs and put back after. Every flop of the top is a scan flop
+# by now, the reset synchronizers' included.
 source [file join $here .. scripts scan_stitch.tcl]
 set block [ord::get_db_block]
-set unscanned {}
+set detached {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set clock_pin [$inst findITerm clk]
-    } elseif {[string match DFF* [$master getName]] && [$inst findITerm SI] eq "NULL"} {
-        set clock_pin [$inst findITerm CLK]
-    } else {
-        continue
+        lappend detached $clock_pin [$clock_pin getNet]
+        $clock_pin disconnect
+    } elseif {[string match DFF* [$master getName]]} {
+        error "place.tcl: [$inst getName] is a flop without scan"
     }
-    lappend unscanned $clock_pin [$clock_pin getNet]
-    $clock_pin disconnect
 }
-set tiles [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] ssbic_tile]]
-set first [expr {10 * $tiles}]
+set first [expr {10 * [llength $detached] / 2}]
 scan_stitch -clock clk -chains $::env(TOP_CORE_CHAINS) -first $first -max_flops $::env(TOP_CHAIN_MAX)
 scan_stitch -clock ring_clk -chains $::env(TOP_RING_CHAINS) -first [expr {$first + $::env(TOP_CORE_CHAINS)}] \
     -max_flops $::env(TOP_CHAIN_MAX)
-foreach {clock_pin net} $unscanned { $clock_pin connect $net }
-puts "top scan: [expr {[llength $unscanned] / 2 - $tiles}] reset synchronizer flops left out of the chains"
+foreach {clock_pin net} $detached { $clock_pin connect $net }
 
 # Check that no chain ends on a synchronizer's first stage
 for {set chain $first} {$chain < $first + $::env(TOP_CORE_CHAINS) + $::env(TOP_RING_CHAINS)} {incr chain} {
