@@ -8,9 +8,13 @@ import sys
 from pending import read_pending
 
 # Figures of a stage's summary lines: name, pattern, and whether the figure is a slack
-STAGE_FIGURES = [
+TIMING_FIGURES = [
     ("setup_wns", r"setup WNS (-?[0-9.]+) ps", True),
     ("hold_wns", r"hold WNS (-?[0-9.]+) ps", True),
+    ("slew_violations", r"slew violations (\d+)", False),
+    ("capacitance_violations", r"capacitance violations (\d+)", False),
+]
+STAGE_FIGURES = [
     ("unconstrained_endpoints", r"unconstrained endpoints (\d+)", False),
     ("unmatched_constraints", r"unmatched constraints (\d+)", False),
     ("unconnected_supply_pins", r"unconnected supply pins (\d+)", False),
@@ -25,6 +29,8 @@ def main():
     parser.add_argument("--level", required=True, help="sign-off name, ssbic_tile or ssbic")
     parser.add_argument("--log", required=True, help="log of the last stage")
     parser.add_argument("--prefix", required=True, help="start of that stage's summary lines")
+    parser.add_argument("--timing", required=True,
+                        help="final timing log, one line a corner and mode, of which the worst counts")
     parser.add_argument("--drc", help="the router's violation report, for a routed level")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
@@ -33,6 +39,8 @@ def main():
         keys = read_pending(arguments.pending)
         with open(arguments.log) as handle:
             lines = [line.strip() for line in handle if line.startswith(arguments.prefix)]
+        with open(arguments.timing) as handle:
+            timing_lines = [line.strip() for line in handle if " timing " in line]
         figures = STAGE_FIGURES + (ROUTED_FIGURES if arguments.drc else [])
         drc_text = None
         if arguments.drc:
@@ -45,8 +53,22 @@ def main():
     print(f"{arguments.level}: {len(lines)} summary lines '{arguments.prefix}' in {arguments.log}")
     failures = 0
 
-    # Read each figure from the last line that gives it
+    print(f"{arguments.level}: {len(timing_lines)} corner and mode lines in {arguments.timing}")
+    if len(timing_lines) != 6:
+        print(f"FAIL inputs: {arguments.timing} should give SS, TT and FF in both modes")
+        return 2
+
+    # Read the worst of each timing figure over the corners and modes
     values = []
+    for figure, pattern, is_slack in TIMING_FIGURES:
+        found = [re.search(pattern, line) for line in timing_lines]
+        if not all(found):
+            values.append((figure, None, is_slack))
+            continue
+        numbers = [float(match.group(1)) for match in found]
+        values.append((figure, min(numbers) if is_slack else max(numbers), is_slack))
+
+    # Read each stage figure from the last line that gives it
     for figure, pattern, is_slack in figures:
         found = [re.search(pattern, line) for line in lines]
         found = [match for match in found if match]
@@ -64,7 +86,7 @@ def main():
     for figure, value, is_slack in values:
         name = f"{arguments.level}/{figure}"
         if value is None:
-            print(f"FAIL {name}: no figure in the summary lines of {arguments.log}")
+            print(f"FAIL {name}: no figure in the summary lines")
             failures += 1
             continue
         text = f"{value:.1f} ps" if is_slack else f"{value:.0f}"

@@ -68,26 +68,28 @@ ci-function-ssbic_tile ci-function-ssbic: ci-function-%:
 # Tile flow through routing, and its views for the top
 ci-flow-ssbic_tile:
 	@$(call ci_start,flow-ssbic_tile)
-	$(MAKE) --no-print-directory -j 1 tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+	$(MAKE) --no-print-directory -j 1 tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
+	    tile-timing tile-views
 	@$(call ci_pass,flow-ssbic_tile)
 
 # Top flow through routing
 ci-flow-ssbic: ci-flow-ssbic_tile
 	@$(call ci_start,flow-ssbic)
-	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts top-groute top-route top-final
+	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final \
+	    top-timing
 	@$(call ci_pass,flow-ssbic)
 
 # Flow figures
 ci-figures-ssbic_tile: ci-flow-ssbic_tile
 	@$(call ci_start,figures-ssbic_tile)
 	python3 .ci/flow_figures.py --level ssbic_tile --log $(TILE_LOGS)/final.log --prefix 'tile final:' \
-	    --drc $(TILE_BUILD)/reports/route_drc.rpt
+	    --timing $(TILE_LOGS)/timing.log --drc $(TILE_BUILD)/reports/eco_drc.rpt
 	@$(call ci_pass,figures-ssbic_tile)
 
 ci-figures-ssbic: ci-flow-ssbic
 	@$(call ci_start,figures-ssbic)
 	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/final.log --prefix 'top final:' \
-	    --drc $(TOP_BUILD)/reports/route_drc.rpt
+	    --timing $(TOP_LOGS)/timing.log --drc $(TOP_BUILD)/reports/eco_drc.rpt
 	@$(call ci_pass,figures-ssbic)
 
 # Early sign-off on the placed layouts

@@ -39,16 +39,20 @@ TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC
     TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
     TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
 
-HELP_TARGETS += tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-views tile-clean tile-script
+HELP_TARGETS += tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds \
+    tile-views tile-clean tile-script
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds tile-views \
+    tile-clean tile-script
 
-tile: tile-gds tile-views
+tile: tile-gds tile-views tile-timing
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/eco.odb
 tile-final: $(TILE_BUILD)/final.odb
+tile-timing: $(TILE_LOGS)/timing.log
 tile-gds: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_BUILD)/ssbic_tile.lef $(foreach corner,slow typical fast,$(TILE_BUILD)/ssbic_tile_$(corner).lib)
 
@@ -90,7 +94,37 @@ $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl
 $(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
-$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,flow/tile/final.tcl))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb,flow/tile/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
+
+# Final timing
+# Each corner and mode is timed in a session of its own, in parallel.
+# $(call final_timing,LABEL,BUILD,LEFS,SDC,SLOW LIBS,TYPICAL LIBS,FAST LIBS)
+TIMING_SESSIONS := SS:func SS:shift TT:func TT:shift FF:func FF:shift
+
+define final_timing
+	@echo "final timing of $(1): log in $(2)/logs/timing.log"
+	@mkdir -p $(2)/logs/timing
+	@echo $(TIMING_SESSIONS) | tr ' ' '\n' | xargs -P $(TOOL_THREADS) -I{} sh -c \
+	    'session={}; corner=$${session%:*}; mode=$${session#*:}; \
+	    env TIMING_LABEL=$(1) TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_LEFS="$(3)" \
+	    TIMING_DEF=$(2)/final.def TIMING_SPEF=$(2)/final.spef TIMING_SDC=$(4) TIMING_REPORTS=$(2)/reports/timing \
+	    TIMING_LIBS_SS="$(5)" TIMING_LIBS_TT="$(6)" TIMING_LIBS_FF="$(7)" \
+	    openroad -no_init -no_splash -threads 1 -exit flow/scripts/final_timing.tcl \
+	    > $(2)/logs/timing/$$corner.$$mode.log 2>&1'
+	@rm -f $(2)/logs/timing.log; for session in $(TIMING_SESSIONS); do \
+	    log=$(2)/logs/timing/$${session%:*}.$${session#*:}.log; \
+	    grep -h "^$(1) timing " $$log >> $(2)/logs/timing.log || \
+	        { tail -5 $$log; echo "final timing: no figures in $$log"; exit 1; }; \
+	done
+	@cat $(2)/logs/timing.log
+endef
+
+$(TILE_STAMPS)/timing.sum: FORCE | $(TILE_BUILD)/final.odb
+	$(call stamp,$@,$(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef flow/scripts/final_timing.tcl $(TILE_SDC),)
+
+$(TILE_LOGS)/timing.log: $(TILE_STAMPS)/timing.sum
+	$(call final_timing,tile,$(TILE_BUILD),$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
 
 # GDS
 # The stream merge reads the cells' LEFs relative to the DEF, so the technology file is made for

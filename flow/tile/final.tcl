@@ -2,7 +2,8 @@
 
 set flow [file dirname [info script]]
 source $flow/open.tcl
-read_db $::env(TILE_BUILD)/route.odb
+source $flow/../scripts/extraction.tcl
+read_db $::env(TILE_BUILD)/eco.odb
 set ::clock_tree_built 1
 read_tile_constraints
 set_propagated_clock [all_clocks]
@@ -12,11 +13,9 @@ filler_placement $::env(TILE_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Extract and time
-# The kit has one set of rules. The SPEF is read back for each corner, because extraction alone
-# annotates only one of them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TILE_BUILD)/final.spef
+# Extract, then read the constraints again on the parasitics
+extract_layout $::env(TILE_BUILD)/final.spef $corners
+read_tile_constraints
 foreach corner $corners { read_spef -corner $corner $::env(TILE_BUILD)/final.spef }
 report_tile_stage final
 report_tile_latency final

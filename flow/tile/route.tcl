@@ -21,8 +21,8 @@ repair_design
 repair_timing -hold -hold_margin 10
 # Setup repair leaves the tree alone (-skip_last_gasp), so that the port registers keep one
 # latency. It still swapped 2,214 cells to SLVT despite -skip_vt_swap (30.5% against the cap of
-# 28%), so SLVT cells are barred while it runs.
-set_dont_use [concat $::env(TILE_DONT_USE) *_ASAP7_75t_SL]
+# 28%), so SLVT cells are barred while it runs, and the kit's own bars are set again after.
+set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -skip_vt_swap -skip_last_gasp -setup_margin 8
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(TILE_DONT_USE)

@@ -1,0 +1,99 @@
+# ECO repair on a routed database
+
+# Collect the figures that the ECO must bring to zero or above
+proc eco_figures {} {
+    set figures [dict create setup [worst_slack -max] tns [total_negative_slack -max] hold [worst_slack -min]]
+    foreach check {max_slew max_capacitance} {
+        with_output_to_variable text { report_check_types -$check -violators }
+        dict set figures $check [regexp -all {\(VIOLATED\)} $text]
+    }
+    return $figures
+}
+
+proc eco_report {prefix label figures} {
+    puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
+        $prefix $label [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] \
+        [dict get $figures max_slew] [dict get $figures max_capacitance]]
+}
+
+# Record each cell's master and place, and each net's pins
+proc eco_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return [list $cells $nets]
+}
+
+# Repair on the extracted layout, legalize the changed cells and route the changed nets again
+# Unchanged cells are locked while the placer legalizes, so that only new and resized cells move.
+# The router's violations go to ECO_DRC_REPORT, which is the routing stage's report
+# (ROUTE_DRC_REPORT) when nothing needs repair.
+proc eco_repair {prefix spef corners setup_margin hold_margin layers} {
+    set block [ord::get_db_block]
+    extract_layout $spef $corners
+    set before [eco_figures]
+    eco_report $prefix before $before
+    if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+        [dict get $before max_slew] == 0 && [dict get $before max_capacitance] == 0} {
+        puts "$prefix: nothing to repair"
+        eco_report $prefix after $before
+        file copy -force $::env(ROUTE_DRC_REPORT) $::env(ECO_DRC_REPORT)
+        return
+    }
+
+    lassign [eco_snapshot $block] cells nets
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend changed $name
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Remove the wires of every net whose pins changed or whose cells moved
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            dict set moved $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        set touched [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne $pins}]
+        foreach pin $pins { if {[dict exists $moved [lindex $pin 0]]} { set touched 1 } }
+        if {$touched} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "$prefix: [llength $changed] cells added or resized, [dict size $moved] moved, $rerouted nets to route again"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+        -output_drc $::env(ECO_DRC_REPORT)
+    extract_layout $spef $corners
+    eco_report $prefix after [eco_figures]
+}

@@ -1,0 +1,20 @@
+# Tile ECO
+
+set flow [file dirname [info script]]
+source $flow/open.tcl
+source $flow/../scripts/extraction.tcl
+source $flow/../scripts/eco_repair.tcl
+read_db $::env(TILE_BUILD)/route.odb
+set ::clock_tree_built 1
+read_tile_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(TILE_DONT_USE)
+set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LAYERS)
+
+# Repair the last violations on the routed tile
+# The margins cover the gap between this session's timing and sign-off's.
+set ::env(ROUTE_DRC_REPORT) $::env(TILE_BUILD)/reports/route_drc.rpt
+set ::env(ECO_DRC_REPORT) $::env(TILE_BUILD)/reports/eco_drc.rpt
+eco_repair "tile eco" $::env(TILE_BUILD)/eco.spef $corners 2 2 [split $::env(TILE_ROUTE_LAYERS) -]
+report_tile_stage eco
+write_db $::env(TILE_BUILD)/eco.odb
