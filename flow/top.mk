@@ -35,9 +35,10 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_CORE_CHAINS=$(TOP_CORE_CHAINS) TOP_RING_CHAINS=$(TOP_RING_CHAINS) \
     TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
-HELP_TARGETS += top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds \
+HELP_TARGETS += top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
     top-outlines top-clean top-script
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-outlines top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
+    top-outlines top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -45,7 +46,9 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
+top-timing: $(TOP_LOGS)/timing.log
 top-gds: $(TOP_BUILD)/final.gds
 
 # Synthesis
@@ -87,7 +90,19 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,flow/top/final.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
+
+# Final timing, with the tiles by their views of each corner
+TOP_TILE_LIB_TYPICAL ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_typical.lib)
+
+$(TOP_STAMPS)/timing.sum: FORCE | $(TOP_BUILD)/final.odb
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/scripts/final_timing.tcl $(TOP_SDC) \
+	    $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST),)
+
+$(TOP_LOGS)/timing.log: $(TOP_STAMPS)/timing.sum
+	$(call final_timing,top,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),$(TOP_SDC),$(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW),\
+	    $(ASAP7_LIBS_TT) $(TOP_TILE_LIB_TYPICAL),$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST))
 
 # GDS, merged with the tile's
 # The stream merge reads the LEFs relative to the DEF, so the technology file is made for the
@@ -115,14 +130,14 @@ top-tile-views:
 
 $(TOP_STAMPS)/floorplan.sum: | top-tile-views
 
-# Layout picture for the documents, from the final DEF
+# Layout picture for the documents, from the merged GDS
 HELP_TARGETS += top-picture
 .PHONY: top-picture
 top-picture: $(TOP_BUILD)/final.gds
 	@mkdir -p doc/images
-	@PICTURE_LEFS="$(ASAP7_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/final.def \
-	    PICTURE_FILE=$(abspath doc/images/$(TOP)_layout.png) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/scripts/top_picture.tcl > $(TOP_LOGS)/picture.log 2>&1 || \
+	@PICTURE_GDS=$(TOP_BUILD)/final.gds PICTURE_DEF=$(TOP_BUILD)/final.def \
+	    PICTURE_FILE=$(abspath doc/images/$(TOP)_layout.png) \
+	    $(PYTHON_EXE) flow/scripts/top_picture.py > $(TOP_LOGS)/picture.log 2>&1 || \
 	    { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@grep -h '^picture' $(TOP_LOGS)/picture.log
 

@@ -2,8 +2,9 @@
 
 set here [file dirname [info script]]
 source [file join $here open.tcl]
+source [file join $here .. scripts extraction.tcl]
 
-read_db $::env(TOP_BUILD)/route.odb
+read_db $::env(TOP_BUILD)/eco.odb
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -17,15 +18,13 @@ check_placement -verbose
 check_antennas -report_file $::env(TOP_BUILD)/reports/antenna.rpt
 
 # Save
-# The DEF and the database are written before extraction, which drops the router's patches.
 write_verilog $::env(TOP_BUILD)/final.v
 write_def $::env(TOP_BUILD)/final.def
 write_db $::env(TOP_BUILD)/final.odb
 
-# Extract and time
-# The kit has one set of rules, so the SPEF is read back for each corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/final.spef
+# Extract, then read the constraints again on the parasitics
+extract_layout $::env(TOP_BUILD)/final.spef {slow fast}
+read_top_constraints
 foreach corner {slow fast} { read_spef -corner $corner $::env(TOP_BUILD)/final.spef }
 report_top_tree final
 report_top_stage final

@@ -1,0 +1,20 @@
+# Top ECO
+
+set here [file dirname [info script]]
+source [file join $here open.tcl]
+source [file join $here .. scripts extraction.tcl]
+source [file join $here .. scripts eco_repair.tcl]
+read_db $::env(TOP_BUILD)/route.odb
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+# Repair the last violations on the routed top
+# The margins cover the gap between this session's timing and sign-off's.
+set ::env(ROUTE_DRC_REPORT) $::env(TOP_BUILD)/reports/route_drc.rpt
+set ::env(ECO_DRC_REPORT) $::env(TOP_BUILD)/reports/eco_drc.rpt
+eco_repair "top eco" $::env(TOP_BUILD)/eco.spef {slow fast} 2 2 [split $::env(TOP_ROUTE_LAYERS) -]
+report_top_stage eco
+write_db $::env(TOP_BUILD)/eco.odb
