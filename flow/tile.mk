@@ -97,6 +97,22 @@ $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
 $(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb,flow/tile/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
+# Final extraction, from the DEF
+# $(call final_extraction,BUILD,LEFS)
+define final_extraction
+	@echo "final extraction of $(1): log in $(1)/logs/extraction.log"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1)/final.def EXTRACT_SPEF=$(1)/final.spef.part \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/scripts/final_extraction.tcl \
+	    > $(1)/logs/extraction.log 2>&1 || { tail -20 $(1)/logs/extraction.log; exit 1; }
+	@mv $(1)/final.spef.part $(1)/final.spef
+endef
+
+$(TILE_STAMPS)/extraction.sum: FORCE | $(TILE_BUILD)/final.odb
+	$(call stamp,$@,$(TILE_BUILD)/final.def flow/scripts/final_extraction.tcl flow/scripts/extraction.tcl,)
+
+$(TILE_BUILD)/final.spef: $(TILE_STAMPS)/extraction.sum
+	$(call final_extraction,$(TILE_BUILD),$(ASAP7_LEFS))
+
 # Final timing
 # Each corner and mode is timed in a session of its own, in parallel.
 # $(call final_timing,LABEL,BUILD,LEFS,SDC,SLOW LIBS,TYPICAL LIBS,FAST LIBS)
@@ -120,7 +136,7 @@ define final_timing
 	@cat $(2)/logs/timing.log
 endef
 
-$(TILE_STAMPS)/timing.sum: FORCE | $(TILE_BUILD)/final.odb
+$(TILE_STAMPS)/timing.sum: FORCE | $(TILE_BUILD)/final.spef
 	$(call stamp,$@,$(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef flow/scripts/final_timing.tcl $(TILE_SDC),)
 
 $(TILE_LOGS)/timing.log: $(TILE_STAMPS)/timing.sum
@@ -145,7 +161,7 @@ $(TILE_BUILD)/final.gds: $(TILE_STAMPS)/gds.sum
 
 # Views
 # Each corner's timing view is written in a session that loads that corner alone.
-$(TILE_STAMPS)/views.sum: FORCE | $(TILE_BUILD)/final.odb
+$(TILE_STAMPS)/views.sum: FORCE | $(TILE_BUILD)/final.spef
 	$(call stamp,$@,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/tile/abstract.tcl $(TILE_COMMON),$(TILE_LAYOUT_WORDS))
 
 $(TILE_BUILD)/ssbic_tile.lef: $(TILE_STAMPS)/views.sum

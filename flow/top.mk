@@ -93,10 +93,17 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
+# Final extraction, from the DEF
+$(TOP_STAMPS)/extraction.sum: FORCE | $(TOP_BUILD)/final.odb
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_TILE_LEF) flow/scripts/final_extraction.tcl flow/scripts/extraction.tcl,)
+
+$(TOP_BUILD)/final.spef: $(TOP_STAMPS)/extraction.sum
+	$(call final_extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF))
+
 # Final timing, with the tiles by their views of each corner
 TOP_TILE_LIB_TYPICAL ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_typical.lib)
 
-$(TOP_STAMPS)/timing.sum: FORCE | $(TOP_BUILD)/final.odb
+$(TOP_STAMPS)/timing.sum: FORCE | $(TOP_BUILD)/final.spef
 	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/scripts/final_timing.tcl $(TOP_SDC) \
 	    $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST),)
 

@@ -14,9 +14,11 @@ global_connect
 check_placement -verbose
 
 # Extract, then read the constraints again on the parasitics
-extract_layout $::env(TILE_BUILD)/final.spef $corners
+# This extraction serves the stage's own report; the views and the final timing read the SPEF
+# that the final extraction writes from the DEF.
+extract_layout $::env(TILE_BUILD)/final_layout.spef $corners
 read_tile_constraints
-foreach corner $corners { read_spef -corner $corner $::env(TILE_BUILD)/final.spef }
+foreach corner $corners { read_spef -corner $corner $::env(TILE_BUILD)/final_layout.spef }
 report_tile_stage final
 report_tile_latency final
 report_clock_skew -setup > $::env(TILE_BUILD)/reports/final.skew.rpt

@@ -23,9 +23,11 @@ write_def $::env(TOP_BUILD)/final.def
 write_db $::env(TOP_BUILD)/final.odb
 
 # Extract, then read the constraints again on the parasitics
-extract_layout $::env(TOP_BUILD)/final.spef {slow fast}
+# This extraction serves the stage's own report; the views and the final timing read the SPEF
+# that the final extraction writes from the DEF.
+extract_layout $::env(TOP_BUILD)/final_layout.spef {slow fast}
 read_top_constraints
-foreach corner {slow fast} { read_spef -corner $corner $::env(TOP_BUILD)/final.spef }
+foreach corner {slow fast} { read_spef -corner $corner $::env(TOP_BUILD)/final_layout.spef }
 report_top_tree final
 report_top_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TOP_BUILD)/reports/final.electrical.rpt
