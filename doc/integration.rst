@@ -1,49 +1,315 @@
 Integration notes
 =================
 
-``ssbic`` is delivered as one hard block with its own power grid up to M9. You place one block per
-wavelength between the ADC interface block and the equalizer, with the south edge facing both.
+``ssbic`` is delivered as one hard block, 288.144 um wide and 299.700 um high at four iterations,
+with its own power grid up to M9. You place one block per wavelength between the ADC interface
+block and the equalizer, with the south edge facing both. Samples enter and leave at the south
+edge, the scan chains leave at the west and east edges, and nothing enters from the north.
 
-Placement and pins
-------------------
+Figures marked *(estimate)* rest on a Liberty view or on the assumed bump grid. Every figure comes
+from the final databases of the routed top of commit 0ae79a3 and the routed tile of commit
+7396205, and the timing figures without that mark were timed flat, with both levels' routed
+netlists and extracted parasitics. Measure them again whenever either level is routed again.
 
-Every sample pin lies on the south edge, in the lane order of the ADC interface block: each lane's
-8 input bits stand beside its 10 output bits, and lanes ``8 g`` to ``8 g + 7`` lie under tile
-column ``g``. The ring, clock and reset pins are also on the south edge, with ``clk`` at its
-middle. The scan pins are on the west and east edges beside the rows they serve. Route the
-sample buses straight south. The pin order is written by the floorplan script and listed in the
-floorplan document (:doc:`floorplan`).
+Outline and pins
+----------------
 
-Signal routing inside the block uses M1 to M7. M8 and M9 carry the power mesh, and the block
-expects its supply from the bump grid stated in the floorplan document.
+.. list-table:: Pins by edge
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M5
+     - ``in_data``, ``out_data`` (576 pins), and in the middle channel ``clk``, the resets,
+       ``scan_en``, ``in_valid``, ``out_valid``, ``ring_id`` and the ring pins (29 pins)
+   * - west
+     - M4
+     - 85 scan chains: those of tile columns 0 and 1 beside their rows, and five top chains
+       beside the south strip
+   * - east
+     - M4
+     - 85 scan chains: those of tile columns 2 and 3 beside their rows, and five top chains
+   * - north
+     -
+     - none
 
-Drive ``clk`` at 1.41 GHz from the chip's core clock tree and ``ring_clk`` at 100 MHz from the
-ring's clock. The two are asynchronous. Assert both ``rst_n`` and ``ring_rst_n`` together at
-power-up for at least the lengths that the interface document gives, with both clocks running.
+The sample pins are in the ADC interface block's lane order, lane 0 at the west. Lane ``i`` lies
+under tile column ``i / 8`` and its 18 pins stand side by side, first ``in_data[8i]`` to
+``[8i+7]``, then ``out_data[10i]`` to ``[10i+9]``, at a pitch of about 0.43 um on M5 tracks. They
+run from x = 6.252 um to 281.772 um. The middle channel holds ``clk`` at x = 144.012 um, with the
+other control pins from 141.564 um to 148.428 um (floorplan document, *Pins*). Route the sample
+buses straight south.
 
-The port budgets assume that the ADC interface block launches ``in_data`` with at most 284 ps of
-delay after the mean clock arrival at the block's input registers and that the equalizer
-captures ``out_data`` with 319 ps left of the period.
+The pin order file lists every signal pin with its edge, its place along the edge, direction,
+layer, centre (x and y in um from the block's lower left corner) and lane. You build it with
+``make views``, as ``build/views/ssbic/ssbic_pins.csv``. Its columns are ``edge``, ``order``,
+``pin``, ``direction``, ``layer``, ``x_um``, ``y_um`` and ``lane``. Pins are listed edge by edge
+(south, east, north, west), from west to east on the south and north edges and from south to north
+on the west and east edges. ``lane`` is the sample lane (0 to 31) of an ``in_data`` or
+``out_data`` bit and empty for every other pin. The script that writes the file stops with an
+error when a pin lies on no single edge, when a sample pin is off the south edge, or when the
+south edge is out of lane order, so a file that exists matches the layout. Check your floorplan
+against it. The tile's file (``build/views/ssbic_tile/ssbic_tile_pins.csv``) gives every sample
+and exchange bit its lane in the tile's own numbering, from -7 to 14.
 
-Start-up sequence
------------------
+Power
+-----
 
-1. Release both resets. Leave ``in_valid`` low until the core is out of reset.
-2. Enable the monitor with a window of your choice and commit.
-3. Read ``MON_SUM`` and ``MON_SQUARES`` once ``MON_COUNT`` has moved, and compute the carrier
-   level and the gains.
-4. Write ``LEVEL``, ``GAIN0`` to ``GAIN3`` and ``BYPASS``, then write ``COMMIT``, in one frame
-   if you like.
-5. Poll ``STATUS`` until ``COMMIT_BUSY`` clears, and read ``COMMIT_WORD`` to learn the first word
-   with the new settings.
+``VDD`` and ``VSS`` are pins on M9, vertical straps 1.6 um wide, each rail at a pitch of 5.6 um
+over the whole height. The grid assumes a bump grid of 16 um square bumps on M9 in a checkerboard
+at 25 um, VDD and VSS alternating along every row and column, so that each rail's bumps stand on a
+50 um square grid. The first VDD bump is centred at (19, 10) um from the block's lower left corner,
+so one row of bumps lies over the south strip. On that grid the top's share of the static drop is
+1.60% on VDD and 1.50% on VSS *(estimate)*, against its 2% of the 3% limit (floorplan document,
+*Power grid*). If your bumps differ, the drop must be analysed again.
+
+M8 and M9 carry only the power mesh, and the block obstructs every layer from M1 to M9 over its
+whole outline, so route nothing across it.
+
+Clocks
+------
+
+Drive ``clk`` at 709 ps (1.41 GHz) from the chip's core clock tree, and ``ring_clk`` at 10 ns from
+the ring's clock. The two are asynchronous. Inside, ``clk`` feeds an H-tree from the middle of the
+south edge to the sixteen tiles, and the top's own registers hang on a branch delayed to match the
+tiles' latency.
+
+.. list-table:: Insertion delay of ``clk`` from the pin to the flops
+   :header-rows: 1
+
+   * - corner
+     - all 54,083 flops, flat
+     - skew, flat
+     - tile pin to flop, flat
+     - clock tree path of the Liberty view
+   * - SS
+     - 380.5 to 410.5 ps
+     - 30.0 ps
+     - 150.4 to 160.5 ps
+     - 336.5 to 381.0 ps *(estimate)*
+   * - TT
+     - 273.1 to 313.9 ps
+     - 40.8 ps
+     - 105.5 to 119.5 ps
+     - 243.6 to 293.1 ps *(estimate)*
+   * - FF
+     - 213.4 to 260.3 ps
+     - 46.9 ps
+     - 80.4 to 97.1 ps
+     - 191.6 to 243.9 ps *(estimate)*
+
+The flat figures are late arrivals with the constraints' 5% derate, one corner a session
+(``scripts/check_clock_tree.tcl``). The block's limit is 650 ps of insertion and 120 ps of skew. The
+Liberty figures are the minimum and maximum clock tree path of the ``clk`` pin at a sharp edge,
+which a clock tree tool takes as the block's insertion delay. The skew grows towards FF because
+the top's delayed branch is matched to the tiles' latency at SS.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the top's own registers, among them those
+that launch and capture the ports, and not from the clock pin. Balance your tree so that the ADC
+interface block's launching registers and the equalizer's capturing registers are clocked at that
+time, that is, so that the block's ``clk`` pin leads them by the arrival below.
+
+.. list-table:: Mean clock arrival at the top's registers, after the clock pin
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 361.0 ps *(estimate)*
+     - 259.7 ps *(estimate)*
+     - 203.6 ps *(estimate)*
+   * - ``ring_clk``
+     - 83.4 ps *(estimate)*
+     - 60.1 ps *(estimate)*
+     - 47.4 ps *(estimate)*
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (max, min)
+     - what you must meet
+   * - ``in_data``, ``in_valid``
+     - ``clk``
+     - input delay 284 ps, 0 ps
+     - reach the pin at most 284 ps after the mean arrival, and change no earlier than it
+   * - ``out_data``, ``out_valid``
+     - ``clk``
+     - output delay 319 ps, 0 ps
+     - capture with at most 319 ps of wire and setup, and ask no hold beyond the mean arrival
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_id``
+     - ``ring_clk``
+     - input delay 5 ns, 0 ns
+     - as a ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output delay 5 ns, 0 ns
+     - as a ring output
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 167) or ``ring_clk`` (168, 169)
+     - 4 ns, 0 ns
+     - in shift mode only
+   * - ``scan_en``
+     - ``clk``
+     - input delay 100 ps, 0 ps
+     - held constant in each mode
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. Input
+budgets are 40% and output budgets 45% of the period.
+
+The return path ends at the south edge. The bottom row's ``return_out`` buses are registered in the
+south strip beside the ``out_data`` pins, and those registers drive the pins through port buffers.
+In the Liberty views ``clk`` to ``out_data`` and ``out_valid`` takes 472.9 to 607.0 ps at SS, 333.8
+to 420.9 ps at TT and 256.2 to 316.4 ps at FF from the clock pin, at a sharp edge and 5.76 fF
+*(estimate)*. At SS ``out_data`` therefore changes between 112 ps and 246 ps after the mean
+arrival, inside the 369 ps that the budget leaves (709 ps less 21 ps of uncertainty and 319 ps).
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node and the configuration registers. Each is
+sampled on its own clock by a two-stage synchronizer inside the block, as the interface document
+states (:doc:`interface`, *Reset and word numbering*), so you can drive it from any domain.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 128 cycles of ``clk``
+   * - ``ring_rst_n``
+     - 16 cycles of ``ring_clk``
+   * - both together, at power-up
+     - both low together for 16 cycles of ``ring_clk``
+
+Both clocks must run during every reset. At power-up, assert both resets together and hold them
+for 16 cycles of ``ring_clk`` (160 ns), which covers the core's 128 cycles. The interface sets no
+order of release. A commit written while the core is still in reset is applied once it leaves
+reset, so you can release the two together or in either order. After ``rst_n`` rises, keep
+``in_valid`` low until the core has left reset, and start no ring frame in the first three cycles
+of ``ring_clk`` after ``ring_rst_n`` rises.
+
+Ring address
+------------
+
+``ring_id[3:0]`` is the block's node address on the configuration ring. Strap it at chip level to
+a value that no other node on the same ring uses, and that the host puts in bits 7:4 of a frame's
+header. It is read continuously and timed as a ring input, so a tie cell beside the pins serves.
 
 Scan
 ----
 
-In shift mode, hold ``scan_en`` high and run both clocks at 10 ns. Chain ``40 r + 10 c + j``
-belongs to the tile in row ``r`` and column ``c``. The top's own chains follow. Each chain holds at
-most 400 flops. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of
-flops returns the complement of what was shifted in.
+In shift mode, hold ``scan_en`` high and run both clocks at 10 ns. The block has 170 chains, each
+with its ``scan_in`` and ``scan_out`` pins side by side.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents
+     - pins
+   * - ``40 r + 10 c + j`` (0 to 159)
+     - ``clk``
+     - chain ``j`` of the tile in row ``r`` and column ``c``, 322 or 323 flops
+     - west edge for columns 0 and 1, east for 2 and 3, beside row ``r``
+   * - 160 to 167
+     - ``clk``
+     - the top's own, at most 400 flops
+     - 160 to 163 west, 164 to 167 east, beside the south strip
+   * - 168, 169
+     - ``ring_clk``
+     - the top's own, at most 400 flops
+     - 168 west, 169 east, beside the south strip
+
+The ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops returns
+the complement of what was shifted in. In shift mode the sample ports keep their functional
+budgets. In functional mode the scan inputs are ignored and the scan outputs carry no function.
+
+What the chip holds constant
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+   * - ``ring_id``
+     - the node address, tied from power-up
+   * - ``scan_en``
+     - low in functional mode, high in shift mode, never changed while ``clk`` runs at 709 ps
+   * - ``scan_in``
+     - any value in functional mode, for example tied low
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their final databases into
+``build/views/ssbic/`` and ``build/views/ssbic_tile/``. It builds whatever is out of date first,
+and each view is written again only when the content of its inputs changes. You need the tile's
+views for flat timing and for LVS of the block, because the block's netlist and SPEF stop at the
+tiles.
+
+.. list-table:: Views of each level (``NAME`` is ``ssbic`` or ``ssbic_tile``)
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.gds``
+     - final GDS, the block's with the tiles merged in
+   * - ``NAME.lef``
+     - abstract
+   * - ``NAME.v``
+     - routed netlist
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - extracted parasitics
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode
+   * - ``NAME_pins.csv``
+     - pin order
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing views at SS, TT and FF
+
+.. list-table:: What each view models and leaves out
+   :header-rows: 1
+
+   * - view
+     - models
+     - leaves out
+   * - GDS
+     - every layer of the block and its tiles, with the kit's cells
+     - metal fill and a seal ring
+   * - LEF
+     - outline, signal pins at the edges, ``VDD`` and ``VSS`` on M9 (tile: M5), and obstructions
+       over the whole outline on every used layer (block: M1 to M9, tile: M1 to M5)
+     - antenna figures of the pins, and any routing over the block
+   * - netlist
+     - every cell instance, the tap, fill and decap cells included, which have no timing model.
+       The block's netlist instantiates ``ssbic_tile``, whose netlist is the tile's
+     - the tiles' contents, in the block's netlist
+   * - SPEF
+     - one extraction of the routed nets with the kit's only set of rules, copied under each
+       corner's name. The block's file holds the top's nets only. Read the tile's file once for
+       each tile instance (``read_spef -path g_row[r].g_col[c].u_tile``)
+     - any difference between corners in wire resistance or capacitance
+   * - SDC
+     - clocks, uncertainty, 5% derate, port budgets with the register that they count from
+       resolved, drivers, loads, exceptions, and ``scan_en`` held for the mode
+     - the layout's timing with ``scan_en`` free. It names registers and tile pins inside the
+       block, so it applies to the netlist, not to the Liberty view
+   * - Liberty
+     - port-to-register arcs (setup and hold at the inputs, clock to output at the outputs) and the
+       clock pins' latency, at one corner, written in the functional mode with ``scan_en`` free and
+       without the driving cell. Inside the block the tiles are timed by their own views
+     - paths inside the block, power, the setup of ``scan_in`` and ``scan_en`` (only their hold
+       is modelled), and exceptions given with ``-to`` or ``-through``, so the view may be
+       tighter than the block
