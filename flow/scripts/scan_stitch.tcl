@@ -7,10 +7,10 @@
 # scan_out[INDEX] onwards. Flops are cut into strips along the edge that holds the scan ports; each
 # chain climbs one half of its strip away from that edge and comes back down the other half, so it
 # starts and ends near its ports. A flop whose output feeds only the D pin of another flop of the
-# clock is followed by that flop in its chain (runs of up to -run flops), which reuses the wire
-# and keeps a synchronizer's first stage off the end of a chain. Chains never leave the clock, so
-# no lockup latch is needed. Flops named by -exclude (the reset synchronizers that scan_swap left
-# as they were) stay out; any other flop of the clock without a scan input stops the run.
+# clock, directly or through an inverter, is followed by that flop in its chain (runs of up to
+# -run flops), which reuses the wire and keeps a synchronizer's first stage off the end of a
+# chain. Chains never leave the clock, so no lockup latch is needed. Flops named by -exclude stay
+# out; any other flop of the clock without a scan input stops the run.
 #
 # Note that QN of the kit's scan flops is the inverse of the captured bit in its cell models, so
 # a chain inverts at every flop.
@@ -44,14 +44,27 @@ proc scan_stitch {args} {
     if {$total == 0} { error "scan_stitch: clock $clock has no scan flop to stitch" }
 
     # Find the flop that follows each one straight
+    # The kit's flops have only QN, so the path to the next flop may pass an inverter or a buffer
+    # with no other load.
     set next {}
     set previous {}
     dict for {name inst} $flops {
         set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-        if {[llength $loads] != 1} continue
-        set load [lindex $loads 0]
+        set load NULL
+        for {set step 0} {$step < 3} {incr step} {
+            if {$net eq "NULL" || [llength [$net getBTerms]]} break
+            set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            if {[llength $loads] != 1} break
+            set cell [[lindex $loads 0] getInst]
+            set outputs [lmap iterm [$cell getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+            if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [llength $outputs] == 1} {
+                set net [[lindex $outputs 0] getNet]
+                continue
+            }
+            set load [lindex $loads 0]
+            break
+        }
+        if {$load eq "NULL"} continue
         set follower [[$load getInst] getName]
         if {[[$load getMTerm] getName] ne "D" || ![dict exists $flops $follower] || $follower eq $name} continue
         dict set next $name $follower

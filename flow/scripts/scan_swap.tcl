@@ -5,8 +5,8 @@
 # Replaces every plain flop by its scan twin of the same size and threshold, joins SE to the scan
 # enable port and leaves SI open for scan_stitch. Clock gates get the scan enable on their test
 # input (SE). A flop without a twin stops the run, because it would be left out of every chain.
-# ASAP7 scan flops have no asynchronous reset, so such flops must not reach this step, except the
-# reset synchronizers named by -exclude, which stay out of the chains.
+# ASAP7 scan flops have no asynchronous reset, so such flops must not reach this step. Flops named
+# by -exclude stay as they are and out of the chains.
 proc scan_swap {args} {
     set options [dict merge {-enable scan_en -gates ICG* -twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} -exclude {}} $args]
     set db [ord::get_db]
