@@ -65,13 +65,13 @@ reason = "request and acknowledge toggles of the commit and snapshot handshakes,
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.rst_n"]
+to = ["u_ring_reset_sync.first_stage"]
 reason = "ring reset, sampled on ring_clk by its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.rst_n"]
+to = ["u_core_reset_sync.first_stage"]
 reason = "core reset, sampled on clk by its two-stage synchronizer"
 
 [[crossing]]
