@@ -94,24 +94,32 @@ $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl
 $(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
-$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb,flow/tile/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
-# Final extraction, from the DEF
-# $(call final_extraction,BUILD,LEFS)
-define final_extraction
-	@echo "final extraction of $(1): log in $(1)/logs/extraction.log"
-	@env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1)/final.def EXTRACT_SPEF=$(1)/final.spef.part \
-	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/scripts/final_extraction.tcl \
-	    > $(1)/logs/extraction.log 2>&1 || { tail -20 $(1)/logs/extraction.log; exit 1; }
-	@mv $(1)/final.spef.part $(1)/final.spef
+# Extraction of the routed and the final layout, from the DEF
+# $(call extraction,BUILD,LEFS,STAGE)
+define extraction
+	@echo "extraction of $(1)/$(3).def: log in $(1)/logs/extraction_$(3).log"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1)/$(3).def EXTRACT_SPEF=$(1)/$(3).spef.part \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/scripts/extract_def.tcl \
+	    > $(1)/logs/extraction_$(3).log 2>&1 || { tail -20 $(1)/logs/extraction_$(3).log; exit 1; }
+	@mv $(1)/$(3).spef.part $(1)/$(3).spef
 endef
 
+$(TILE_STAMPS)/extraction_route.sum: FORCE | $(TILE_BUILD)/route.odb
+	$(call stamp,$@,$(TILE_BUILD)/route.def flow/scripts/extract_def.tcl flow/scripts/extraction.tcl,)
+
+$(TILE_BUILD)/route.spef: $(TILE_STAMPS)/extraction_route.sum
+	$(call extraction,$(TILE_BUILD),$(ASAP7_LEFS),route)
+
+$(TILE_STAMPS)/eco.sum: | $(TILE_BUILD)/route.spef
+
 $(TILE_STAMPS)/extraction.sum: FORCE | $(TILE_BUILD)/final.odb
-	$(call stamp,$@,$(TILE_BUILD)/final.def flow/scripts/final_extraction.tcl flow/scripts/extraction.tcl,)
+	$(call stamp,$@,$(TILE_BUILD)/final.def flow/scripts/extract_def.tcl flow/scripts/extraction.tcl,)
 
 $(TILE_BUILD)/final.spef: $(TILE_STAMPS)/extraction.sum
-	$(call final_extraction,$(TILE_BUILD),$(ASAP7_LEFS))
+	$(call extraction,$(TILE_BUILD),$(ASAP7_LEFS),final)
 
 # Final timing
 # Each corner and mode is timed in a session of its own, in parallel.

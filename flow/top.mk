@@ -90,15 +90,23 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
-# Final extraction, from the DEF
+# Extraction of the routed and the final layout, from the DEF
+$(TOP_STAMPS)/extraction_route.sum: FORCE | $(TOP_BUILD)/route.odb
+	$(call stamp,$@,$(TOP_BUILD)/route.def $(TOP_TILE_LEF) flow/scripts/extract_def.tcl flow/scripts/extraction.tcl,)
+
+$(TOP_BUILD)/route.spef: $(TOP_STAMPS)/extraction_route.sum
+	$(call extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),route)
+
+$(TOP_STAMPS)/eco.sum: | $(TOP_BUILD)/route.spef
+
 $(TOP_STAMPS)/extraction.sum: FORCE | $(TOP_BUILD)/final.odb
-	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_TILE_LEF) flow/scripts/final_extraction.tcl flow/scripts/extraction.tcl,)
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_TILE_LEF) flow/scripts/extract_def.tcl flow/scripts/extraction.tcl,)
 
 $(TOP_BUILD)/final.spef: $(TOP_STAMPS)/extraction.sum
-	$(call final_extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF))
+	$(call extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),final)
 
 # Final timing, with the tiles by their views of each corner
 TOP_TILE_LIB_TYPICAL ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_typical.lib)

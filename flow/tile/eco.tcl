@@ -12,9 +12,10 @@ set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LAYERS)
 
 # Repair the last violations on the routed tile
-# The margins cover the gap between this session's timing and sign-off's.
+# Setup keeps 5 ps in hand for the change that routing the repaired nets brings.
 set ::env(ROUTE_DRC_REPORT) $::env(TILE_BUILD)/reports/route_drc.rpt
 set ::env(ECO_DRC_REPORT) $::env(TILE_BUILD)/reports/eco_drc.rpt
-eco_repair "tile eco" $::env(TILE_BUILD)/eco.spef $corners 2 2 [split $::env(TILE_ROUTE_LAYERS) -]
+eco_repair "tile eco" $::env(TILE_BUILD)/route.spef $::env(TILE_BUILD)/eco.spef $corners 5 2 \
+    [split $::env(TILE_ROUTE_LAYERS) -]
 report_tile_stage eco
 write_db $::env(TILE_BUILD)/eco.odb

@@ -38,3 +38,4 @@ set layers [split $::env(TILE_ROUTE_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -output_drc $::env(TILE_BUILD)/reports/route_drc.rpt
 write_db $::env(TILE_BUILD)/route.odb
+write_def $::env(TILE_BUILD)/route.def

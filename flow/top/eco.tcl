@@ -12,9 +12,11 @@ set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # Repair the last violations on the routed top
-# The margins cover the gap between this session's timing and sign-off's.
+# Hold keeps 10 ps in hand at the input ports, where the budget's reference register and the
+# capturing one are timed early and late, at little cost in setup.
 set ::env(ROUTE_DRC_REPORT) $::env(TOP_BUILD)/reports/route_drc.rpt
 set ::env(ECO_DRC_REPORT) $::env(TOP_BUILD)/reports/eco_drc.rpt
-eco_repair "top eco" $::env(TOP_BUILD)/eco.spef {slow fast} 2 2 [split $::env(TOP_ROUTE_LAYERS) -]
+eco_repair "top eco" $::env(TOP_BUILD)/route.spef $::env(TOP_BUILD)/eco.spef {slow fast} 2 10 \
+    [split $::env(TOP_ROUTE_LAYERS) -]
 report_top_stage eco
 write_db $::env(TOP_BUILD)/eco.odb

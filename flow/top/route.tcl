@@ -13,3 +13,4 @@ set layers [split $::env(TOP_ROUTE_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
     -output_drc $::env(TOP_BUILD)/reports/route_drc.rpt
 write_db $::env(TOP_BUILD)/route.odb
+write_def $::env(TOP_BUILD)/route.def
