@@ -36,15 +36,16 @@ proc eco_snapshot {block} {
 # Unchanged cells are locked while the placer legalizes, so that only new and resized cells move.
 # The router's violations go to ECO_DRC_REPORT, which is the routing stage's report
 # (ROUTE_DRC_REPORT) when nothing needs repair.
-proc eco_repair {prefix spef corners setup_margin hold_margin layers} {
+# The repair reads the routed layout's SPEF from the final extraction, sign-off's parasitics; the
+# figures after it come from the layout tool's own extraction and are a guide only.
+proc eco_repair {prefix routed_spef spef corners setup_margin hold_margin layers} {
     set block [ord::get_db_block]
-    extract_layout $spef $corners
+    foreach corner $corners { read_spef -corner $corner $routed_spef }
     set before [eco_figures]
     eco_report $prefix before $before
     if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
         [dict get $before max_slew] == 0 && [dict get $before max_capacitance] == 0} {
         puts "$prefix: nothing to repair"
-        eco_report $prefix after $before
         file copy -force $::env(ROUTE_DRC_REPORT) $::env(ECO_DRC_REPORT)
         return
     }
@@ -95,5 +96,5 @@ proc eco_repair {prefix spef corners setup_margin hold_margin layers} {
     detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
         -output_drc $::env(ECO_DRC_REPORT)
     extract_layout $spef $corners
-    eco_report $prefix after [eco_figures]
+    eco_report $prefix "after, own extraction" [eco_figures]
 }
