@@ -1,21 +1,23 @@
 # Scan chain stitch
 
 # scan_stitch -clock CLOCK -chains N ?-first INDEX? ?-scan_in PORT? ?-scan_out PORT?
-#             ?-max_flops COUNT? ?-run COUNT? ?-exclude {PATTERN ..}?
+#             ?-max_flops COUNT? ?-run COUNT? ?-exclude {PATTERN ..}? ?-through_inverters 0|1?
 #
 # Stitches the placed scan flops of one clock into N chains by location, from scan_in[INDEX] to
 # scan_out[INDEX] onwards. Flops are cut into strips along the edge that holds the scan ports; each
 # chain climbs one half of its strip away from that edge and comes back down the other half, so it
 # starts and ends near its ports. A flop whose output feeds only the D pin of another flop of the
-# clock, directly or through an inverter, is followed by that flop in its chain (runs of up to
-# -run flops), which reuses the wire and keeps a synchronizer's first stage off the end of a
-# chain. Chains never leave the clock, so no lockup latch is needed. Flops named by -exclude stay
+# clock is followed by that flop in its chain (runs of up to -run flops), which reuses the wire
+# and keeps a synchronizer's first stage off the end of a chain. With -through_inverters 1 the
+# output may pass an inverter or a buffer on the way, as the kit's flops, which have only QN,
+# need behind a synchronizer's first stage. Chains never leave the clock, so no lockup latch is needed. Flops named by -exclude stay
 # out; any other flop of the clock without a scan input stops the run.
 #
 # Note that QN of the kit's scan flops is the inverse of the captured bit in its cell models, so
 # a chain inverts at every flop.
 proc scan_stitch {args} {
-    set options [dict merge {-first 0 -scan_in scan_in -scan_out scan_out -max_flops 400 -run 16 -exclude {}} $args]
+    set options [dict merge {-first 0 -scan_in scan_in -scan_out scan_out -max_flops 400 -run 16 -exclude {}
+        -through_inverters 0} $args]
     foreach key {-clock -chains} {
         if {![dict exists $options $key]} { error "scan_stitch: $key is required" }
     }
@@ -44,20 +46,19 @@ proc scan_stitch {args} {
     if {$total == 0} { error "scan_stitch: clock $clock has no scan flop to stitch" }
 
     # Find the flop that follows each one straight
-    # The kit's flops have only QN, so the path to the next flop may pass an inverter or a buffer
-    # with no other load.
     set next {}
     set previous {}
+    set steps [expr {[dict get $options -through_inverters] ? 3 : 1}]
     dict for {name inst} $flops {
         set net [[$inst findITerm QN] getNet]
         set load NULL
-        for {set step 0} {$step < 3} {incr step} {
+        for {set step 0} {$step < $steps} {incr step} {
             if {$net eq "NULL" || [llength [$net getBTerms]]} break
             set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
             if {[llength $loads] != 1} break
             set cell [[lindex $loads 0] getInst]
             set outputs [lmap iterm [$cell getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
-            if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [llength $outputs] == 1} {
+            if {$step < $steps - 1 && [regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [llength $outputs] == 1} {
                 set net [[lindex $outputs 0] getNet]
                 continue
             }

@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
     }
 }
 set first [expr {10 * [llength $detached] / 2}]
-scan_stitch -clock clk -chains $::env(TOP_CORE_CHAINS) -first $first -max_flops $::env(TOP_CHAIN_MAX)
+scan_stitch -clock clk -chains $::env(TOP_CORE_CHAINS) -first $first -max_flops $::env(TOP_CHAIN_MAX) \
+    -through_inverters 1
 scan_stitch -clock ring_clk -chains $::env(TOP_RING_CHAINS) -first [expr {$first + $::env(TOP_CORE_CHAINS)}] \
-    -max_flops $::env(TOP_CHAIN_MAX)
+    -max_flops $::env(TOP_CHAIN_MAX) -through_inverters 1
 foreach {clock_pin net} $detached { $clock_pin connect $net }
 
 # Check that no chain ends on a synchronizer's first stage
