@@ -83,13 +83,13 @@ ci-flow-ssbic: ci-flow-ssbic_tile
 ci-figures-ssbic_tile: ci-flow-ssbic_tile
 	@$(call ci_start,figures-ssbic_tile)
 	python3 .ci/flow_figures.py --level ssbic_tile --log $(TILE_LOGS)/final.log --prefix 'tile final:' \
-	    --timing $(TILE_LOGS)/timing.log --drc $(TILE_BUILD)/reports/eco_drc.rpt
+	    --timing $(TILE_LOGS)/timing_final.log --drc $(TILE_BUILD)/reports/eco_drc.rpt
 	@$(call ci_pass,figures-ssbic_tile)
 
 ci-figures-ssbic: ci-flow-ssbic
 	@$(call ci_start,figures-ssbic)
 	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/final.log --prefix 'top final:' \
-	    --timing $(TOP_LOGS)/timing.log --drc $(TOP_BUILD)/reports/eco_drc.rpt
+	    --timing $(TOP_LOGS)/timing_final.log --drc $(TOP_BUILD)/reports/eco_drc.rpt
 	@$(call ci_pass,figures-ssbic)
 
 # Early sign-off on the placed layouts

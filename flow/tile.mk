@@ -52,7 +52,7 @@ tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
 tile-eco: $(TILE_BUILD)/eco.odb
 tile-final: $(TILE_BUILD)/final.odb
-tile-timing: $(TILE_LOGS)/timing.log
+tile-timing: $(TILE_LOGS)/timing_final.log
 tile-gds: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_BUILD)/ssbic_tile.lef $(foreach corner,slow typical fast,$(TILE_BUILD)/ssbic_tile_$(corner).lib)
 
@@ -94,7 +94,7 @@ $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl
 $(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
-$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef $(TILE_LOGS)/timing_route.log flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb,flow/tile/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
 # Extraction of the routed and the final layout, from the DEF
@@ -121,34 +121,43 @@ $(TILE_STAMPS)/extraction.sum: FORCE | $(TILE_BUILD)/final.odb
 $(TILE_BUILD)/final.spef: $(TILE_STAMPS)/extraction.sum
 	$(call extraction,$(TILE_BUILD),$(ASAP7_LEFS),final)
 
-# Final timing
-# Each corner and mode is timed in a session of its own, in parallel.
-# $(call final_timing,LABEL,BUILD,LEFS,SDC,SLOW LIBS,TYPICAL LIBS,FAST LIBS)
+# Timing of the routed and the final layout
+# Each corner and mode is timed in a session of its own, in parallel, as sign-off times them.
+# $(call stage_timing,LABEL,BUILD,STAGE,LEFS,SDC,SLOW LIBS,TYPICAL LIBS,FAST LIBS) reads STAGE.def and
+# STAGE.spef, and writes one line a corner and mode to logs/timing_STAGE.log.
 TIMING_SESSIONS := SS:func SS:shift TT:func TT:shift FF:func FF:shift
 
-define final_timing
-	@echo "final timing of $(1): log in $(2)/logs/timing.log"
-	@mkdir -p $(2)/logs/timing
+define stage_timing
+	@echo "timing of $(2)/$(3).def: log in $(2)/logs/timing_$(3).log"
+	@mkdir -p $(2)/logs/timing_$(3)
 	@echo $(TIMING_SESSIONS) | tr ' ' '\n' | xargs -P $(TOOL_THREADS) -I{} sh -c \
 	    'session={}; corner=$${session%:*}; mode=$${session#*:}; \
-	    env TIMING_LABEL=$(1) TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_LEFS="$(3)" \
-	    TIMING_DEF=$(2)/final.def TIMING_SPEF=$(2)/final.spef TIMING_SDC=$(4) TIMING_REPORTS=$(2)/reports/timing \
-	    TIMING_LIBS_SS="$(5)" TIMING_LIBS_TT="$(6)" TIMING_LIBS_FF="$(7)" \
+	    env TIMING_LABEL="$(1) $(3)" TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_LEFS="$(4)" \
+	    TIMING_DEF=$(2)/$(3).def TIMING_SPEF=$(2)/$(3).spef TIMING_SDC=$(5) \
+	    TIMING_REPORTS=$(2)/reports/timing_$(3) TIMING_LIBS_SS="$(6)" TIMING_LIBS_TT="$(7)" TIMING_LIBS_FF="$(8)" \
 	    openroad -no_init -no_splash -threads 1 -exit flow/scripts/final_timing.tcl \
-	    > $(2)/logs/timing/$$corner.$$mode.log 2>&1'
-	@rm -f $(2)/logs/timing.log; for session in $(TIMING_SESSIONS); do \
-	    log=$(2)/logs/timing/$${session%:*}.$${session#*:}.log; \
-	    grep -h "^$(1) timing " $$log >> $(2)/logs/timing.log || \
-	        { tail -5 $$log; echo "final timing: no figures in $$log"; exit 1; }; \
+	    > $(2)/logs/timing_$(3)/$$corner.$$mode.log 2>&1'
+	@rm -f $(2)/logs/timing_$(3).log; for session in $(TIMING_SESSIONS); do \
+	    log=$(2)/logs/timing_$(3)/$${session%:*}.$${session#*:}.log; \
+	    grep -h "^$(1) $(3) timing " $$log >> $(2)/logs/timing_$(3).log || \
+	        { tail -5 $$log; echo "timing: no figures in $$log"; exit 1; }; \
 	done
-	@cat $(2)/logs/timing.log
+	@cat $(2)/logs/timing_$(3).log
 endef
 
-$(TILE_STAMPS)/timing.sum: FORCE | $(TILE_BUILD)/final.spef
+$(TILE_STAMPS)/timing_route.sum: FORCE | $(TILE_BUILD)/route.spef
+	$(call stamp,$@,$(TILE_BUILD)/route.def $(TILE_BUILD)/route.spef flow/scripts/final_timing.tcl $(TILE_SDC),)
+
+$(TILE_LOGS)/timing_route.log: $(TILE_STAMPS)/timing_route.sum
+	$(call stage_timing,tile,$(TILE_BUILD),route,$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
+
+$(TILE_STAMPS)/eco.sum: | $(TILE_LOGS)/timing_route.log
+
+$(TILE_STAMPS)/timing_final.sum: FORCE | $(TILE_BUILD)/final.spef
 	$(call stamp,$@,$(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef flow/scripts/final_timing.tcl $(TILE_SDC),)
 
-$(TILE_LOGS)/timing.log: $(TILE_STAMPS)/timing.sum
-	$(call final_timing,tile,$(TILE_BUILD),$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
+$(TILE_LOGS)/timing_final.log: $(TILE_STAMPS)/timing_final.sum
+	$(call stage_timing,tile,$(TILE_BUILD),final,$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
 
 # GDS
 # The stream merge reads the cells' LEFs relative to the DEF, so the technology file is made for

@@ -48,7 +48,7 @@ top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
-top-timing: $(TOP_LOGS)/timing.log
+top-timing: $(TOP_LOGS)/timing_final.log
 top-gds: $(TOP_BUILD)/final.gds
 
 # Synthesis
@@ -90,7 +90,7 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef $(TOP_LOGS)/timing_route.log flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
 # Extraction of the routed and the final layout, from the DEF
@@ -108,16 +108,25 @@ $(TOP_STAMPS)/extraction.sum: FORCE | $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/final.spef: $(TOP_STAMPS)/extraction.sum
 	$(call extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),final)
 
-# Final timing, with the tiles by their views of each corner
+# Timing of the routed and the final layout, with the tiles by their views of each corner
 TOP_TILE_LIB_TYPICAL ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_typical.lib)
+TOP_TIMING_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
+top_timing = $(call stage_timing,top,$(TOP_BUILD),$(1),$(ASAP7_LEFS) $(TOP_TILE_LEF),$(TOP_SDC),\
+    $(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW),$(ASAP7_LIBS_TT) $(TOP_TILE_LIB_TYPICAL),$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST))
 
-$(TOP_STAMPS)/timing.sum: FORCE | $(TOP_BUILD)/final.spef
-	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/scripts/final_timing.tcl $(TOP_SDC) \
-	    $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST),)
+$(TOP_STAMPS)/timing_route.sum: FORCE | $(TOP_BUILD)/route.spef
+	$(call stamp,$@,$(TOP_BUILD)/route.def $(TOP_BUILD)/route.spef flow/scripts/final_timing.tcl $(TOP_SDC) $(TOP_TIMING_VIEWS),)
 
-$(TOP_LOGS)/timing.log: $(TOP_STAMPS)/timing.sum
-	$(call final_timing,top,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),$(TOP_SDC),$(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW),\
-	    $(ASAP7_LIBS_TT) $(TOP_TILE_LIB_TYPICAL),$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST))
+$(TOP_LOGS)/timing_route.log: $(TOP_STAMPS)/timing_route.sum
+	$(call top_timing,route)
+
+$(TOP_STAMPS)/eco.sum: | $(TOP_LOGS)/timing_route.log
+
+$(TOP_STAMPS)/timing_final.sum: FORCE | $(TOP_BUILD)/final.spef
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/scripts/final_timing.tcl $(TOP_SDC) $(TOP_TIMING_VIEWS),)
+
+$(TOP_LOGS)/timing_final.log: $(TOP_STAMPS)/timing_final.sum
+	$(call top_timing,final)
 
 # GDS, merged with the tile's
 # The stream merge reads the LEFs relative to the DEF, so the technology file is made for the

@@ -16,6 +16,26 @@ proc eco_report {prefix label figures} {
         [dict get $figures max_slew] [dict get $figures max_capacitance]]
 }
 
+# Read the worst figures of the routed layout's timing, one line a corner and mode
+proc eco_signoff_figures {log} {
+    set file [open $log]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set figures [dict create setup 1e9 hold 1e9 max_slew 0 max_capacitance 0]
+    foreach line $lines {
+        if {![regexp {setup WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps, hold WNS (-?[0-9.]+) ps, slew violations (\d+), capacitance violations (\d+)} \
+                $line -> setup tns hold slew capacitance]} {
+            error "eco_repair.tcl: unread line in $log: $line"
+        }
+        dict set figures setup [expr {min([dict get $figures setup], $setup)}]
+        dict set figures hold [expr {min([dict get $figures hold], $hold)}]
+        dict set figures max_slew [expr {max([dict get $figures max_slew], $slew)}]
+        dict set figures max_capacitance [expr {max([dict get $figures max_capacitance], $capacitance)}]
+    }
+    if {[llength $lines] != 6} { error "eco_repair.tcl: $log has [llength $lines] lines, not 6" }
+    return $figures
+}
+
 # Record each cell's master and place, and each net's pins
 proc eco_snapshot {block} {
     set cells {}
@@ -36,16 +56,21 @@ proc eco_snapshot {block} {
 # Unchanged cells are locked while the placer legalizes, so that only new and resized cells move.
 # The router's violations go to ECO_DRC_REPORT, which is the routing stage's report
 # (ROUTE_DRC_REPORT) when nothing needs repair.
-# The repair reads the routed layout's SPEF from the final extraction, sign-off's parasitics; the
+# Whether to repair is decided on the routed layout's timing as sign-off reads it (routed_timing),
+# because the layout tool times output ports up to 30 ps tighter and would repair paths that
+# sign-off passes. The repair then reads the routed layout's SPEF from the same extraction; the
 # figures after it come from the layout tool's own extraction and are a guide only.
-proc eco_repair {prefix routed_spef spef corners setup_margin hold_margin layers} {
+proc eco_repair {prefix routed_timing routed_spef spef corners setup_margin hold_margin layers} {
     set block [ord::get_db_block]
+    set signoff [eco_signoff_figures $routed_timing]
+    puts [format "%s before, as sign-off times it: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
+        $prefix [dict get $signoff setup] [dict get $signoff hold] [dict get $signoff max_slew] [dict get $signoff max_capacitance]]
     foreach corner $corners { read_spef -corner $corner $routed_spef }
     set before [eco_figures]
     eco_report $prefix before $before
-    if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
-        [dict get $before max_slew] == 0 && [dict get $before max_capacitance] == 0} {
-        puts "$prefix: nothing to repair"
+    if {[dict get $signoff setup] >= $setup_margin && [dict get $signoff hold] >= $hold_margin &&
+        [dict get $signoff max_slew] == 0 && [dict get $signoff max_capacitance] == 0} {
+        puts "$prefix: nothing to repair, with $setup_margin ps of setup and $hold_margin ps of hold in hand"
         file copy -force $::env(ROUTE_DRC_REPORT) $::env(ECO_DRC_REPORT)
         return
     }

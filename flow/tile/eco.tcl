@@ -12,10 +12,11 @@ set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LAYERS)
 
 # Repair the last violations on the routed tile
-# Setup keeps 5 ps in hand for the change that routing the repaired nets brings.
+# The tile is repaired where sign-off's timing of the routed tile leaves less than 5 ps of setup
+# or 2 ps of hold, which covers the change that routing the repaired nets brings.
 set ::env(ROUTE_DRC_REPORT) $::env(TILE_BUILD)/reports/route_drc.rpt
 set ::env(ECO_DRC_REPORT) $::env(TILE_BUILD)/reports/eco_drc.rpt
-eco_repair "tile eco" $::env(TILE_BUILD)/route.spef $::env(TILE_BUILD)/eco.spef $corners 5 2 \
-    [split $::env(TILE_ROUTE_LAYERS) -]
+eco_repair "tile eco" $::env(TILE_BUILD)/logs/timing_route.log $::env(TILE_BUILD)/route.spef \
+    $::env(TILE_BUILD)/eco.spef $corners 5 2 [split $::env(TILE_ROUTE_LAYERS) -]
 report_tile_stage eco
 write_db $::env(TILE_BUILD)/eco.odb

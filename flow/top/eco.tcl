@@ -12,11 +12,12 @@ set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 # Repair the last violations on the routed top
-# Hold keeps 10 ps in hand at the input ports, where the budget's reference register and the
-# capturing one are timed early and late, at little cost in setup.
+# The top is repaired where sign-off's timing of the routed top leaves less than 2 ps of setup or
+# 10 ps of hold. The hold margin is set by the input ports, where the budget's reference register
+# and the capturing one are timed early and late, and costs little setup.
 set ::env(ROUTE_DRC_REPORT) $::env(TOP_BUILD)/reports/route_drc.rpt
 set ::env(ECO_DRC_REPORT) $::env(TOP_BUILD)/reports/eco_drc.rpt
-eco_repair "top eco" $::env(TOP_BUILD)/route.spef $::env(TOP_BUILD)/eco.spef {slow fast} 2 10 \
-    [split $::env(TOP_ROUTE_LAYERS) -]
+eco_repair "top eco" $::env(TOP_BUILD)/logs/timing_route.log $::env(TOP_BUILD)/route.spef \
+    $::env(TOP_BUILD)/eco.spef {slow fast} 2 10 [split $::env(TOP_ROUTE_LAYERS) -]
 report_top_stage eco
 write_db $::env(TOP_BUILD)/eco.odb
