@@ -114,7 +114,9 @@ estimate path. The register of each stage loads a word unless both that word and
 it are bypassed, so the gate of a stage closes one word after the first bypassed word has passed
 it. The last word that is not bypassed still needs the real parts and power sums of the next word
 from its neighbours and over the future wrap, and this rule computes them. No word whose estimate
-is used ever reads a gated register.
+is used ever reads a gated register, except across a reset that clears the flags while a span is
+inside the tile. The block never shows such a word, because a core reset lasts at least 128
+cycles and flushes the pipeline with zero words.
 
 Settings by word
 ----------------
@@ -221,8 +223,8 @@ The flags ``b1`` to ``b13`` form a shift register behind ``b0``, so ``bs`` is th
 in stage ``s`` (``b13`` is the flag of the word before the one in stage 12). At an edge at which
 the reset register holds 0, that is at the edge after one that sampled ``rst_n`` low, all
 fourteen flags are cleared instead of shifted. Only the flags are reset. The data registers have
-no reset, keep loading during a reset, and are unknown after power-up until a word has reached
-them.
+no reset and follow the load rule during a reset as at any other time, with the flags as they
+stand before each edge. They are unknown after power-up until a word has reached them.
 
 *Load rule.* The registers of stage ``s``, for ``s`` from 1 to 12, load at an edge unless both
 ``b(s-1)`` and ``bs`` are set just before that edge, that is unless both the word arriving and the
@@ -306,7 +308,8 @@ clears, and for that word the estimate path has already loaded the new word's ne
 first word whose estimate is used reads only registers loaded after the bypass. After a reset the
 flags are clear, every stage loads, and the outputs keep following the table. After power-up an
 output is known once every register on its path has loaded, which takes at most 14 edges with
-the load rule allowing every load.
+the load rule allowing every load, counted from the first edge at which the flags are cleared.
+Until then the flags, and with them the load rule, are unknown.
 
 Top
 ---
