@@ -82,15 +82,14 @@ proc eco_repair {prefix routed_timing routed_spef spef corners setup_margin hold
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}
-    set changed {}
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [lindex $now 0]} { incr changed }
         if {[dict exists $cells $name] && [dict get $cells $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        } elseif {![[$inst getMaster] isBlock]} {
-            lappend changed $name
         }
     }
     detailed_placement
@@ -115,7 +114,7 @@ proc eco_repair {prefix routed_timing routed_spef spef corners setup_margin hold
             incr rerouted
         }
     }
-    puts "$prefix: [llength $changed] cells added or resized, [dict size $moved] moved, $rerouted nets to route again"
+    puts "$prefix: $changed cells added or resized, [dict size $moved] added or moved, $rerouted nets to route again"
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
