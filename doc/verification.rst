@@ -207,3 +207,19 @@ four-state check found the handshake toggles unknown after reset (commit 5910334
 mutant check's reading of the ring node lost every written byte but the first (commit 96fc835).
 Coverage is checked in CI from this point on. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+One change followed the freeze, in commit 5fa5d25: the two reset synchronizers sample their
+resets with plain flops, because the project's scan check found their four flops with an
+asynchronous clear off the chains. The testbench's runs, the resets at their minimum lengths
+included, pass on it (runs record top-11).
+
+Tile testbench
+--------------
+
+``tb/ssbic_tile_tb.sv`` tests the tile alone, against a cycle model of the specification's *Tile
+ports, cycle by cycle* (``tb/ssbic_tile_model.sv``). It checks every output in every cycle, valid
+or not, which the block testbench cannot, because the block reads a tile's outputs only in the
+cycles that carry its words. Its four runs cover bypass spans of one word and more, random
+neighbour inputs, gain changes, ``tile_first`` low and high, and resets in mid-traffic. It counts
+for the tile's mutants and coverage beside the block testbench (runs record tile-06). Not checked:
+``scan_out``, which the layout's netlist drives from a chain's last flop, and ``scan_en`` high.
