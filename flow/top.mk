@@ -18,11 +18,15 @@ TOP_TILE_LIB_SLOW ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_slow.lib)
 TOP_TILE_LIB_FAST ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_fast.lib)
 TOP_TILE_GDS ?= $(wildcard $(BUILD)/ssbic_tile/final.gds)
 
+# The tile's pin to flop latency at the slow corner, the mean over its registers from its final stage
+TOP_TILE_LATENCY = $(shell sed -n 's/^tile final: all registers .* mean \([0-9.]*\),.*/\1/p' \
+    $(BUILD)/ssbic_tile/logs/final.log 2>/dev/null)
+
 # Stage inputs
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)
 TOP_SYNTH_WORDS = $(SYNTH_VERSION) $(TOP_DONT_USE) $(TOP_LEAK_PRICE) $(ITERATIONS)
 TOP_COMMON = flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
-TOP_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS) $(ITERATIONS)
+TOP_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS) $(ITERATIONS) $(TOP_TILE_LATENCY)
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
     TOP_LEFS="$(ASAP7_LEFS) $(TOP_TILE_LEF)" \
@@ -151,6 +155,8 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sum
 top-tile-views:
 	@test -f $(TOP_TILE_LEF) || { echo "no tile LEF at $(TOP_TILE_LEF): build the tile's views first"; exit 1; }
 	@test -n "$(TOP_TILE_LIB_SLOW)" || echo "no tile Liberty yet: paths through the tiles are not timed"
+	@test -n "$(TOP_TILE_LATENCY)" || { echo "no tile latency in $(BUILD)/ssbic_tile/logs/final.log"; exit 1; }
+	@echo "tile latency $(TOP_TILE_LATENCY) ps from its pin to its flops"
 
 $(TOP_STAMPS)/floorplan.sum: | top-tile-views
 

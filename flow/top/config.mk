@@ -25,13 +25,12 @@ TOP_PLACE_DENSITY = 0.60
 TOP_MAX_FANOUT = 24
 
 # Clock tree
-# The register branch is delayed to the tiles' own pin to flop latency, which the tile's final
-# database gives as 162 ps at the slow corner (158 to 167 ps over its registers).
+# The register branch is delayed to the tiles' own pin to flop latency at the slow corner, which
+# flow/top.mk reads from the tile's final stage (TOP_TILE_LATENCY).
 TOP_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_CLUSTER = 24
-TOP_TILE_LATENCY = 162
 
 # Routing
 TOP_ROUTE_LAYERS = M2-M7
