@@ -61,3 +61,19 @@ not finish at the tile's size, so the eight stay survivors and the item stays in
 
 Attempts on this item: the block testbench (10 of 20), the tile testbench at every port and cycle
 (12 of 20), and the forced-load cycle model, which shows the eight silent.
+
+Whole sign-off
+--------------
+
+The whole run on the tile of the flow of commit 2fad5cc, whose layout equals the one of
+tile-05 (the ECO found nothing to repair), with the tile testbench in place:
+
+.. code-block:: text
+
+   signoff run signoff/ssbic_tile.toml --record -j 6
+   PASS  drc          3 of 3 items passed, 924 s
+   PASS  gatesim      24 of 24 items passed, 941 s
+   OPEN  mutants      1 of 2 items passed, 1095 s
+           fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+   figures: ... power_mw=18.753 period_ns=0.709 setup_slack_ns=0.007161 hold_slack_ns=0.007167
+   SIGNOFF OPEN ssbic_tile (not signed off): 26 passed; open: mutants
