@@ -223,3 +223,6 @@ cycles that carry its words. Its four runs cover bypass spans of one word and mo
 neighbour inputs, gain changes, ``tile_first`` low and high, and resets in mid-traffic. It counts
 for the tile's mutants and coverage beside the block testbench (runs record tile-06). Not checked:
 ``scan_out``, which the layout's netlist drives from a chain's last flop, and ``scan_en`` high.
+Sign-off's gate-level check runs the block testbench only. The tile testbench's four runs were
+run by hand on the synthesized and the final tile netlist, from three random starts and from all
+ones each, and all 32 passed; CI does not repeat that.
