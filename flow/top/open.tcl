@@ -67,6 +67,6 @@ proc report_top_tree {stage} {
     set insertion [expr {max($high, $tile_high + $latency)}]
     puts [format "top %s tree: tiles' clock pins %.1f to %.1f ps, registers %.1f to %.1f ps" \
         $stage $tile_low $tile_high $low $high]
-    puts [format "top %s tree: insertion %.1f ps, skew %.1f ps, counting %d ps from a tile's pin to its flops" \
+    puts [format "top %s tree: insertion %.1f ps, skew %.1f ps, counting %.1f ps from a tile's pin to its flops" \
         $stage $insertion [expr {$insertion - min($low, $tile_low + $latency)}] $latency]
 }
