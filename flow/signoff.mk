@@ -6,8 +6,10 @@ OWN_CHECKS := $(BUILD)/checks
 HELP_TARGETS += signoff own-checks
 .PHONY: signoff signoff-tile signoff-top own-checks
 
-# Build both levels to GDS, then sign off the tile before the top, which needs its verdict
-signoff: own-checks
+# Build both levels to GDS, sign off the tile before the top, which needs its verdict, and run the
+# project's own checks on the final layouts
+signoff: signoff-top
+	@$(MAKE) --no-print-directory own-checks
 	@echo "signoff: tile and top verdicts in $(SIGNOFF_LOGS)"
 	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(SIGNOFF_LOGS)/ssbic.log
 
@@ -19,7 +21,7 @@ signoff-top: signoff-tile top-gds
 	set -o pipefail; signoff run signoff/ssbic.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic.log | grep -v '^ *note:'
 
 # Run the project's own checks on the final layouts, and count their failures
-own-checks: signoff-top
+own-checks:
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/final.def CHECK_SETTINGS=flow/tile/config.mk \
