@@ -337,6 +337,15 @@ The top holds these units, all in the core clock domain unless stated:
   reset: a word with ``in_valid`` low, and every word while the core is in reset, enters as zeros,
   so the pipeline flushes to a known state.
 
+Size
+----
+
+At four iterations the tile synthesizes to 15,989 cells and is routed with 18,688, and the top
+synthesizes to 11,828 cells of its own and is routed with 20,954, repair and clock buffers
+included. The block therefore places 319,962 cells (16 tiles and the top). The requirements
+estimate the top at 26,000 cells. The units above need fewer, and no logic is added to reach the
+estimate.
+
 Latency
 -------
 
