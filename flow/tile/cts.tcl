@@ -11,6 +11,21 @@ set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LA
 clock_tree_synthesis -buf_list $::env(TILE_CTS_BUFFERS) -sink_clustering_size $::env(TILE_CTS_CLUSTER) \
     {*}$::env(LAYOUT_CTS_OPTIONS)
 
+# Delay the tree's root
+# With the sharp clock edge that the top's tree brings, the flops sat 148.6 to 159.0 ps behind the
+# tile's clock pin, under the 150 ps that the insertion window asks. Buffers between the pin and
+# the tree's root add the same delay to every flop.
+set clock_pin [[ord::get_db_block] findBTerm clk]
+set pin_box [$clock_pin getBBox]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set place [list [expr {[$pin_box xCenter] / double($micron)}] [expr {[$pin_box yCenter] / double($micron) + 2.0}]]
+set index 0
+foreach cell $::env(TILE_CLOCK_DELAY_BUFFERS) {
+    insert_buffer -buffer_cell $cell -net [[$clock_pin getNet] getName] -location $place \
+        -buffer_name clk_root_delay_$index -net_name clk_root_delayed_$index
+    incr index
+}
+
 # Read the constraints again behind the tree
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
