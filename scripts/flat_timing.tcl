@@ -27,6 +27,53 @@ proc worst {values} {
     return $result
 }
 
+# The far end of a tile pin's paths: one top port, the same tile, or anything else
+proc far_end {pin path} {
+    if {[get_property $pin direction] eq "input"} {
+        set ends [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+        set ends [get_fanout -from $pin -endpoints_only -flat]
+    }
+    if {[llength $ends] == 1 && [get_property [lindex $ends 0] is_port]} {
+        return [list port [get_full_name [lindex $ends 0]]]
+    }
+    set own [llength $ends]
+    foreach end $ends {
+        if {[string first "$path/" [get_full_name $end]] != 0} {
+            set own 0
+        }
+    }
+    return [expr {$own ? "own" : "other"}]
+}
+
+# Times that a top port's delays give its paths at setup and hold: the arrival at an input and the
+# required time at an output
+proc port_times {port} {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $port direction] eq "input"} {
+        set late [lmap edge {rise fall} { slack_value $pin arrival_max_$edge }]
+        set early [lmap edge {rise fall} { slack_value $pin arrival_min_$edge }]
+        if {"INF" in $late || "INF" in $early} {
+            return {INF INF}
+        }
+        return [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+    }
+    set times {}
+    foreach side {max min} sign {1 -1} {
+        set time INF
+        foreach edge {rise fall} {
+            set slack [slack_value $pin slack_${side}_$edge]
+            set arrival [slack_value $pin arrival_${side}_$edge]
+            if {$slack ne "INF" && $arrival ne "INF"} {
+                set time [expr {$arrival + $sign * $slack}]
+                break
+            }
+        }
+        lappend times $time
+    }
+    return $times
+}
+
 if {$view ne ""} {
     # One view, corner and mode in this session
     set corner [check_require CHECK_CORNER]
@@ -57,37 +104,63 @@ if {$view ne ""} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
 
-    # Slack at every tile input
-    # In the flat view a tile input has no timing node of its own, so its slack is the worst
-    # at the cells that it drives inside the tile.
-    set rows {}
+    # Tile pins and the cells that carry their slack
+    # In the flat view a tile pin has no timing node of its own. An input's slack is the worst at the
+    # cells that it drives inside the tile, and an output's is at its driver.
+    set pins {}
     foreach path $paths {
-        foreach pin [get_pins -of_objects [get_cells $path] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [get_cells $path]] {
             set name [get_full_name $pin]
-            if {[regexp {/(clk|scan_en|tile_first)$} $name]} {
+            set direction [get_property $pin direction]
+            if {[regexp {/(clk|scan_en|tile_first)$} $name] || $direction ni {input output}} {
                 continue
             }
             if {$view eq "model"} {
-                set loads [list $pin]
-            } else {
-                set net [sta::find_net $name]
-                if {$net eq "" || $net eq "NULL"} {
-                    error "no net inside the tile at $name"
-                }
-                set loads {}
-                foreach load [get_pins -of_objects $net] {
-                    if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
-                        lappend loads $load
-                    }
-                }
-            }
-            if {![llength $loads]} {
+                lappend pins [list $name $direction [list $pin] [far_end $pin $path]]
                 continue
             }
-            lappend rows [list tile $name \
-                [worst [lmap load $loads {slack_value $load slack_max}]] \
-                [worst [lmap load $loads {slack_value $load slack_min}]]]
+            set net [sta::find_net $name]
+            if {$net eq "" || $net eq "NULL"} {
+                error "no net inside the tile at $name"
+            }
+            set cells {}
+            foreach leaf [get_pins -of_objects $net] {
+                if {[get_property $leaf is_hierarchical]} {
+                    continue
+                }
+                if {[get_property $leaf direction] eq $direction} {
+                    lappend cells $leaf
+                } elseif {$direction eq "output"} {
+                    error "tile output $name also drives [get_full_name $leaf] inside the tile"
+                }
+            }
+            if {[llength $cells]} {
+                lappend pins [list $name $direction $cells -]
+            }
         }
+    }
+
+    # Slack with the credit for clock reconvergence, as the timer gives it at each pin
+    set credited {}
+    foreach item $pins {
+        lassign $item name direction cells
+        dict set credited $name [list [worst [lmap cell $cells {slack_value $cell slack_max}]] \
+            [worst [lmap cell $cells {slack_value $cell slack_min}]]]
+    }
+
+    # Slack without that credit
+    # The timer's slack at a pin inside a tile takes the credit of the worst path through the register
+    # behind it, which may start elsewhere. A tile's bypass input took 55 ps from a hold path that
+    # starts inside the tile, while its own path from the top shares 4 ps of the tree. Without the
+    # credit every pin's slack is that of its own worst path.
+    set ::sta_crpr_enabled 0
+    set rows {}
+    foreach item $pins {
+        lassign $item name direction cells end
+        lappend rows [list $direction $name \
+            [worst [lmap cell $cells {slack_value $cell slack_max}]] \
+            [worst [lmap cell $cells {slack_value $cell slack_min}]] \
+            {*}[dict get $credited $name] $end]
     }
 
     # Slack at the top's own registers and outputs
@@ -103,6 +176,11 @@ if {$view ne ""} {
         lappend rows [list top [get_full_name $port] [slack_value $pin slack_max] [slack_value $pin slack_min]]
     }
 
+    # Times of the top's ports
+    foreach port [concat [all_inputs] [all_outputs]] {
+        lappend rows [list port [get_full_name $port] {*}[port_times $port]]
+    }
+
     set handle [open $output w]
     puts $handle [list worst worst $setup $hold]
     foreach row $rows {
@@ -110,7 +188,7 @@ if {$view ne ""} {
     }
     close $handle
     puts [format "%s %s %s: worst setup %.1f ps, hold %.1f ps, %d pins written" \
-        $::sdc_mode $corner $view $setup $hold [llength $rows]]
+        $::sdc_mode $corner $view $setup $hold [llength $pins]]
     exit 0
 }
 
@@ -158,9 +236,13 @@ set difference_worst {}
 set port_difference {}
 set unmatched {}
 set model_only 0
+set own_pins {}
+set own_credit {}
+set places {}
 foreach mode $modes {
     foreach corner $corners {
         set tables {}
+        set ports {}
         foreach view {model flat} {
             set table [file join $folder "$mode.$corner.$view.txt"]
             set log [file join $folder "$mode.$corner.$view.log"]
@@ -179,37 +261,81 @@ foreach mode $modes {
             set handle [open $table]
             set rows {}
             foreach line [split [string trim [read $handle]] \n] {
-                dict set rows [lindex $line 1] $line
+                set kind [lindex $line 0]
+                if {$kind eq "port"} {
+                    dict set ports $view [lindex $line 1] [lrange $line 2 3]
+                } elseif {$kind in {input output} && [llength $line] != 7} {
+                    check_result flat_timing 0 "$table was written by an earlier version of this check, run it again without CHECK_REUSE"
+                    check_finish
+                } else {
+                    dict set rows [lindex $line 1] $line
+                }
             }
             close $handle
             dict set tables $view $rows
         }
         set place "$mode $corner"
+        dict set places $place {0 0 0.0}
 
         # Worst slack of the flat design
         lassign [dict get $tables flat worst] kind name flat_setup flat_hold
         lappend setup_worst [list $flat_setup $place]
         lappend hold_worst [list $flat_hold $place]
 
-        # Tile inputs and top endpoints in both views
+        # Tile pins and top endpoints in both views
         dict for {name row} [dict get $tables flat] {
-            lassign $row kind pin flat_max flat_min
+            lassign $row kind pin flat_max flat_min flat_credited_max flat_credited_min
             if {$kind eq "worst"} {
                 continue
             }
-            if {$kind eq "tile" && $flat_min ne "INF"} {
+            if {$kind eq "input" && $flat_min ne "INF"} {
                 lappend input_hold_worst [list $flat_min "$pin, $place"]
             }
-            # Paths from the top's ports count from the mean clock arrival, which the two views find
-            # apart by a constant, so they are compared for information only.
-            set judged [expr {$kind eq "tile" && ![regexp {/scan_in\[\d+\]$} $pin]}]
+            set judged [expr {$kind in {input output}}]
             if {![dict exists $tables model $name]} {
                 if {$judged} {
                     lappend unmatched "$pin ($place)"
                 }
                 continue
             }
-            lassign [dict get $tables model $name] model_kind model_pin model_max model_min
+            lassign [dict get $tables model $name] model_kind model_pin model_max model_min \
+                model_credited_max model_credited_min end
+
+            # Move a path from or to a top port to the model view's time at that port
+            # Each view counts the port delays from its own mean clock arrival, and only the flat
+            # view's takes in the tiles' registers.
+            if {$judged && [lindex $end 0] eq "port"} {
+                set port [lindex $end 1]
+                set shift {}
+                foreach flat_time [dict get $ports flat $port] model_time [dict get $ports model $port] {
+                    lappend shift [expr {$flat_time eq "INF" || $model_time eq "INF" ? "INF" : $flat_time - $model_time}]
+                }
+                set sign [expr {$kind eq "input" ? 1 : -1}]
+                foreach side {max min} offset $shift {
+                    set value [set flat_$side]
+                    if {$value eq "INF"} {
+                        continue
+                    } elseif {$offset eq "INF"} {
+                        lappend unmatched "$side $pin: no time at $port ($place)"
+                    } elseif {$side eq "max"} {
+                        set flat_max [expr {$value + $sign * $offset}]
+                    } else {
+                        set flat_min [expr {$value - $sign * $offset}]
+                    }
+                }
+            }
+
+            # Credit inside a tile for paths that leave it and come back
+            if {$judged && $end eq "own"} {
+                dict set own_pins $model_pin 1
+                foreach flat [list $flat_max $flat_min] flat_credited [list $flat_credited_max $flat_credited_min] \
+                    model [list $model_max $model_min] model_credited [list $model_credited_max $model_credited_min] {
+                    if {"INF" ni [list $flat $flat_credited $model $model_credited]} {
+                        lappend own_credit [list [expr {$flat_credited - $flat - $model_credited + $model}] "$pin ($place)"]
+                    }
+                }
+            }
+
             foreach {flat model what} [list $flat_max $model_max setup $flat_min $model_min hold] {
                 set item "$what $pin: model [picoseconds $model], flat [picoseconds $flat] ps ($place)"
                 if {$flat eq "INF" && $model eq "INF"} {
@@ -217,9 +343,13 @@ foreach mode $modes {
                 } elseif {$model eq "INF"} {
                     lappend unmatched $item
                 } elseif {$flat eq "INF"} {
-                    incr model_only
+                    incr model_only $judged
                 } elseif {$judged} {
-                    lappend difference_worst [list [expr {abs($flat - $model)}] $item]
+                    set difference [expr {abs($flat - $model)}]
+                    lappend difference_worst [list $difference $item]
+                    lassign [dict get $places $place] count over largest
+                    dict set places $place [list [incr count] [expr {$over + ($difference > 10)}] \
+                        [expr {max($largest, $difference)}]]
                 } else {
                     lappend port_difference [list [expr {abs($flat - $model)}] $item]
                 }
@@ -242,19 +372,29 @@ check_result flat_hold [expr {$value >= 0}] [format "worst %.1f ps (%s)" $value 
 if {![llength $input_hold_worst]} {
     check_result tile_input_hold 0 "no tile input was timed for hold"
 } else {
+    # Timed without the credit for clock reconvergence, which errs on the safe side
     lassign [least $input_hold_worst] value place
     check_result tile_input_hold [expr {$value >= 0}] \
-        [format "worst %.1f ps at %s" $value $place] "not negative at any tile input"
+        [format "worst %.1f ps at %s, without reconvergence credit" $value $place] "not negative at any tile input"
 }
 if {[llength $port_difference]} {
     lassign [most $port_difference] value place
-    puts [format "Top endpoints and tile scan inputs, not judged: largest difference %.1f ps, %s" $value $place]
+    puts [format "Top endpoints, not judged: largest difference %.1f ps, %s" $value $place]
 }
 if {$model_only} {
-    puts "$model_only checks at tile inputs are timed in the model alone (the tile view keeps them in every mode)"
+    puts "$model_only checks at tile pins are timed in the model alone (the tile view keeps them in every mode)"
+}
+if {[llength $own_credit]} {
+    lassign [most $own_credit] value place
+    puts [format "%d tile pins carry paths from a tile back into itself, whose clock path inside the tile flat timing credits by up to %.1f ps (%s). No view can carry that credit, so they are compared without it." \
+        [dict size $own_pins] $value $place]
+}
+dict for {place figures} $places {
+    lassign $figures count over largest
+    puts [format "%s: %d comparisons, %d over 10 ps, largest %.1f ps" $place $count $over $largest]
 }
 if {![llength $difference_worst]} {
-    check_result model_agreement 0 "no tile input was compared"
+    check_result model_agreement 0 "no tile pin was compared"
 } else {
     lassign [most $difference_worst] value place
     set over 0
@@ -263,10 +403,10 @@ if {![llength $difference_worst]} {
             incr over
         }
     }
-    set figure [format "%d comparisons at tile inputs, %d over 10 ps, largest %.1f ps, %s" \
+    set figure [format "%d comparisons at tile pins, %d over 10 ps, largest %.1f ps, %s" \
         [llength $difference_worst] $over $value $place]
     if {[llength $unmatched]} {
-        append figure ", [llength $unmatched] timed flat but not in the model, first [lindex $unmatched 0]"
+        append figure ", [llength $unmatched] timed flat but not comparable with the model, first [lindex $unmatched 0]"
     }
     check_result model_agreement [expr {$value <= 10 && ![llength $unmatched]}] $figure "within 10 ps"
 }
