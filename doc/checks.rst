@@ -79,8 +79,9 @@ Checks
      - tile budgets, *Hold*
      - not planted
    * - ``model_agreement``
-     - setup and hold slack at every tile input from the tiles' Liberty views within 10 ps of flat
-       timing, and no check timed flat that the views leave out
+     - setup and hold slack at every tile input and output, and at the top's scan ports, from the
+       tiles' Liberty views within 10 ps of flat timing, and no check timed flat that the views
+       leave out
      - specification's hand-off
      - the slow tile view given for the fast corner
    * - ``scan_shift``
@@ -165,12 +166,15 @@ On the placed top with the routed tile, one session took about two minutes. The 
 Liberty view. The flat view reads both netlists, the top's SPEF, and the tile's SPEF once for
 each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. A tile
 input has no timing node of its own in the flat view, and its slack there is the worst at the
-cells that it drives inside the tile. The scan inputs of the tiles and the top's own endpoints are
-compared too, but only printed. Their paths start or end at the top's ports, whose delays count
-from the mean clock arrival at the port registers, and the two views find that mean a constant
-12 to 24 ps apart. Checks that the tile view keeps in every mode, such as data inputs in shift
-mode, are counted and not judged. ``CHECK_REUSE=1`` compares the tables of an earlier run
-without timing again.
+cells that it drives inside the tile; a tile output is read at its driver. Both views are read
+without the credit for clock reconvergence, which flat timing takes from the tile's own tree and
+no Liberty view can carry: with it, a pin took the credit of another path at the same register
+(55 ps on ``bypass``), and row 3's ``clean_out`` to ``return_in`` loop took 26 ps that the view
+cannot show. The check prints that loop credit for information. Paths from or to the top's scan
+ports are shifted to the model view's time at the port, because the two views pick a different
+register near the mean clock arrival as the ports' reference (15 to 40 ps apart). Checks that the
+tile view keeps in every mode, such as data inputs in shift mode, are counted and not judged.
+``CHECK_REUSE=1`` compares the tables of an earlier run without timing again.
 
 Scan shift and the four-state check run on a simulator that you name by a command line in ``SIM``
 (or ``--sim``), in which ``{filelist}`` stands for the file list, ``{top}`` for the testbench
