@@ -75,15 +75,17 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
 
 # Layout stages
 # $(call top_stage,NAME,INPUT DATABASE,SCRIPTS)
+# The settings are expanded when a stage runs, not when this is read, because the tile's views and
+# latency exist only once the tile flow has run in the same make.
 define top_stage
 $(TOP_STAMPS)/$(1).sum: FORCE | $(2)
-	$$(call stamp,$$@,$(2) $(3) $(TOP_COMMON),$(TOP_LAYOUT_WORDS))
+	$$(call stamp,$$@,$(2) $(3) $$(TOP_COMMON),$$(TOP_LAYOUT_WORDS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
 	@echo "$(1) of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/$(1).log"
 	@rm -f $$@
-	@env $(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
+	@env $$(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
 	    { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@grep -h '^top ' $(TOP_LOGS)/$(1).log || true
