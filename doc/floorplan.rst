@@ -209,7 +209,9 @@ needs.
 The block assumes a bump grid of 16 um square bumps on M9, in a checkerboard at 25 um: VDD and
 VSS alternate along every row and column, so each rail's bumps stand on a square grid of 50 um.
 The first VDD bump is centred at (19, 10) um from the die's lower left corner, so one row of bumps
-lies over the south strip.
+lies over the south strip. Sign-off feeds each rail at these bumps, one point on every M9 strap
+under a bump (``signoff/ssbic_bumps.toml``, written by ``scripts/bump_sources.py`` from the top's
+final DEF, which fails if a bump covers no strap of its rail).
 
 The static IR-drop limit of 3% a rail is split between the levels, because their drops add: the
 tile takes 1% from its M5 pins to its cells, and the top 2% from the bumps to the tile pins and to

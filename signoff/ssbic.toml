@@ -1,5 +1,5 @@
 # Canceller block: sign-off configuration
-include = "signoff/ssbic.limits.toml"
+include = ["signoff/ssbic.limits.toml", "signoff/ssbic_bumps.toml"]
 design = "designs/ssbic.json"
 patience = 3
 
