@@ -40,8 +40,8 @@ Clock
 -----
 
 The clock pin is at the middle of the south edge. The tree is built inside the tile with its skew
-bounded, so that every register, and the port registers in particular, sits at one latency. Two
-buffers between the pin and the tree's root bring the latency into the middle of the window with
+bounded, so that every register, and the port registers in particular, sits at one latency. A
+buffer between the pin and the tree's root brings the latency into the middle of the window with
 the sharp edge that the top's tree gives at the pin. The window is met at the slow corner; the
 latency shrinks with the cell delays at TT and FF. The measured figures are in the run records
 (``runs/``).

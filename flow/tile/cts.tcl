@@ -13,8 +13,8 @@ clock_tree_synthesis -buf_list $::env(TILE_CTS_BUFFERS) -sink_clustering_size $:
 
 # Delay the tree's root
 # With the sharp clock edge that the top's tree brings, the flops sat 148.6 to 159.0 ps behind the
-# tile's clock pin, under the 150 ps that the insertion window asks. Buffers between the pin and
-# the tree's root add the same delay to every flop.
+# tile's clock pin, under the 150 ps that the insertion window asks. A buffer between the pin and
+# the tree's root adds the same delay to every flop.
 set clock_pin [[ord::get_db_block] findBTerm clk]
 set pin_box [$clock_pin getBBox]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
