@@ -198,14 +198,14 @@ low and ``ring_in_data`` unknown between bytes.
 Faults
 ------
 
-``tests/faults/check_faults.sh`` shows that each check fails on a bad input. For each fault it
+``tests/cases/faults/check_faults.sh`` shows that each check fails on a bad input. For each fault it
 runs the check on the good input, plants the fault in a copy under ``build/checks/faults`` and
 runs the check again, which must fail:
 
 .. code-block:: sh
 
-   tests/faults/check_faults.sh                         # every fault
-   tests/faults/check_faults.sh floorplan delay_bits    # some of them
+   tests/cases/faults/check_faults.sh                         # every fault
+   tests/cases/faults/check_faults.sh floorplan delay_bits    # some of them
 
 The inputs default to the flow's files in ``build/`` and can be set by ``TILE_LAYOUT``,
 ``TOP_LAYOUT``, ``TILE_LEF``, ``TILE_SETTINGS``, ``TOP_SETTINGS``, ``TILE_CTS_LAYOUT``,

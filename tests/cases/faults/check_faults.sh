@@ -2,7 +2,7 @@
 # Faults planted in copies of the checks' inputs
 
 set -u
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 scripts=$root/scripts
 folder=${FAULT_FOLDER:-build/checks/faults}
 openroad=${OPENROAD_EXE:-openroad}
@@ -68,7 +68,7 @@ try() {
 plant() {
     local fault=$1 input=$2 output=$3 lefs=${4:-}
     FAULT=$fault FAULT_OUTPUT=$output CHECK_DATABASE=$input CHECK_LEFS=$lefs \
-        "$openroad" -no_init -exit "$root/tests/faults/plant_layout.tcl" > "$output.log" 2>&1 && return 0
+        "$openroad" -no_init -exit "$root/tests/cases/faults/plant_layout.tcl" > "$output.log" 2>&1 && return 0
     echo "FAIL fault $fault: could not plant it, see $output.log"
     failures=$((failures + 1))
     return 1
