@@ -4,18 +4,20 @@ Design review
 The plan was reviewed against the requirements before design work began, by reading it in three
 independent passes (ordinary operation, limits and mode changes, budgets). Each finding below was
 shown with a concrete failing case, and the plan carries every fix. A second reading of the plan
-added rows S1 and S2. Each row names the test or run that shows the fault closed. The runs are
-described in the verification document (:doc:`verification`).
+added rows S1 and S2. Each row names the test or run that shows the fault closed, and its outcome
+at release 1.0 (doc/release.rst). The runs are described in the verification document
+(:doc:`verification`).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 34 7 22 17 15
 
    * - row
      - failing case
      - severity
      - fix
      - covered by
+     - outcome at release 1.0
    * - R1
      - A bypass set at word N gated row k's clock from N, so column 3's window for word N-1 read
        a stale real part of column 0 over the future wrap, and later rows spread the error. After
@@ -26,6 +28,7 @@ described in the verification document (:doc:`verification`).
        bypassed word has passed it.
      - testbench run ``commits`` (bypass set and cleared in mid-traffic at single-word and long
        spans, every output word checked)
+     - passes, and the tile testbench checks every tile port during spans of one word and more
    * - R2
      - A commit of level or gain mixes old and new settings in the filter windows of the words
        around it, and the word at which it lands moves with the phase of ``ring_clk``, so no
@@ -35,6 +38,7 @@ described in the verification document (:doc:`verification`).
        first word ``N`` in ``COMMIT_WORD``, which the testbench reads over the ring.
      - testbench run ``commits`` at several ring clock phases, and the same run on the netlists
        in gate-level simulation
+     - passes on the RTL and, in sign-off, on both netlists
    * - R3
      - A reset of one clock domain alone re-fired or lost a commit depending on the parity of
        earlier commits, and a core reset could tear a snapshot in flight.
@@ -45,6 +49,7 @@ described in the verification document (:doc:`verification`).
      - testbench run ``resets`` (each reset alone and both together, in mid-traffic, at minimum
        length, from a random start, in each cycle of a commit and of a snapshot transfer, with
        an access in the first cycle after each reset)
+     - passes
    * - R4
      - A monitor window of 32 words is shorter than the snapshot handshake's round trip, and a
        multi-byte read could take bytes from two windows.
@@ -53,6 +58,7 @@ described in the verification document (:doc:`verification`).
        results frozen during a read frame.
      - testbench run ``monitor`` (W = 7, back-to-back reads checked against the model's sums and
        lost count)
+     - passes
    * - R5
      - A ring reset in mid-frame cut a frame, and after the reset the node parsed a data byte as
        a header and could write a random register.
@@ -61,6 +67,7 @@ described in the verification document (:doc:`verification`).
        waits for an idle cycle, and it drops frames shorter than stated.
      - testbench run ``ring`` (ring reset at every byte of read and write frames, back-to-back
        frames)
+     - passes
    * - R6
      - The gain multiply and the square sum each need about 790 ps at SS in one cycle, against
        709 ps.
@@ -69,6 +76,7 @@ described in the verification document (:doc:`verification`).
        gain registered in the tile. The tile takes 14 cycles.
      - placed timing of the tile at SS with scan flops, clock gates, OCV and uncertainty (runs
        record), and the SLVT share from the project's own check
+     - met: tile setup slack +7.2 ps at SS in sign-off, SLVT 21.3% (tile-06, tile-07)
    * - R7
      - One scan chain a tile held about 3,800 flops, 9.5 times the limit of 400.
      - high
@@ -76,16 +84,19 @@ described in the verification document (:doc:`verification`).
        west and east edges beside their rows.
      - the floorplan and scan check (chain count and length per tile and in the top), and the
        scan shift simulation through every chain
+     - met: 10 chains of at most 323 flops a tile, 10 top chains of at most 311; all 170 chains shift
    * - R8
      - At 3 or 2 iterations the block outline broke the aspect limit of 1.2.
      - medium
      - The outline is derived from ``ITERATIONS``, and the south strip takes the extra height.
      - floorplan runs at 2, 3 and 4 iterations through placement, with the floorplan check
+     - met at placement; 2 and 3 iterations were not routed
    * - R9
      - A 55 um tile at 68% could not hold the scan flops, so it would have been 78 to 82% full.
      - medium
      - The tile is sized from synthesis with scan flops counted.
      - the first synthesis's cell and area count, and the floorplan check on the placed tile
+     - met: 67.9% at the floorplan
    * - R10
      - Within the 150 to 200 ps insertion window, a sending flop at 150 ps and a receiving flop
        at 200 ps fail hold at FF on every tile input, and the south strip's paths to row 0
@@ -95,11 +106,13 @@ described in the verification document (:doc:`verification`).
        wrap registers on a matched branch, and a hold budget on every tile input.
      - flat timing across the hierarchy at SS, TT and FF in both modes, and the comparison of
        tile-to-tile slack from the tile models with flat timing
+     - RESULT_R10_PLACEHOLDER
    * - R11
      - The delay matching was stated as 800 bits but comes to about 1,360.
      - low
      - Figure corrected, and a script counts it at every synthesis.
      - the delay-matching count, seen to fail on a longer delay line
+     - met: 1,366 bits
    * - S1
      - Firmware that writes only gain 0 and commits would load unwritten ring registers into the
        core. A commit waiting while the core is in reset would load a gain written after it, and
@@ -109,9 +122,11 @@ described in the verification document (:doc:`verification`).
        that stays fixed until the core has applied it. A commit written during a transfer is
        queued and sent afterwards.
      - testbench run ``resets`` (second-review cases)
+     - passes
    * - S2
      - A read reply generated by the node could collide with the next frame passing through it.
      - medium
      - A read frame carries placeholder bytes for its whole reply, and the addressed node
        overwrites them in passing with the fixed forwarding latency.
      - testbench run ``ring`` (read request, one idle cycle, then a frame for another node)
+     - passes

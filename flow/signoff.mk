@@ -24,7 +24,7 @@ signoff-top: signoff-tile top-gds
 own-checks:
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
-	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/final.def CHECK_SETTINGS=flow/tile/config.mk \
+	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
 	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \

@@ -3,33 +3,33 @@ ssbic,bench_cycles,13419
 ssbic,bench_samples_per_cycle,32
 ssbic,bench_traffic_end_ns,10206.1
 ssbic,bench_traffic_start_ns,692
-ssbic,cell_area_um2,2633.96
+ssbic,cell_area_um2,2715.66
 ssbic,core_area_um2,85091.7
 ssbic,die_area_um2,86356.8
-ssbic,excepted_endpoints,1084
+ssbic,excepted_endpoints,1076
 ssbic,exceptions,12
-ssbic,hold_slack_ns,0.00372
+ssbic,hold_slack_ns,0.014427
 ssbic,max_delays_ns,0.709
 ssbic,period_ns,0.709
-ssbic,power_mw,320.492
-ssbic,setup_slack_ns,0.041764
-ssbic,synth_cells,11738
+ssbic,power_mw,321.035
+ssbic,setup_slack_ns,0.008355
+ssbic,synth_cells,11812
 ssbic,throughput_gsps,45.134
-ssbic,timed_endpoints,25988
-ssbic,wire_length_um,422709
+ssbic,timed_endpoints,25992
+ssbic,wire_length_um,426064
 ssbic_tile,bench_cycles,13419
 ssbic_tile,bench_samples_per_cycle,32
 ssbic_tile,bench_traffic_end_ns,10206.1
 ssbic_tile,bench_traffic_start_ns,692
-ssbic_tile,cell_area_um2,2770.96
+ssbic_tile,cell_area_um2,2786.76
 ssbic_tile,core_area_um2,3723.44
 ssbic_tile,die_area_um2,3856.41
 ssbic_tile,excepted_endpoints,0
 ssbic_tile,exceptions,1
-ssbic_tile,hold_slack_ns,0.007167
+ssbic_tile,hold_slack_ns,0.009771
 ssbic_tile,period_ns,0.709
-ssbic_tile,power_mw,18.7529
-ssbic_tile,setup_slack_ns,0.007161
+ssbic_tile,power_mw,18.8409
+ssbic_tile,setup_slack_ns,0.006908
 ssbic_tile,synth_cells,15989
 ssbic_tile,timed_endpoints,13748
-ssbic_tile,wire_length_um,71326.9
+ssbic_tile,wire_length_um,71555
