@@ -32,10 +32,12 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # Straps over the whole die
 # M6 crosses the tiles' M5 straps and joins them. M6 and M7 keep to widths that the
-# technology allows (0.288 and 0.544 um), and pair spacings of whole tracks.
+# technology allows (0.288 and 0.544 um), and pair spacings of whole tracks. M7 at 10.752 um
+# left 2.07% of drop on VDD and 2.17% on VSS at the tiles' pins with the bump grid as the source,
+# over the top's 2%, so its pitch is halved and the tiles' current travels half as far on M6.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.688 \
     -offset [strap_offset M6 0.288 0.5]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.376 \
     -offset [strap_offset M7 0.544 2.0]
 add_pdn_connect -grid top -layers {M5 M6}
 # The vias' cut pitch keeps V6 cuts 46 nm apart, as the DRC deck asks (pdngen's default gives 34).
