@@ -3,20 +3,20 @@ ssbic,bench_cycles,13419
 ssbic,bench_samples_per_cycle,32
 ssbic,bench_traffic_end_ns,10206.1
 ssbic,bench_traffic_start_ns,692
-ssbic,cell_area_um2,2715.66
+ssbic,cell_area_um2,2763.51
 ssbic,core_area_um2,85091.7
 ssbic,die_area_um2,86356.8
 ssbic,excepted_endpoints,1076
 ssbic,exceptions,12
-ssbic,hold_slack_ns,0.014427
+ssbic,hold_slack_ns,0.013795
 ssbic,max_delays_ns,0.709
 ssbic,period_ns,0.709
-ssbic,power_mw,321.035
-ssbic,setup_slack_ns,0.008355
-ssbic,synth_cells,11812
+ssbic,power_mw,322.575
+ssbic,setup_slack_ns,0.029863
+ssbic,synth_cells,11795
 ssbic,throughput_gsps,45.134
 ssbic,timed_endpoints,25992
-ssbic,wire_length_um,426064
+ssbic,wire_length_um,419099
 ssbic_tile,bench_cycles,13419
 ssbic_tile,bench_samples_per_cycle,32
 ssbic_tile,bench_traffic_end_ns,10206.1
