@@ -17,11 +17,12 @@ signoff-tile: tile
 	@mkdir -p $(SIGNOFF_LOGS)
 	set -o pipefail; signoff run signoff/ssbic_tile.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic_tile.log | grep -v '^ *note:'
 
-signoff-top: signoff-tile top-gds
+signoff-top: signoff-tile top-gds top-timing
 	set -o pipefail; signoff run signoff/ssbic.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic.log | grep -v '^ *note:'
 
 # Run the project's own checks on the final layouts, and count their failures
-own-checks:
+# The flat timing and clock tree checks read both levels' final SPEF, which the GDS does not need.
+own-checks: $(TILE_BUILD)/final.spef $(TOP_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
