@@ -7,9 +7,9 @@ block and the equalizer, with the south edge facing both. Samples enter and leav
 edge, the scan chains leave at the west and east edges, and nothing enters from the north.
 
 Figures marked *(estimate)* rest on a Liberty view or on the assumed bump grid. Every figure comes
-from the final databases of the routed top of commit 0ae79a3 and the routed tile of commit
-7396205, and the timing figures without that mark were timed flat, with both levels' routed
-netlists and extracted parasitics. Measure them again whenever either level is routed again.
+from the release layouts of commit ae23ad6, and the timing figures without that mark were timed
+flat, with both levels' routed netlists and extracted parasitics. Measure them again whenever
+either level is routed again.
 
 Outline and pins
 ----------------
@@ -61,9 +61,10 @@ Power
 over the whole height. The grid assumes a bump grid of 16 um square bumps on M9 in a checkerboard
 at 25 um, VDD and VSS alternating along every row and column, so that each rail's bumps stand on a
 50 um square grid. The first VDD bump is centred at (19, 10) um from the block's lower left corner,
-so one row of bumps lies over the south strip. On that grid the top's share of the static drop is
-1.60% on VDD and 1.50% on VSS *(estimate)*, against its 2% of the 3% limit (floorplan document,
-*Power grid*). If your bumps differ, the drop must be analysed again.
+so one row of bumps lies over the south strip. Sign-off feeds the grid at these bumps and gives a
+static drop of 1.75% on VDD and 1.85% on VSS in the top, against its 2% of the 3% limit, and 0.37%
+and 0.39% in the tile, against its 1% (floorplan document, *Power grid*) *(estimate)*. If your
+bumps differ, the drop must be analysed again.
 
 M8 and M9 carry only the power mesh, and the block obstructs every layer from M1 to M9 over its
 whole outline, so route nothing across it.
@@ -85,20 +86,20 @@ tiles' latency.
      - tile pin to flop, flat
      - clock tree path of the Liberty view
    * - SS
-     - 380.5 to 410.5 ps
-     - 30.0 ps
-     - 150.4 to 160.5 ps
-     - 336.5 to 381.0 ps *(estimate)*
+     - 393.4 to 431.2 ps
+     - 37.8 ps
+     - 171.0 to 180.1 ps
+     - 350.2 to 399.9 ps *(estimate)*
    * - TT
-     - 273.1 to 313.9 ps
-     - 40.8 ps
-     - 105.5 to 119.5 ps
-     - 243.6 to 293.1 ps *(estimate)*
+     - 278.6 to 331.1 ps
+     - 52.5 ps
+     - 121.5 to 134.5 ps
+     - 249.7 to 308.6 ps *(estimate)*
    * - FF
-     - 213.4 to 260.3 ps
-     - 46.9 ps
-     - 80.4 to 97.1 ps
-     - 191.6 to 243.9 ps *(estimate)*
+     - 215.0 to 275.3 ps
+     - 60.3 ps
+     - 93.9 to 109.6 ps
+     - 194.0 to 257.4 ps *(estimate)*
 
 The flat figures are late arrivals with the constraints' 5% derate, one corner a session
 (``scripts/check_clock_tree.tcl``). The block's limit is 650 ps of insertion and 120 ps of skew. The
@@ -122,13 +123,13 @@ time, that is, so that the block's ``clk`` pin leads them by the arrival below.
      - TT
      - FF
    * - ``clk``
-     - 361.0 ps *(estimate)*
-     - 259.7 ps *(estimate)*
-     - 203.6 ps *(estimate)*
+     - 366.1 ps *(estimate)*
+     - 262.9 ps *(estimate)*
+     - 205.5 ps *(estimate)*
    * - ``ring_clk``
-     - 83.4 ps *(estimate)*
-     - 60.1 ps *(estimate)*
-     - 47.4 ps *(estimate)*
+     - 65.2 ps *(estimate)*
+     - 47.8 ps *(estimate)*
+     - 38.4 ps *(estimate)*
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -167,9 +168,9 @@ budgets are 40% and output budgets 45% of the period.
 
 The return path ends at the south edge. The bottom row's ``return_out`` buses are registered in the
 south strip beside the ``out_data`` pins, and those registers drive the pins through port buffers.
-In the Liberty views ``clk`` to ``out_data`` and ``out_valid`` takes 472.9 to 607.0 ps at SS, 333.8
-to 420.9 ps at TT and 256.2 to 316.4 ps at FF from the clock pin, at a sharp edge and 5.76 fF
-*(estimate)*. At SS ``out_data`` therefore changes between 112 ps and 246 ps after the mean
+In the Liberty views ``clk`` to ``out_data`` and ``out_valid`` takes 491.9 to 606.0 ps at SS, 346.8
+to 420.0 ps at TT and 264.9 to 316.9 ps at FF from the clock pin, at a sharp edge and 5.76 fF
+*(estimate)*. At SS ``out_data`` therefore changes between 126 ps and 240 ps after the mean
 arrival, inside the 369 ps that the budget leaves (709 ps less 21 ps of uncertainty and 319 ps).
 
 Resets
