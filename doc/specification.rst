@@ -341,8 +341,8 @@ Size
 ----
 
 At four iterations the tile synthesizes to 15,989 cells and is routed with 18,899, and the top
-synthesizes to 11,811 cells of its own and is routed with 20,537, repair and clock buffers
-included. The block therefore places 322,921 cells (16 tiles and the top). The requirements
+synthesizes to 11,811 cells of its own and is routed with 21,350, repair and clock buffers
+included. The block therefore places 323,734 cells (16 tiles and the top). The requirements
 estimate the top at 26,000 cells. The units above need fewer, and no logic is added to reach the
 estimate.
 

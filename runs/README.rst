@@ -200,30 +200,90 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - 2,634
      - 19,569
      - RTL 96fc835, layout 0ae79a3
+   * - tile-06-mutants
+     - tile
+     - tile testbench at every port and cycle; eight control mutants shown silent
+     - whole sign-off
+     - 7.2
+     - 0
+     - 7.2
+     -
+     - 0
+     - 2,771
+     - 18,688
+     - 2fad5cc
+   * - tile-07-timing-eco
+     - tile
+     - final timing and ECO decided as sign-off times the layout
+     - final, ECO
+     - 7.2
+     - 0
+     - 7.2
+     -
+     - 0
+     - 2,771
+     - 18,688
+     - 046f0c7
+   * - top-11-scan-resets
+     - top
+     - reset synchronizers scanned, chains through inverters at the top
+     - final, crossings
+     - 25.5
+     - 0
+     - 4.8
+     -
+     -
+     -
+     - 19,930
+     - 16c19cd
+   * - top-12-eco-bumps
+     - top
+     - stage settings expanded at run time, ECO hold margin, bump feed points
+     - final, ECO
+     - 18.1
+     - 0
+     - 14.3
+     -
+     - 0
+     - 2,716
+     - 21,680
+     - e24d2e3
+   * - top-13-release
+     - tile and top
+     - tile clock root buffer, denser M7 straps, release 1.0
+     - whole sign-off of both levels
+     - tile 6.9, top 29.9
+     - 0
+     - tile 9.8, top 13.8
+     -
+     - 0
+     - tile 2,787, top 2,764
+     - tile 18,899, top 21,350
+     - ae23ad6
    * - ci
      - tile and top
-     - make ci checks both levels at full size
-     - final stage of both levels
-     - tile 2.9, top 16.8
-     -
-     - tile -2.3, top 5.9
+     - make ci checks both levels at full size from an empty build folder
+     - final timing of both levels
+     - tile 6.9, top 29.9
+     - 0
+     - tile 9.8, top 13.8
      -
      - 0
      -
-     - tile 18,595
-     - af3b38c
-   * - signoff.csv (ssbic_tile)
-     - tile
-     - figures of the tile's sign-off
+     - tile 18,899, top 21,350
+     - 1d73a83
+   * - signoff.csv
+     - tile and top
+     - figures of the whole sign-off of both levels, against which the record check compares
      - sign-off
-     - 7.161
+     - tile 6.908, top 29.863
      -
-     - 7.167
+     - tile 9.771, top 13.795
      -
      -
-     - 2,770.96
-     - 15,989 synthesized
-     - 9b96c77
+     - tile 2,786.76, top 2,763.51
+     - tile 15,989, top 11,795 synthesized
+     - 1d73a83
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

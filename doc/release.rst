@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+Release 1.0 is the block at four iterations, routed at both levels, with its hand-off views, its
+integration notes and the records of its sign-off. It is not signed off: both levels stand at
+``SIGNOFF OPEN`` on one item, the tile's control mutants, which the block's ``levels`` check
+follows.
+
+Contents
+--------
+
+* RTL of the tile and the top (``rtl/``), frozen at commit 96fc835 with one later change, the
+  reset synchronizers of commit 5fa5d25 (verification document, *RTL freeze*).
+* The block testbench, the tile testbench and their reference models (``tb/``).
+* Constraints by mode (``constraints/``), the flows of both levels from synthesis through the ECO
+  to GDS (``flow/``), and the sign-off configurations (``signoff/``).
+* The hand-off views of both levels, built by ``make views``: GDS, LEF, netlist, SPEF at SS, TT and
+  FF, SDC of ``func`` and ``shift``, pin order, and Liberty at SS, TT and FF (integration notes,
+  *Hand-off views*).
+* The specification, interface, floorplan, tile budgets, integration notes, checks, verification
+  and design review documents (``doc/``), and the run records (``runs/``).
+
+Release commit
+--------------
+
+The release commit is 021f274, tagged ``v1.0``. ``make signoff`` in a clean checkout of its parent
+ae23ad6, whose RTL, constraints, flow and sign-off configurations are the same, built both levels
+from RTL to GDS in an empty build folder and ran the whole sign-off of the tile and then of the
+block, in 2,047 s (8 threads a layout step). It then stopped before the project's own checks on a
+fault of its makefile (no rule to make ``/final.spef``), which 021f274 mends. ``make own-checks``
+of 021f274 then ran on that same build. The layouts of the run are byte for byte those of the
+working build that the records quote. CI (``.ci/run`` from a fresh clone of 1d73a83, whose layouts
+are the same) passed 15 of 15 parts in 917 s.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``ssbic_tile``
+     - ``ssbic``
+   * - ``make signoff``, whole sign-off
+     - ``SIGNOFF OPEN``, 26 passed, open: mutants
+     - ``SIGNOFF OPEN``, 28 passed, open: levels
+   * - ``signoff run --release``
+     - ``SIGNOFF FAIL``, 27 passed, failed: mutants (10 of 20 control mutants, the tile testbench
+       not counting at a release)
+     - ``SIGNOFF FAIL``, 29 passed, failed: levels
+   * - the project's own checks
+     - all pass
+     - all pass but ``model_agreement``
+
+``lock`` is not applicable in a clean checkout, which has no locked copy beside it; it passes in
+the working checkout. The design is not signed off. The run record is ``runs/top-13-release.rst``.
+
+Open items
+----------
+
+Each row of ``signoff/pending`` at the release, with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - figure
+     - cause
+   * - ``ssbic_tile:mutants:control``
+     - 12 of 20 control mutants caught, at least 14 needed
+     - the eight survivors make a clock-gated register load at every edge whose source is another
+       held register, which writes the value already held, so no port differs in any cycle; the
+       check's proof does not finish at the tile's size (runs/tile-06-mutants.rst)
+   * - ``ssbic/model_agreement``
+     - 238 of 126,336 comparisons of tile-to-tile slack from the views with flat timing over
+       10 ps, up to 13.2 ps
+     - all at SS, on a few bits a tile, with the view pessimistic: its clock-to-output slew and
+       setup constraints on those pins are tighter than the flat paths (runs/top-13-release.rst)
+
+The block's ``levels`` check follows the tile's verdict and needs no row of its own.

@@ -8,62 +8,101 @@ cycle. It is hardened in ASAP7 as one tile (`ssbic_tile`, one iteration for 8 la
 times in a 4 by 4 array, plus the top (`ssbic`) with the sample interface, the monitor, the
 configuration ring node and the clock tree. No macros are used.
 
-![Routed block: 16 tiles above the south strip](doc/images/ssbic_layout.png)
+![Routed block: 16 tiles above the south strip, with the top's cells, wires and clock tree](doc/images/ssbic_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the floorplan and clocking are derived in
-[doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst).
+in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derived in
+[doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
+notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+**The design is not signed off.** Both levels route cleanly and meet timing at every corner and
+mode, and every check of the sign-off command passes but one: the tile's control mutants, 12 of 20
+caught against 14, whose eight survivors change no register and so no port in any cycle
+(runs/tile-06-mutants.rst). The tile's whole run is therefore `SIGNOFF OPEN` (26 passed), and the
+block's is `SIGNOFF OPEN` (28 passed) on `levels` alone, which follows the tile's verdict.
+`signoff run --release` fails at the tile on the same item (10 of 20, since the tile testbench
+does not count at a release) and at the block on `levels`. Of the project's own checks, all pass
+but the comparison of tile-to-tile slack from the tile's views with flat timing, which misses 10
+ps on a few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2 ps, all at SS).
+Both items stand in [signoff/pending](signoff/pending) with their figures, and
+[doc/release.rst](doc/release.rst) gives the release's contents, its commit and its verdicts.
+
+The release commit is 021f274 (tag `v1.0`). The sign-off figures below come from `make signoff` in
+a clean checkout of its parent ae23ad6, which has the same RTL, constraints, flow and sign-off
+configurations; that run stopped before the own checks on a makefile fault that 021f274 mends, and
+`make own-checks` of 021f274 then ran on the same build. Its layouts are byte for byte those of
+the working build that the records quote. The records are in [runs/](runs/) and their table is
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, whose records are in [runs/](runs/) and
-whose table is [runs/README.rst](runs/README.rst). Tile figures are from the routed tile of the
-flow of commit 7396205 and the RTL of commit b00073c. Block figures are from the routed top of
-commit 0ae79a3 on the frozen RTL of commit 96fc835.
-
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup | 709 ps, 21 ps uncertainty, 5% OCV | tile +7.2 ps, block +41.8 ps | runs/tile-05, runs/top-10 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +7.2 ps, block +3.7 ps | runs/tile-05, runs/top-10 |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-10 |
-| SLVT share per partition | at most 28% | tile 21.3%, top 9.2% | runs/tile-05, runs/ci |
-| tile utilization at start | 68% | 67.9% at floorplan (74.4% routed) | runs/tile-04, runs/tile-05 |
-| block aspect and channels | at most 1.2, at most 10 um | 1.04, channels 9.3 um and 9.0 um | runs/top-10, doc/floorplan.rst |
-| aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19 | runs/top-01 |
-| scan chains | at most 400 flops, inside a tile or the top | tile 10 chains of 322 to 323, top 10 chains of at most 311 | runs/tile-02, runs/top-05 |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 12.8 ps, block 30.0 ps | runs/tile-04, own clock tree check |
-| insertion delay | tile pin to flop 150 to 200 ps, block at most 650 ps | 150.4 to 160.5 ps in every tile instance, block 410.5 ps | own clock tree check on the top of commit 0ae79a3 |
-| static IR drop | 3% a rail, 1% in the tile and 2% in the top | tile 0.44%, top 1.65% | runs/tile-04, runs/top-10 |
-| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/ci |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.7 ps, hold +5.9 ps, tile-input hold at least +10.3 ps | own flat timing check on the top of commit 0ae79a3 |
-| tile-to-tile slack, models against flat timing | within 10 ps | 774 of 65,280 tile-input comparisons over 10 ps, up to 51.4 ps (miss) | runs/top-10 |
-| size | about 300,000 placed cells | 16 x 18,688 + 19,569 = 318,577 | runs/tile-05, runs/top-10 |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-13-release |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-13-release |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.8 ps | runs/top-13-release (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 238 of 126,336 comparisons over 10 ps, up to 13.2 ps, all at SS, the views pessimistic (miss) | runs/top-13-release (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-13-release |
+| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-13-release (own check) |
+| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-13-release |
+| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-13-release |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-13-release |
+| aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19, at placement | runs/top-01-outline |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-13-release (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-13-release (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-13-release (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39%, top 1.85% (estimate: rests on the bump grid) | runs/top-13-release |
+| power at TT, workload | | 322.6 mW (tiles 301.5 mW) | runs/top-13-release |
+| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-13-release (own check) |
+| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-13-release |
 
-The top holds 11,738 synthesized cells of its own against the planned 26,000. Nothing was added
+The top holds 11,811 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
 
-## Status
+## Hand-off views
 
-The tile signs off as `SIGNOFF OPEN`. Every check passes but the control mutants, whose ten
-survivors are clock-gate enables that no port can show. The block's whole run passed 27 checks and
-failed `crossings`, since listed and passing, and `levels`, which follows the tile's verdict. The
-design is not signed off. Every open item stands in [signoff/pending](signoff/pending) with its
-figure.
+`make views` builds the views of both levels from their final databases into
+`build/views/ssbic_tile/` and `build/views/ssbic/`, after whatever is out of date. What each view
+models and leaves out is in [doc/integration.rst](doc/integration.rst).
 
-The RTL is frozen at commit 96fc835 (see doc/verification.rst), and coverage runs in CI from there
-on.
+| view | files (`NAME` is `ssbic` or `ssbic_tile`) |
+| --- | --- |
+| GDS | `NAME.gds`, the block's with the tiles merged in |
+| LEF | `NAME.lef` |
+| gate-level netlist | `NAME.v` |
+| SPEF at SS, TT and FF | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` (one extraction; the kit has one set of rules) |
+| SDC | `NAME_func.sdc`, `NAME_shift.sdc` |
+| pin order | `NAME_pins.csv`, every pin with its edge, layer, position and lane |
+| Liberty at SS, TT and FF | `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib` |
+
+## Not run
+
+* Sign-off of the block at 2 and 3 iterations: those sizes were taken through placement only.
+* The tile testbench on the netlists inside sign-off: its gate-level check runs the block
+  testbench only; the tile testbench's runs on both tile netlists were made by hand (32 of 32
+  passed, doc/verification.rst).
+* The lock check in the clean checkout, which has no locked copy beside it; it passes in the
+  working checkout.
+* Timing with on-chip variation beyond the 5% derate, noise, electromigration and any check of
+  the chip around the block. The IR figures rest on the bump grid that the floorplan document
+  assumes.
 
 ## Building and testing
 
 You need the installed ASAP7 flow, the EDA tools named in [tools/README.rst](tools/README.rst),
-and the `signoff` command, which is the project's sign-off.
+and the `signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS` signs a level
+off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench and mutants at both levels, the flow at full size through routing, early sign-off, equivalence and the project's own checks |
-| `make tile` | the tile from RTL to GDS, LEF and Liberty at SS, TT and FF |
-| `make top-gds` | the block on the tile's views, to a merged GDS |
-| `tb/run_bench.sh` | the 12 testbench runs on the RTL |
+| `make ci` | the test command (CI runs it through `.ci/run` in an empty build folder): sign-off of lock, design, bench, mutants and coverage at both levels, both flows at full size through routing and the ECO, early sign-off, equivalence of both final netlists, and the project's own checks |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the block, and the project's own checks |
+| `make views` | the hand-off views of both levels |
+| `make tile`, `make top-gds` | one level's flow |
+| `make own-checks` | the project's own checks on the final layouts |
+| `tb/run_bench.sh` | the 12 block testbench runs on the RTL |
 
-Put `build/` on a link to a folder under `/var/cache`; stages are redone only when the content
-of their inputs changes. CI runs `.ci/run`, which calls `make ci`.
+In a working checkout, put `build/` on a link to a folder under `/var/cache`; a stage is redone
+only when the content of its inputs changes.
