@@ -23,14 +23,14 @@ Contents
 Release commit
 --------------
 
-The release commit is 021f274, tagged ``v1.0``. ``make signoff`` in a clean checkout of its parent
-ae23ad6, whose RTL, constraints, flow and sign-off configurations are the same, built both levels
-from RTL to GDS in an empty build folder and ran the whole sign-off of the tile and then of the
-block, in 2,047 s (8 threads a layout step). It then stopped before the project's own checks on a
-fault of its makefile (no rule to make ``/final.spef``), which 021f274 mends. ``make own-checks``
-of 021f274 then ran on that same build. The layouts of the run are byte for byte those of the
-working build that the records quote. CI (``.ci/run`` from a fresh clone of 1d73a83, whose layouts
-are the same) passed 15 of 15 parts in 917 s.
+The release commit is 021f274, tagged ``v1.0``. ``make signoff`` in a clean checkout of it built
+both levels from RTL to GDS in an empty build folder, ran the whole sign-off of the tile and then
+of the block, and ran the project's own checks, in 2,176 s (8 threads a layout step). It exits
+non-zero, because one own check fails (``model_agreement``). An earlier clean run of its parent
+ae23ad6 gave the same verdicts and figures and stopped before the own checks on a fault of the
+makefile, which 021f274 mends. The layouts of both runs are byte for byte those of the working
+build that the records quote. CI (``.ci/run`` from a fresh clone of 1d73a83, whose layouts are the
+same) passed 15 of 15 parts in 917 s.
 
 Verdicts
 --------

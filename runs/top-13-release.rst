@@ -25,9 +25,17 @@ clean run, on ae23ad6, took 2,047 s, gave both sign-off verdicts and stopped bef
    make[1]: *** No rule to make target '/final.spef', needed by 'own-checks'.  Stop.
 
 The own checks named the levels' SPEF through variables that make had not read yet. Commit
-021f274 names the paths, and ``make own-checks`` of that commit then ran on the clean run's
-build. Its layouts are byte for byte those of the first clean run and of the working build (the
-final DEF of each level has the same SHA-256). ``lock`` is not applicable in a clean checkout,
+021f274 names the paths. ``make signoff`` in a clean checkout of 021f274 then ran through in
+2,176 s, with the same verdicts, and ended on the own checks:
+
+.. code-block:: text
+
+   FAIL model_agreement: 126336 comparisons at tile pins, 238 over 10 ps, largest 13.2 ps, ...
+   own-checks: 1 failed
+   exit 2 after 2176 s
+
+Its layouts are byte for byte those of the earlier clean runs and of the working build (the final
+DEF of each level has the same SHA-256). ``lock`` is not applicable in a clean checkout,
 which has no locked copy beside it; it passes in the working checkout.
 
 .. list-table:: Release figures (sign-off, both levels)
@@ -83,7 +91,7 @@ inputs at FF.
 Own checks
 ----------
 
-On the release layouts (``make own-checks``), every own check passes but ``model_agreement``:
+In that run every own check passes but ``model_agreement``:
 
 .. code-block:: text
 

@@ -29,12 +29,11 @@ ps on a few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2
 Both items stand in [signoff/pending](signoff/pending) with their figures, and
 [doc/release.rst](doc/release.rst) gives the release's contents, its commit and its verdicts.
 
-The release commit is 021f274 (tag `v1.0`). The sign-off figures below come from `make signoff` in
-a clean checkout of its parent ae23ad6, which has the same RTL, constraints, flow and sign-off
-configurations; that run stopped before the own checks on a makefile fault that 021f274 mends, and
-`make own-checks` of 021f274 then ran on the same build. Its layouts are byte for byte those of
-the working build that the records quote. The records are in [runs/](runs/) and their table is
-[runs/README.rst](runs/README.rst).
+The release commit is 021f274 (tag `v1.0`). Every figure below comes from `make signoff` in a
+clean checkout of that commit, which built both levels in an empty build folder, signed both off
+and ran the own checks in 2,176 s; it exits non-zero on the one failing own check. Its layouts are
+byte for byte those of the working build that the records quote. The records are in [runs/](runs/)
+and their table is [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
