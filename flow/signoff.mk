@@ -22,8 +22,9 @@ signoff-top: signoff-tile top-gds top-timing
 
 # Run the project's own checks on the final layouts, and count their failures
 # The flat timing and clock tree checks read both levels' final SPEF, which the GDS does not need.
-# The paths are written out, because this file is read before the levels' own.
-own-checks: $(BUILD)/ssbic_tile/final.spef $(BUILD)/ssbic/final.spef
+# The paths are expanded a second time, because this file is read before the levels' settings.
+.SECONDEXPANSION:
+own-checks: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
