@@ -89,7 +89,7 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP)-views.sum
 # They are written out by the layout tool from a session on the final database with the mode set,
 # rather than handed over as constraints/*.sdc. The written file holds the port budgets with the
 # register that they count from resolved and scan_en held for the mode, so it reads in any timer
-# without the sign-off helper or the flow's Tcl variables.
+# without the sign-off command's SDC procedures or the flow's Tcl variables.
 # $(call view_constraints,LEVEL,BUILD,VIEWS,SDC,OPEN,ENVIRONMENT)
 define view_constraints
 $(VIEWS_STAMPS)/$(1)-constraints.sum: FORCE | $(2)/final.spef
