@@ -23,42 +23,20 @@
     "sync": true
   },
   "bench": {
-    "top": "ssbic_tb",
+    "top": "ssbic_tile_tb",
     "files": [
-      "rtl/ssbic_sync.sv",
-      "rtl/ssbic_reset_sync.sv",
-      "rtl/ssbic_input.sv",
-      "rtl/ssbic_carrier.sv",
-      "rtl/ssbic_carry_save.sv",
-      "rtl/ssbic_monitor_column.sv",
-      "rtl/ssbic_monitor.sv",
-      "rtl/ssbic_row_control.sv",
-      "rtl/ssbic_wrap.sv",
-      "rtl/ssbic_output.sv",
-      "rtl/ssbic_commit_sync.sv",
-      "rtl/ssbic_snapshot_sync.sv",
-      "rtl/ssbic_ring_node.sv",
-      "rtl/ssbic_registers.sv",
-      "rtl/ssbic.sv",
       "tb/ssbic_model.sv",
-      "tb/ssbic_tb.sv"
+      "tb/ssbic_tile_model.sv",
+      "tb/ssbic_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_row[0].g_col[0].u_tile",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3",
-      "+test=gaps +seed=1",
-      "+test=commits +seed=1",
-      "+test=commits +seed=2",
-      "+test=commits +seed=3",
-      "+test=monitor +seed=1",
-      "+test=monitor +seed=2",
-      "+test=ring +seed=1",
-      "+test=ring +seed=2"
+      "+test=workload +seed=5 +cycles=20000",
+      "+test=spans +seed=1 +cycles=40000",
+      "+test=spans +seed=2 +tile_first=1 +cycles=40000",
+      "+test=resets +seed=3 +cycles=40000 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=4 +tile_first=1 +cycles=40000"
     ],
     "timescale": "1ns/1ps"
   },

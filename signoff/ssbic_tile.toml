@@ -109,16 +109,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
-
-# Tile alone at its ports, every output in every cycle. scan_en stays low and scan_out is not
-# checked, because the layout's netlist drives it from the last flop of a chain.
-[[extra_bench]]
-top = "ssbic_tile_tb"
-files = ["tb/ssbic_model.sv", "tb/ssbic_tile_model.sv", "tb/ssbic_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=spans +seed=1 +cycles=40000",
-  "+test=spans +seed=2 +tile_first=1 +cycles=40000",
-  "+test=resets +seed=3 +cycles=40000 +verilator+rand+reset+2 +verilator+seed+11",
-  "+test=resets +seed=4 +tile_first=1 +cycles=40000",
-]

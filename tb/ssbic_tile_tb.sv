@@ -143,6 +143,7 @@ module ssbic_tile_tb;
   int longest_reset = 40;
   int longest_bypass = 300;
   int longest_gap = 80;
+  bit spans_on = 1'b1;
 
   // Generator state
   int reset_left = 0;
@@ -234,7 +235,10 @@ module ssbic_tile_tb;
     end
 
     // Bypass spans and the gaps between them
-    if (span_left == 0) begin
+    if (!spans_on) begin
+      in_span = 1'b0;
+      span_left = 1;
+    end else if (span_left == 0) begin
       in_span = !in_span;
       span_left = in_span ? span_length() : gap_length();
       if (in_span) begin
@@ -373,6 +377,11 @@ module ssbic_tile_tb;
         longest_reset = 30;
         longest_bypass = 40;
         longest_gap = 20;
+      end
+      "workload": begin
+        // Traffic as in service: every word estimated, no reset after the first
+        reset_rate = 0;
+        spans_on = 1'b0;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
