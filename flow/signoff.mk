@@ -48,3 +48,17 @@ own-checks: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py rtl/ssbic*.sv; \
 	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v; \
 	echo "own-checks: $$failed failed"; test $$failed -eq 0
+
+# Counterexample traces of the tile's surviving mutants
+# Reads the netlist that the mutant check of the tile's last whole sign-off wrote, builds each
+# survivor's miter with the open model checker and replays each difference in the simulator
+# (runs/tile-08-mutant-traces.rst). Six model checker runs go side by side, each of one thread.
+HELP_TARGETS += mutant-traces
+.PHONY: mutant-traces
+MUTANT_CHECK := build/signoff/ssbic_tile/mutants
+TRACE_JOBS ?= 6
+mutant-traces:
+	@test -f $(MUTANT_CHECK)/mutated.v -a -f $(MUTANT_CHECK)/mutants.csv || \
+	    { echo "mutant-traces: no mutant check in $(MUTANT_CHECK); run make signoff-tile first"; exit 1; }
+	env SIM='$(CHECK_SIM)' python3 scripts/mutant_traces.py --check $(MUTANT_CHECK) --out $(BUILD)/mutant-traces \
+	    --jobs $(TRACE_JOBS) --cpu 900 --second-cpu 120
