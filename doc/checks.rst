@@ -195,6 +195,27 @@ no such answer, or more than 400 flops, fails. The lengths can be compared with 
 floorplan check traces. The four-state check drives ``in_data`` unknown whenever ``in_valid`` is
 low and ``ring_in_data`` unknown between bytes.
 
+Mutant traces
+-------------
+
+The sign-off command's mutant check leaves eight of the tile's control mutants as survivors, and
+its second analysis, which would set aside those that show only with ``scan_en`` high, stops at
+its CPU limit (``signoff/pending``, a row that starts with ``tool:``). ``make mutant-traces``
+(``scripts/mutant_traces.py``) stands in for that analysis. It reads the netlist that the mutant
+check wrote, builds each survivor's miter against the unmutated design with the open tools' model
+checker, and asks whether a tile output can differ with every input free, with ``scan_en`` held
+low, and with ``scan_en`` low and ``tile_first`` held at 0 and at 1. Each difference is replayed
+in the simulator, which must show a port that differs; a question left undecided, a difference
+that the replay does not show, or a missing input makes it exit non-zero. The run and its figures
+are in runs record tile-08 (about 33 minutes with six model checker runs side by side).
+
+Seen to fail on a bad input: mutant 90 (stage 7 never loads), which the tile testbench catches,
+differs in all four questions (``east_sum_out`` at frame 6 with ``scan_en`` low and
+``tile_first`` at 0, ``west_sum_out`` at frame 5 with it at 1), where the survivors that need
+``tile_first`` to change are proved equal. A first version of the script let a register that the
+mutant never loads start unknown; the model checker then found a difference at frame 0 that the
+replay did not show, and the script failed on it, as it must.
+
 Faults
 ------
 

@@ -219,10 +219,16 @@ Tile testbench
 ``tb/ssbic_tile_tb.sv`` tests the tile alone, against a cycle model of the specification's *Tile
 ports, cycle by cycle* (``tb/ssbic_tile_model.sv``). It checks every output in every cycle, valid
 or not, which the block testbench cannot, because the block reads a tile's outputs only in the
-cycles that carry its words. Its four runs cover bypass spans of one word and more, random
-neighbour inputs, gain changes, ``tile_first`` low and high, and resets in mid-traffic. It counts
-for the tile's mutants and coverage beside the block testbench (runs record tile-06). Not checked:
-``scan_out``, which the layout's netlist drives from a chain's last flop, and ``scan_en`` high.
-Sign-off's gate-level check runs the block testbench only. The tile testbench's four runs were
-run by hand on the synthesized and the final tile netlist, from three random starts and from all
-ones each, and all 32 passed; CI does not repeat that.
+cycles that carry its words. It is the tile level's own bench (``designs/ssbic_tile.json``), so
+sign-off runs it for the tile's bench, gate-level, coverage, mutant and power checks, and a
+release judges the tile on it. Its five runs take about 2 s together: ``workload`` (unbypassed
+traffic with gain changes, which gives the tile's power figure), two ``spans`` runs (bypass spans
+of one word and more, back-to-back spans, random neighbour inputs, resets in mid-traffic) and two
+``resets`` runs (resets of 1 to 30 cycles meeting span edges), with ``tile_first`` low and high.
+Not checked: ``scan_out``, which the layout's netlist drives from a chain's last flop, and
+``scan_en`` high, which the scan shift check covers on the netlists.
+
+The block testbench was the tile's bench before (runs records tile-06 and tile-08). In three
+mutant draws (seeds 1, 2 and 3) it caught no mutant that the tile testbench missed, so the
+tile's configuration no longer runs it; it remains the block's bench, with all sixteen tiles in
+place.

@@ -260,6 +260,19 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - tile 2,787, top 2,764
      - tile 18,899, top 21,350
      - ae23ad6
+   * - tile-08-mutant-traces
+     - tile
+     - survivors traced: five need tile_first to change, three scan_en high; tile testbench is
+       the tile's bench
+     - mutants, gate-level and power checks on the release layout
+     - 6.9
+     - 0
+     - 9.8
+     -
+     - 0
+     - 2,787
+     - 18,899
+     - fef5c36
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder

@@ -55,12 +55,16 @@ The value that stage ``s`` would load is then the one it already holds, so no re
 port differs in any cycle. Only stage 1, whose source is the input register, and stages 4 and 10,
 which also take the neighbours' inputs, change the tile's outputs when forced to load, and their
 mutants are caught. A copy of the cycle model with one stage forced to load at every edge failed
-every run for stages 1, 4 and 10 and no run for the others. The check's own equivalence proof does
-not finish at the tile's size, so the eight stay survivors and the item stays in
-``signoff/pending``.
+every run for stages 1, 4 and 10 and no run for the others. The eight stay survivors and the item
+stays in ``signoff/pending``.
+
+Correction (runs record tile-08): the argument above holds only on the cycle model, which keeps
+``scan_en`` low and ``tile_first`` fixed. The check's own proofs do finish, and find a difference
+for all eight with every input free: five need ``tile_first`` to change and three need
+``scan_en`` high in functional mode. Runs record tile-08 gives their traces.
 
 Attempts on this item: the block testbench (10 of 20), the tile testbench at every port and cycle
-(12 of 20), and the forced-load cycle model, which shows the eight silent.
+(12 of 20), and the forced-load cycle model, which shows the eight silent on the model.
 
 Whole sign-off
 --------------

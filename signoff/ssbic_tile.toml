@@ -1,5 +1,8 @@
 # Canceller tile: sign-off configuration
 include = "signoff/ssbic_tile.limits.toml"
+# Ten times every time-out of the checks, for the mutant check's second analysis at the tile's
+# size (runs/tile-08-mutant-traces.rst)
+patience = 10
 design = "designs/ssbic_tile.json"
 
 [files]
