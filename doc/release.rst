@@ -23,7 +23,8 @@ Contents
 Release commit
 --------------
 
-The release commit is 021f274, tagged ``v1.0``. ``make signoff`` in a clean checkout of it built
+The release commit is 021f274; the release is named by its commit, and the repository carries no
+tag. ``make signoff`` in a clean checkout of it built
 both levels from RTL to GDS in an empty build folder, ran the whole sign-off of the tile and then
 of the block, and ran the project's own checks, in 2,176 s (8 threads a layout step). It exits
 non-zero, because one own check fails (``model_agreement``). An earlier clean run of its parent
@@ -52,8 +53,8 @@ Verdicts
      - all pass
      - all pass but ``model_agreement``
 
-``lock`` is not applicable in a clean checkout, which has no locked copy beside it; it passes in
-the working checkout. The design is not signed off. The run record is ``runs/top-13-release.rst``.
+``lock`` was not applicable in that clean checkout, which had no locked copy beside it; a clean
+checkout beside the locked copy passes it. The design is not signed off. The run record is ``runs/top-13-release.rst``.
 
 Open items
 ----------
@@ -68,9 +69,9 @@ Each row of ``signoff/pending`` at the release, with its figure:
      - cause
    * - ``ssbic_tile:mutants:control``
      - 12 of 20 control mutants caught, at least 14 needed
-     - the eight survivors make a clock-gated register load at every edge whose source is another
-       held register, which writes the value already held, so no port differs in any cycle; the
-       check's proof does not finish at the tile's size (runs/tile-06-mutants.rst)
+     - given at the release as eight survivors that change no port, with a proof that does not
+       finish. Corrected in release 1.1: the check's proofs find a difference for all eight, five
+       when ``tile_first`` changes and three with ``scan_en`` high (runs/tile-08-mutant-traces.rst)
    * - ``ssbic/model_agreement``
      - 238 of 126,336 comparisons of tile-to-tile slack from the views with flat timing over
        10 ps, up to 13.2 ps

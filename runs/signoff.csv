@@ -11,16 +11,12 @@ ssbic,exceptions,12
 ssbic,hold_slack_ns,0.013795
 ssbic,max_delays_ns,0.709
 ssbic,period_ns,0.709
-ssbic,power_mw,322.575
+ssbic,power_mw,346.856
 ssbic,setup_slack_ns,0.029863
 ssbic,synth_cells,11795
 ssbic,throughput_gsps,45.134
 ssbic,timed_endpoints,25992
 ssbic,wire_length_um,419099
-ssbic_tile,bench_cycles,13419
-ssbic_tile,bench_samples_per_cycle,32
-ssbic_tile,bench_traffic_end_ns,10206.1
-ssbic_tile,bench_traffic_start_ns,692
 ssbic_tile,cell_area_um2,2786.76
 ssbic_tile,core_area_um2,3723.44
 ssbic_tile,die_area_um2,3856.41
@@ -28,7 +24,7 @@ ssbic_tile,excepted_endpoints,0
 ssbic_tile,exceptions,1
 ssbic_tile,hold_slack_ns,0.009771
 ssbic_tile,period_ns,0.709
-ssbic_tile,power_mw,18.8409
+ssbic_tile,power_mw,20.3584
 ssbic_tile,setup_slack_ns,0.006908
 ssbic_tile,synth_cells,15989
 ssbic_tile,timed_endpoints,13748

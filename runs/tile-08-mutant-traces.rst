@@ -47,9 +47,9 @@ of the miter with the open tools' model checker:
 
 A difference is written out as a shortened counterexample (the model checker drops the input
 bits that do not matter) and replayed in the simulator on netlists written from the two halves of
-the miter, which names the first port that differs and its edge. The run on the release's check
-folder took 33 minutes with eight model checker runs side by side; its summary and every trace are
-in ``build/mutant-traces/``.
+the miter, which names the first port that differs and its edge. The run on the check folder of
+the release's whole sign-off took 29 minutes with six model checker runs side by side; its summary
+and every trace are in ``build/mutant-traces/``.
 
 Results
 -------
@@ -71,43 +71,43 @@ which the port differs; ``.`` is an input whose value does not matter.
    * - 92
      - stage 12 loads at every edge
      - ``clean_out`` differs at frame 16
-     - proved equal (pdr, 4.7 s)
+     - proved equal (pdr, 4.4 s)
      - proved equal
      - needs ``scan_en`` high
    * - 93
      - stage 5 loads at every edge
-     - ``west_sum_out`` differs at frame 98
+     - ``west_sum_out`` and ``east_sum_out`` differ at frame 50
      - undecided; no difference in frames 0 to 8
      - undecided; no difference in frames 0 to 8
      - every difference found needs ``scan_en`` high
    * - 94
      - stage 11 loads at every edge
-     - ``clean_out`` differs at frame 58
+     - ``clean_out`` differs at frame 16
      - undecided; no difference in frames 0 to 14
      - undecided; no difference in frames 0 to 14
      - every difference found needs ``scan_en`` high
    * - 96
      - stage 9 loads at every edge
      - ``west_sum_out`` differs at frame 12
-     - ``west_sum_out`` differs at frame 36
+     - ``west_sum_out`` differs at frame 12
      - proved equal
      - needs ``tile_first`` to change
    * - 100
      - stage 3 loads at every edge
-     - ``east_real_out`` differs at frame 18
-     - ``west_real_out`` differs at frame 21
+     - ``east_real_out`` differs at frame 12
+     - ``west_real_out`` differs at frame 6
      - proved equal
      - needs ``tile_first`` to change
    * - 101
      - the west power-sum register loads at every edge while ``tile_first`` is high
-     - ``west_sum_out`` differs at frame 191
+     - ``west_sum_out`` differs at frame 130
      - ``west_sum_out`` differs at frame 11
      - proved equal
      - needs ``tile_first`` to change
    * - 105
      - stage 3 loads at every edge
-     - ``east_real_out`` differs at frame 18
-     - ``west_real_out`` differs at frame 13
+     - ``east_real_out`` differs at frame 12
+     - ``west_real_out`` differs at frame 6
      - proved equal
      - needs ``tile_first`` to change
    * - 107
@@ -129,25 +129,27 @@ The traces, with the control inputs edge by edge:
 
    92 free:      frames 0 to 16, clean_out at frame 16
                  rst_n 11111111111110...  bypass 011..............  scan_en ...111111011110..
-   93 free:      frames 86 to 98, west_sum_out at frame 98
-                 rst_n 11111110.....  bypass 0111.........  tile_first .........101.  scan_en ..10100101...
-   94 free:      frames 42 to 58, clean_out at frame 58
-                 rst_n 1111111111110....  bypass 011..............  scan_en .......0111110...
-   96 scan_low:  frames 23 to 36, west_sum_out at frame 36
-                 rst_n .1111111111...  bypass 0011..........  tile_first ..........010.
-   100 scan_low: frames 15 to 21, west_real_out at frame 21
-                 rst_n 1111...  bypass 011....  tile_first ...010.
+   93 free:      frames 38 to 50, west_sum_out and east_sum_out at frame 50
+                 rst_n 111111..0....  bypass 011..........  scan_en .....010111..
+   94 free:      frames 0 to 16, clean_out at frame 16
+                 rst_n 111111111111.0...  bypass 011..............  scan_en ...111.10111101..
+   96 scan_low:  frames 0 to 12, west_sum_out at frame 12
+                 rst_n 1111111111...  bypass .11..........  tile_first .........010.
+   100 scan_low: frames 0 to 6, west_real_out at frame 6
+                 rst_n 1111...  bypass 011....  tile_first 000010.
    101 scan_low: frames 0 to 11, west_sum_out at frame 11
-                 rst_n 111111111...  bypass .11.........  tile_first ........001.
-   105 scan_low: frames 1 to 13, west_real_out at frame 13
-                 rst_n 011..01111...  bypass ..110..11....  tile_first ....11111010.
+                 rst_n 111111111...  bypass .11.........  tile_first 00000000001.
+   105 scan_low: frames 0 to 6, west_real_out at frame 6
+                 rst_n 1111...  bypass 011....  tile_first 000010.
    107 scan_low: frames 0 to 12, west_sum_out at frame 12
-                 rst_n 1111111111...  bypass .11..........  tile_first ........0010.
+                 rst_n 1111111111...  bypass .11..........  tile_first .........010.
 
 The free traces of 96, 100, 101, 105 and 107 raise ``scan_en`` as well; their ``scan_low`` traces
 show that they need only ``tile_first``. The shortened traces also set data bits: for 92, all of
 ``clean_in`` and ``gain`` in frames 1 and 2 and some neighbour inputs later, which only make the
-two held words differ.
+two words differ. Two runs of the script before this one (the first let a register that a mutant
+never loads start unknown, see the checks document, *Mutant traces*) gave other frames and the same
+cause for each of the eight.
 
 Causes
 ------
@@ -165,9 +167,10 @@ they remain survivors.
 document, *Ports*: "In functional mode ``scan_en`` is low and the scan outputs carry no
 function". With ``scan_en`` high every stage loads at every edge, so a stage that the load rule
 holds can take a word that its source loaded in scan, which the mutant then copies one edge
-early. With ``scan_en`` held low, 92 is proved equal in 4.7 s. For 93 and 94 neither a proof nor
-a difference was found: the proof engines stop at their limits, and bounded model checking finds
-no difference in frames 0 to 8 (93) and 0 to 14 (94). On the RTL, stage 5 (93) and stage 11 (94)
+early. With ``scan_en`` held low, 92 is proved equal in 4.4 s. For 93 and 94 neither a proof nor
+a difference was found: the proof engines stop at their limits (pdr at 120 s, dprove after 230
+to 330 s), and bounded model checking finds no difference in frames 0 to 8 (93) and 0 to 14 (94)
+before its 900 s. On the RTL, stage 5 (93) and stage 11 (94)
 take a function of stage 4 and stage 10, and the load rule holds stage ``s`` at an edge only when
 the flags held stage ``s - 1`` at the edge before, so a forced load writes what the stage already
 holds; the model checker did not confirm this for them.
