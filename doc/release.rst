@@ -1,5 +1,77 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the tile testbench as the tile level's own bench and the tile's
+surviving mutants traced. Neither the RTL, the constraints nor the flow changed, and the layouts
+are byte for byte those of release 1.0. The design is not signed off: no level is.
+
+What changed:
+
+* The tile testbench (``tb/ssbic_tile_tb.sv``) is the bench of ``designs/ssbic_tile.json``, with a
+  fifth run, ``workload``, of unbypassed traffic that gives the tile's power. Sign-off's gate-level
+  check runs it on both tile netlists (10 of 10), and a release judges the tile's mutants on it.
+  The block testbench left the tile's configuration: in three draws it caught no mutant that the
+  tile testbench missed (verification document, *Tile testbench*).
+* The tile's power is 20.36 mW on that workload (18.84 mW on the block's), and the block's
+  346.9 mW counts each tile at it (322.6 mW before).
+* ``make mutant-traces`` traces each surviving mutant with the open model checker and replays it
+  in the simulator (runs/tile-08-mutant-traces.rst). The eight survivors differ only when
+  ``tile_first`` changes (five) or with ``scan_en`` high in functional mode (three); the pending
+  row says so and starts with ``tool:``, since ``patience = 10`` leaves the check's second analysis
+  at its 11 s limit.
+* The reasons in the pending list, the README, this document and the run records no longer say
+  that the check's proof does not finish.
+
+Release commit: d5c9d58. ``make signoff`` in a clean checkout of it, beside the locked limits and
+in an empty build folder, built both levels from RTL to GDS, ran the whole sign-off of the tile
+and then of the block, and ran the project's own checks, in 1,953 s (8 threads a layout step).
+It exits non-zero on one own check (``model_agreement``). ``lock`` passes at both levels
+(2 of 2). ``signoff run --release`` of both levels ran in the same checkout on the same layouts
+(248 s for the tile, 1,243 s for the block). SHA-256 of the final DEF: tile
+871a3aa5c153db4b909693dee0f68132427f06db6ad7dca7e24e8b6b4ac465a7, block
+76e554fe08fc36832cb275e02bfd01511a391e07f38b90caaede050a19910919, the same as release 1.0's.
+
+.. list-table:: Verdicts of release 1.1
+   :header-rows: 1
+
+   * - run
+     - ``ssbic_tile``
+     - ``ssbic``
+   * - ``make signoff``, whole sign-off
+     - ``SIGNOFF OPEN``, 27 passed, open: mutants
+     - ``SIGNOFF OPEN``, 29 passed, open: levels
+   * - ``signoff run --release``
+     - ``SIGNOFF FAIL``, 27 passed, failed: mutants (12 of 20 control mutants)
+     - ``SIGNOFF FAIL``, 29 passed, failed: levels
+   * - the project's own checks
+     - all pass
+     - all pass but ``model_agreement``
+
+.. list-table:: Open items of release 1.1 (``signoff/pending``)
+   :header-rows: 1
+
+   * - key
+     - figure
+     - cause
+   * - ``ssbic_tile:mutants:control``
+     - 12 of 20 control mutants caught, at least 14 needed
+     - ``tool:``. 96, 100, 101, 105 and 107 differ only when ``tile_first`` changes and are proved
+       equal with it held at 0 or 1; 92, 93 and 94 differ with ``scan_en`` high in functional
+       mode, 92 is proved equal with it low and 93 and 94 are undecided. The check's second
+       analysis, which would set the last three aside, stops at its CPU limit, which
+       ``patience = 10`` does not raise (runs/tile-08-mutant-traces.rst)
+   * - ``ssbic/model_agreement``
+     - 238 of 126,336 comparisons of tile-to-tile slack from the views with flat timing over
+       10 ps, up to 13.2 ps
+     - as in release 1.0 (runs/top-13-release.rst)
+
+The block's ``levels`` check follows the tile's verdict and needs no row of its own.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the block at four iterations, routed at both levels, with its hand-off views, its
 integration notes and the records of its sign-off. It is not signed off: both levels stand at
@@ -7,7 +79,7 @@ integration notes and the records of its sign-off. It is not signed off: both le
 follows.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the tile and the top (``rtl/``), frozen at commit 96fc835 with one later change, the
   reset synchronizers of commit 5fa5d25 (verification document, *RTL freeze*).
@@ -21,7 +93,7 @@ Contents
   and design review documents (``doc/``), and the run records (``runs/``).
 
 Release commit
---------------
+~~~~~~~~~~~~~~
 
 The release commit is 021f274; the release is named by its commit, and the repository carries no
 tag. ``make signoff`` in a clean checkout of it built
@@ -34,7 +106,7 @@ build that the records quote. CI (``.ci/run`` from a fresh clone of 1d73a83, who
 same) passed 15 of 15 parts in 917 s.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +129,7 @@ Verdicts
 checkout beside the locked copy passes it. The design is not signed off. The run record is ``runs/top-13-release.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each row of ``signoff/pending`` at the release, with its figure:
 

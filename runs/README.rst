@@ -273,6 +273,18 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - 2,787
      - 18,899
      - fef5c36
+   * - top-14-release-1-1
+     - tile and top
+     - release 1.1: tile testbench as the tile's bench, layouts of release 1.0
+     - whole sign-off and release runs of both levels
+     - tile 6.9, top 29.9
+     - 0
+     - tile 9.8, top 13.8
+     -
+     - 0
+     - tile 2,787, top 2,764
+     - tile 18,899, top 21,350
+     - d5c9d58
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder
@@ -296,7 +308,7 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      -
      - tile 2,786.76, top 2,763.51
      - tile 15,989, top 11,795 synthesized
-     - 1d73a83
+     - d5c9d58
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

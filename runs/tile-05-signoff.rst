@@ -48,5 +48,9 @@ barred while that repair runs, and repair keeps 8 ps of setup and 10 ps of hold 
 The ten surviving control mutants all sit in the clock-gate enables of the estimate stages
 (``stage_load`` and the west exchange gates). Each one keeps a gate open where the rule would close
 it, or closes it only for a word whose estimate is forced to zero, so no port of the block
-changes and no testbench run can catch it. The check's own proof of that did not finish at the
-tile's size. The item stays open in ``signoff/pending``.
+changes and no testbench run can catch it. The item stays open in ``signoff/pending``.
+
+Correction (runs records tile-06 and tile-08): two of the ten change tile ports that the block
+never reads and the tile testbench catches them. The check's proofs of the other eight finish
+and find a difference, which needs ``tile_first`` to change or ``scan_en`` high in functional
+mode.

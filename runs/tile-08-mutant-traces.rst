@@ -49,7 +49,10 @@ A difference is written out as a shortened counterexample (the model checker dro
 bits that do not matter) and replayed in the simulator on netlists written from the two halves of
 the miter, which names the first port that differs and its edge. The run on the check folder of
 the release's whole sign-off took 29 minutes with six model checker runs side by side; its summary
-and every trace are in ``build/mutant-traces/``.
+and every trace are in ``build/mutant-traces/``. ``make mutant-traces`` in the clean checkout
+of release 1.1 (runs record top-14) repeated every verdict, frame and port; only the bounded
+depth of 93 with ``tile_first`` held, which its CPU limit sets, reached frame 9 instead of 8. It
+exits non-zero, because 93 and 94 stay undecided with ``scan_en`` low.
 
 Results
 -------

@@ -15,25 +15,32 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derive
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
 notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-**The design is not signed off.** Both levels route cleanly and meet timing at every corner and
-mode, and every check of the sign-off command passes but one: the tile's control mutants, 12 of 20
-caught against 14, whose eight survivors change no register and so no port in any cycle
-(runs/tile-06-mutants.rst). The tile's whole run is therefore `SIGNOFF OPEN` (26 passed), and the
-block's is `SIGNOFF OPEN` (28 passed) on `levels` alone, which follows the tile's verdict.
-`signoff run --release` fails at the tile on the same item (10 of 20, since the tile testbench
-does not count at a release) and at the block on `levels`. Of the project's own checks, all pass
-but the comparison of tile-to-tile slack from the tile's views with flat timing, which misses 10
-ps on a few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2 ps, all at SS).
-Both items stand in [signoff/pending](signoff/pending) with their figures, and
-[doc/release.rst](doc/release.rst) gives the release's contents, its commit and its verdicts.
+**The design is not signed off; no level is.** Both levels route cleanly and meet timing at every
+corner and mode, and every check of the sign-off command passes but one: the tile's control
+mutants, 12 of 20 caught by the tile testbench against 14. The check's proofs find a difference
+for all eight survivors; traced, five differ only when the strap `tile_first` changes and three
+only with `scan_en` high in functional mode, so none is a case that the specification allows
+(runs/tile-08-mutant-traces.rst). The check would set aside the three that need `scan_en`, but its
+second analysis stops at an 11 s CPU limit that `patience` does not raise, so the row in
+[signoff/pending](signoff/pending) starts with `tool:` and `make mutant-traces` stands in. The
+tile's whole run is therefore `SIGNOFF OPEN` (27 passed), and the block's is `SIGNOFF OPEN` (29
+passed) on `levels` alone, which follows the tile's verdict. `signoff run --release` fails at the
+tile on the same item (27 passed) and at the block on `levels` (29 passed). Of the project's own checks, all pass but the
+comparison of tile-to-tile slack from the tile's views with flat timing, which misses 10 ps on a
+few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2 ps). Both items stand in
+the pending list with their figures, and [doc/release.rst](doc/release.rst) gives each release's
+contents, commit and verdicts.
 
-The release commit is 021f274 (tag `v1.0`). Every figure below comes from `make signoff` in a
-clean checkout of that commit, which built both levels in an empty build folder, signed both off
-and ran the own checks in 2,176 s; it exits non-zero on the one failing own check. Its layouts are
-byte for byte those of the working build that the records quote. The records are in [runs/](runs/)
-and their table is [runs/README.rst](runs/README.rst).
+Release 1.1 changes no RTL, flow or layout: the tile testbench became the tile's own bench, so
+sign-off runs it at gate level and a release judges the tile on it, and the survivors were
+traced. The release is named by its commit, d5c9d58; the repository carries no tags. Every
+figure below comes from `make signoff` in a clean checkout of that commit beside the locked
+limits, which built both levels in an empty build folder, signed both off and ran the own checks
+in 1,953 s; it exits non-zero on the one failing own check. Its layouts are byte for byte those
+of release 1.0. The records are in [runs/](runs/) and their table is
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -53,7 +60,7 @@ and their table is [runs/README.rst](runs/README.rst).
 | clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-13-release (own check) |
 | insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-13-release (own check) |
 | static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39%, top 1.85% (estimate: rests on the bump grid) | runs/top-13-release |
-| power at TT, workload | | 322.6 mW (tiles 301.5 mW) | runs/top-13-release |
+| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/tile-08-mutant-traces |
 | delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-13-release (own check) |
 | size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-13-release |
 
@@ -79,11 +86,11 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 ## Not run
 
 * Sign-off of the block at 2 and 3 iterations: those sizes were taken through placement only.
-* The tile testbench on the netlists inside sign-off: its gate-level check runs the block
-  testbench only; the tile testbench's runs on both tile netlists were made by hand (32 of 32
-  passed, doc/verification.rst).
-* The lock check in the clean checkout, which has no locked copy beside it; it passes in the
-  working checkout.
+* The lock check where no locked copy stands beside the checkout, as in CI's clone: it is then not
+  applicable. A clean checkout beside the locked copy passes it (2 of 2 at each level).
+* The mutant traces in CI: `make mutant-traces` takes about 30 minutes and runs after a whole
+  sign-off of the tile; its figures are those of runs/tile-08-mutant-traces.rst. For mutants 93
+  and 94 with `scan_en` low it reaches no verdict.
 * Timing with on-chip variation beyond the 5% derate, noise, electromigration and any check of
   the chip around the block. The IR figures rest on the bump grid that the floorplan document
   assumes.
@@ -101,6 +108,7 @@ off.
 | `make views` | the hand-off views of both levels |
 | `make tile`, `make top-gds` | one level's flow |
 | `make own-checks` | the project's own checks on the final layouts |
+| `make mutant-traces` | counterexample traces of the tile's surviving mutants, after `make signoff` (runs/tile-08-mutant-traces.rst) |
 | `tb/run_bench.sh` | the 12 block testbench runs on the RTL |
 
 In a working checkout, put `build/` on a link to a folder under `/var/cache`; a stage is redone
