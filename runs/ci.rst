@@ -55,6 +55,11 @@ other parts 1, so that CI never uses more than 15 threads.
      - ``15 passed, 0 failed``
      - 917
 
+The same run on release 1.1 (commit 8189510, a fresh clone with an empty HOME) passed 15 of 15
+in 535 s: ``function-ssbic_tile`` 90 s, now with the tile testbench as the tile's bench and no
+block testbench beside it, ``function-ssbic`` 535 s, ``flow-ssbic_tile`` 132 s and ``flow-ssbic``
+159 s, the other parts as short as above.
+
 The top's function part sets the length, since both flows finish beside it. About 15 minutes is
 inside the 30 that CI aims at and far inside the 180 that it is allowed.
 
@@ -112,7 +117,7 @@ Mutants and coverage
      - coverage
    * - ``ssbic_tile``
      - 30 of 30
-     - 12 of 20 (at least 14), open in ``signoff/pending``
+     - 12 of 20 (at least 14) by the tile testbench, open in ``signoff/pending``
      - passes
    * - ``ssbic``
      - 30 of 30

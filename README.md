@@ -39,7 +39,8 @@ traced. The release is named by its commit, d5c9d58; the repository carries no t
 figure below comes from `make signoff` in a clean checkout of that commit beside the locked
 limits, which built both levels in an empty build folder, signed both off and ran the own checks
 in 1,953 s; it exits non-zero on the one failing own check. Its layouts are byte for byte those
-of release 1.0. The records are in [runs/](runs/) and their table is
+of release 1.0. CI (`.ci/run` from a fresh clone with an empty HOME) passed 15 of 15 on 8189510
+in 535 s. The records are in [runs/](runs/) and their table is
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
