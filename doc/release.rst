@@ -18,8 +18,9 @@ What changed:
 * The tile's power is 20.36 mW on that workload (18.84 mW on the block's), and the block's
   346.9 mW counts each tile at it (322.6 mW before).
 * ``make mutant-traces`` traces each surviving mutant with the open model checker and replays it
-  in the simulator (runs/tile-08-mutant-traces.rst). The eight survivors differ only when
-  ``tile_first`` changes (five) or with ``scan_en`` high in functional mode (three); the pending
+  in the simulator (runs/tile-08-mutant-traces.rst). Five survivors differ only when
+  ``tile_first`` changes, and three with ``scan_en`` high in functional mode, of which one is
+  proved equal with it low and two are undecided; the pending
   row says so and starts with ``tool:``, since ``patience = 10`` leaves the check's second analysis
   at its 11 s limit.
 * The reasons in the pending list, the README, this document and the run records no longer say

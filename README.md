@@ -20,14 +20,16 @@ notes for placing the block on a chip are in [doc/integration.rst](doc/integrati
 **The design is not signed off; no level is.** Both levels route cleanly and meet timing at every
 corner and mode, and every check of the sign-off command passes but one: the tile's control
 mutants, 12 of 20 caught by the tile testbench against 14. The check's proofs find a difference
-for all eight survivors; traced, five differ only when the strap `tile_first` changes and three
-only with `scan_en` high in functional mode, so none is a case that the specification allows
+for all eight survivors; traced, five differ only when the strap `tile_first` changes, and three differ
+with `scan_en` high in functional mode (one proved equal with it low, two undecided), so none is
+a case that the specification allows
 (runs/tile-08-mutant-traces.rst). The check would set aside the three that need `scan_en`, but its
 second analysis stops at an 11 s CPU limit that `patience` does not raise, so the row in
 [signoff/pending](signoff/pending) starts with `tool:` and `make mutant-traces` stands in. The
 tile's whole run is therefore `SIGNOFF OPEN` (27 passed), and the block's is `SIGNOFF OPEN` (29
 passed) on `levels` alone, which follows the tile's verdict. `signoff run --release` fails at the
-tile on the same item (27 passed) and at the block on `levels` (29 passed). Of the project's own checks, all pass but the
+tile on the same item (27 passed) and at the block on `levels` (29 passed). Of the project's
+own checks, all pass but the
 comparison of tile-to-tile slack from the tile's views with flat timing, which misses 10 ps on a
 few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2 ps). Both items stand in
 the pending list with their figures, and [doc/release.rst](doc/release.rst) gives each release's
