@@ -52,7 +52,9 @@ the release's whole sign-off took 29 minutes with six model checker runs side by
 and every trace are in ``build/mutant-traces/``. ``make mutant-traces`` in the clean checkout
 of release 1.1 (runs record top-14) repeated every verdict, frame and port; only the bounded
 depth of 93 with ``tile_first`` held, which its CPU limit sets, reached frame 9 instead of 8. It
-exits non-zero, because 93 and 94 stay undecided with ``scan_en`` low.
+exits non-zero, because 93 and 94 stay undecided with ``scan_en`` low. After release 1.1 the script
+writes each mutant's replay netlists once instead of once a question; run again on mutants 90
+and 105, it gave the same verdicts, frames and ports.
 
 Results
 -------

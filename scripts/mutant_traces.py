@@ -87,7 +87,7 @@ def formal_netlist(text, name, number, holds):
             return "always @(posedge clk) if (1'b0)"
         return f"always @(posedge clk) if (({enable_net}) | ({test}))"
 
-    text, count = re.subn(r"always @\(posedge (\w+)\)", enable, text)
+    text = re.sub(r"always @\(posedge (\w+)\)", enable, text)
     if re.search(r"always @\(posedge (?!clk\))", text):
         raise ValueError("a register is clocked by a net that is neither the clock nor a clock gate")
     for port, value in holds.items():
@@ -177,7 +177,7 @@ def ask(mutated, number, question, out, cpu, second_cpu):
         code, log = run(full, folder, log_name, second_cpu if command == SECOND else cpu)
         if "The network is combinational" in log and " and =      0 " in log:
             # Latch correspondence alone left the miter's output a constant
-            check_code, check = run(f"yosys-abc -c '{prefix}; iprove'", folder, "constant.log", cpu)
+            _, check = run(f"yosys-abc -c '{prefix}; iprove'", folder, "constant.log", cpu)
             result, frame = verdict(check)
         else:
             result, frame = verdict(log)
@@ -185,8 +185,8 @@ def ask(mutated, number, question, out, cpu, second_cpu):
         if result == "undecided" and command.startswith("bmc3"):
             frames = re.findall(r"^\s*(\d+) [+-] :", log, re.M)
             if frames:
-                result_text = f"no difference in frames 0 to {int(frames[-1]) - 1}"
-                notes.append(f"bmc3: {result_text}" + ("" if code == 0 else f", stopped at its limit (exit {code})"))
+                notes.append(f"bmc3: no difference in frames 0 to {int(frames[-1]) - 1}" +
+                             ("" if code == 0 else f", stopped at its limit (exit {code})"))
                 continue
         notes.append(f"{command.split()[0]}: {result}" + (f" at frame {frame}" if frame is not None else "") +
                      (f", {seconds[-1]} s" if seconds else "") + ("" if code == 0 else f", exit {code}"))
@@ -225,12 +225,16 @@ def trace(folder, frame):
 def replay(answer, sim, ports):
     """Simulate the counterexample on both netlists and name the first output that differs"""
     folder = answer["folder"]
-    with open(os.path.join(folder, "replay.ys"), "w") as handle:
-        # The replay reads the free netlists, so that held inputs are driven at their held value
-        handle.write(REPLAY.replace("gold.v mut.v", "../free/gold.v ../free/mut.v"))
-    code, log = run("yosys -q -l replay.log replay.ys", folder, "replay.out")
-    if code != 0:
-        return f"the replay netlists were not written (exit {code})"
+    # Every question of a mutant replays on the netlists of its free question, written once, so that
+    # held inputs are driven at their held value
+    free = os.path.join(os.path.dirname(folder), "free")
+    netlists = os.path.join(free, "replay_netlists.v")
+    if not os.path.isfile(netlists):
+        with open(os.path.join(free, "replay.ys"), "w") as handle:
+            handle.write(REPLAY)
+        code, log = run("yosys -q -l replay.log replay.ys", free, "replay.out")
+        if code != 0 or not os.path.isfile(netlists):
+            return f"the replay netlists were not written (exit {code})"
     inputs = [(n, w) for n, (d, w) in ports.items() if d == "input"]
     outputs = [(n, w) for n, (d, w) in ports.items() if d == "output"]
     lines = ["module replay_tb;"]
@@ -264,7 +268,7 @@ def replay(answer, sim, ports):
     bench = os.path.join(folder, "replay_tb.v")
     with open(bench, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    code, text = simulation.run(sim, [os.path.join(folder, "replay_netlists.v"), bench], "replay_tb", folder,
+    code, text = simulation.run(sim, [netlists, bench], "replay_tb", folder,
                                 os.path.join(folder, "sim.log"))
     if "REPLAY END" not in text:
         return f"the replay did not run to its end (exit {code})"
