@@ -84,6 +84,12 @@ Checks
        leave out
      - specification's hand-off
      - the slow tile view given for the fast corner
+   * - ``flat_parasitics``
+     - in every flat session, each driver of a net across a tile pin sees at least the
+       capacitance of the tile nets on it, as the tile's SPEF totals them
+     - specification's hand-off
+     - the coupling capacitance of the tile output net that has the most taken out of a copy of
+       the tile's SPEF
    * - ``scan_shift``
      - a random pattern comes out of every chain of a stitched netlist, shifted by at most 400
        flops
@@ -164,7 +170,14 @@ In a file name, ``{corner}`` stands for ``SS``, ``TT`` or ``FF`` and ``{speed}``
 ``CHECK_FOLDER`` (default ``build/checks/flat_timing``) keeps each session's log and slack table.
 On the placed top with the routed tile, one session took about two minutes. The model view is the top as the sign-off command times it, with each tile by its
 Liberty view. The flat view reads both netlists, the top's SPEF, and the tile's SPEF once for
-each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. A tile
+each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. Both
+are read with their coupling capacitance kept (``-keep_capacitive_coupling``), which the timer
+counts to ground as it does for a level read alone. Read without that option, a net that crosses
+a tile pin lost the coupling capacitance that the tile's extraction places at the pin's node, up
+to 3.6 fF a net, and flat timing was up to 13.2 ps more optimistic than the views at the tile's
+long output nets (runs/top-15-view-parting.rst); ``flat_parasitics`` now fails such a read.
+``CHECK_SPEF_COUPLING=reduce`` reads the parasitics the earlier way, for ``make view-parting``
+only, and fails that check. A tile
 input has no timing node of its own in the flat view, and its slack there is the worst at the
 cells that it drives inside the tile; a tile output is read at its driver. Both views are read
 without the credit for clock reconvergence, which flat timing takes from the tile's own tree and

@@ -230,7 +230,24 @@ proc check_corner_file {pattern corner} {
     return [check_require_file [string map [list "{corner}" $corner "{speed}" $speed] $pattern]]
 }
 
+# Both levels' parasitics are read with their coupling capacitance kept. Read without it, a net
+# that crosses a tile's pin lost the coupling capacitance that the tile's extraction puts at the
+# pin's node: east_real_out[26] of g_row[0].g_col[1] drove 4.24 fF flat, where the tile's own net
+# holds 5.47 fF (2.87 fF to ground and 2.61 fF of coupling), the top's 0.80 fF and the far pin
+# 0.57 fF (runs/top-15-view-parting.rst). The timer counts kept coupling capacitance to ground, as
+# the tile's own sign-off and its timing view do; nets inside one level load the same either way.
+# CHECK_SPEF_COUPLING=reduce reads them as before, for the record's comparison only; the flat
+# timing check's flat_parasitics then fails.
 proc check_read_flat {corner} {
+    set coupling [check_env CHECK_SPEF_COUPLING keep]
+    if {$coupling eq "keep"} {
+        set spef_options -keep_capacitive_coupling
+    } elseif {$coupling eq "reduce"} {
+        set spef_options {}
+    } else {
+        puts "FAIL inputs: CHECK_SPEF_COUPLING is $coupling, not keep or reduce"
+        exit 2
+    }
     if {[info commands ord::get_db_block] ne ""} {
         puts "FAIL inputs: the flat design is read in sta, not openroad"
         exit 2
@@ -246,11 +263,11 @@ proc check_read_flat {corner} {
     link_design ssbic
     check_read_sdc [check_require CHECK_SDC]
     puts "Reading $top_spef"
-    read_spef $top_spef
+    read_spef {*}$spef_options $top_spef
     set paths [check_tile_paths]
     puts "Reading $tile_spef for [llength $paths] tiles"
     foreach path $paths {
-        read_spef -path $path $tile_spef
+        read_spef {*}$spef_options -path $path $tile_spef
     }
     return $paths
 }

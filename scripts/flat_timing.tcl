@@ -74,6 +74,100 @@ proc port_times {port} {
     return $times
 }
 
+# Total capacitance of each port's net in a level's SPEF, in fF, keyed by port name
+proc port_net_capacitance {spef} {
+    set handle [open $spef]
+    set names {}
+    set totals {}
+    set scale ""
+    set total ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set scale [expr {$value * [dict get {PF 1000.0 FF 1.0} [string toupper $unit]]}]
+        } elseif {[regexp {^(\*\d+)\s+(\S+)$} $line -> key name]} {
+            dict set names $key [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> total]} {
+        } elseif {[regexp {^\*P\s+(\S+)\s} $line -> port]} {
+            if {[dict exists $names $port]} {
+                set port [dict get $names $port]
+            }
+            dict set totals [string map {\\ {}} $port] $total
+        }
+    }
+    close $handle
+    if {$scale eq ""} {
+        error "no *C_UNIT in $spef"
+    }
+    return [dict map {port total} $totals {expr {$total * $scale}}]
+}
+
+# Load that the timer gives a driver: the total of its reduced net
+proc driver_load {driver} {
+    set cell [get_cells -of_objects $driver]
+    foreach from [get_pins -of_objects $cell -filter "direction == input"] {
+        sta::redirect_string_begin
+        catch {report_dcalc -from $from -to $driver -max -digits 4}
+        set text [sta::redirect_string_end]
+        if {[regexp {Pi model C2=(\S+) Rpi=\S+ C1=(\S+),} $text -> c2 c1]} {
+            return [expr {$c1 + $c2}]
+        }
+    }
+    return ""
+}
+
+# Nets across the tiles' pins: each driver must see at least the capacitance of every tile net on
+# its flat net, as the tile's SPEF gives it. A read that drops a part of a net fails here.
+proc check_joined_parasitics {paths tile_spef} {
+    set tile_caps [port_net_capacitance $tile_spef]
+    set nets {}
+    foreach path $paths {
+        foreach port [dict keys $tile_caps] {
+            set pin [get_pins -quiet $path/$port]
+            if {$pin eq "" || [get_property $pin direction] ni {input output}} {
+                continue
+            }
+            foreach net [get_nets -quiet -of_objects $pin] {
+                dict lappend nets [get_full_name $net] $pin
+            }
+        }
+    }
+    set checked 0
+    set short {}
+    dict for {name pins} $nets {
+        set expected 0.0
+        set driver ""
+        foreach pin [lsort -unique $pins] {
+            set expected [expr {$expected + [dict get $tile_caps [lindex [split [get_full_name $pin] /] end]]}]
+            if {[get_property $pin direction] eq "output"} {
+                foreach leaf [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+                    if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
+                        set driver $leaf
+                    }
+                }
+            }
+        }
+        if {$driver eq ""} {
+            foreach leaf [get_pins -quiet -of_objects [get_nets $name]] {
+                if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
+                    set driver $leaf
+                }
+            }
+        }
+        if {$driver eq "" || [get_property $driver is_port]} {
+            continue
+        }
+        set load [driver_load $driver]
+        if {$load eq ""} {
+            continue
+        }
+        incr checked
+        if {$load < 0.995 * $expected - 0.001} {
+            lappend short [list [get_full_name $driver] $load $expected]
+        }
+    }
+    return [list $checked $short]
+}
+
 if {$view ne ""} {
     # One view, corner and mode in this session
     set corner [check_require CHECK_CORNER]
@@ -103,6 +197,9 @@ if {$view ne ""} {
     }
     set setup [worst_slack -max]
     set hold [worst_slack -min]
+    if {$view eq "flat"} {
+        set joined [check_joined_parasitics $paths [check_corner_file [check_require CHECK_TILE_SPEF] $corner]]
+    }
 
     # Tile pins and the cells that carry their slack
     # In the flat view a tile pin has no timing node of its own. An input's slack is the worst at the
@@ -183,6 +280,9 @@ if {$view ne ""} {
 
     set handle [open $output w]
     puts $handle [list worst worst $setup $hold]
+    if {$view eq "flat"} {
+        puts $handle [list joined {*}$joined]
+    }
     foreach row $rows {
         puts $handle $row
     }
@@ -239,6 +339,8 @@ set model_only 0
 set own_pins {}
 set own_credit {}
 set places {}
+set comparisons {}
+set joins {}
 foreach mode $modes {
     foreach corner $corners {
         set tables {}
@@ -262,7 +364,10 @@ foreach mode $modes {
             set rows {}
             foreach line [split [string trim [read $handle]] \n] {
                 set kind [lindex $line 0]
-                if {$kind eq "port"} {
+                if {$kind eq "joined"} {
+                    lassign $line kind checked short
+                    dict set joins "$mode $corner" [list $checked $short]
+                } elseif {$kind eq "port"} {
                     dict set ports $view [lindex $line 1] [lrange $line 2 3]
                 } elseif {$kind in {input output} && [llength $line] != 7} {
                     check_result flat_timing 0 "$table was written by an earlier version of this check, run it again without CHECK_REUSE"
@@ -347,6 +452,7 @@ foreach mode $modes {
                 } elseif {$judged} {
                     set difference [expr {abs($flat - $model)}]
                     lappend difference_worst [list $difference $item]
+                    lappend comparisons [list $mode $corner $what $pin $model $flat]
                     lassign [dict get $places $place] count over largest
                     dict set places $place [list [incr count] [expr {$over + ($difference > 10)}] \
                         [expr {max($largest, $difference)}]]
@@ -358,9 +464,44 @@ foreach mode $modes {
     }
 }
 
+# Every comparison at a tile pin, for the tables of runs/ (scripts/view_parting.py)
+set handle [open [file join $folder comparisons.txt] w]
+puts $handle "# mode corner check pin model_slack flat_slack (ps), flat moved to the model's port times"
+foreach row $comparisons {
+    puts $handle $row
+}
+close $handle
+
 # Closing figures
 proc least {items} {
     return [lindex [lsort -real -index 0 $items] 0]
+}
+
+# Parasitics joined across the tiles' pins in every flat session
+set join_checked 0
+set join_short {}
+set join_missing {}
+foreach mode $modes {
+    foreach corner $corners {
+        if {![dict exists $joins "$mode $corner"]} {
+            lappend join_missing "$mode $corner"
+            continue
+        }
+        lassign [dict get $joins "$mode $corner"] checked short
+        incr join_checked $checked
+        foreach item $short {
+            lappend join_short [list {*}$item "$mode $corner"]
+        }
+    }
+}
+if {[llength $join_missing] || !$join_checked} {
+    check_result flat_parasitics 0 "no joined-net figures from the flat view of [join $join_missing {, }]"
+} elseif {[llength $join_short]} {
+    lassign [lindex $join_short 0] driver load expected place
+    check_result flat_parasitics 0 [format "%d of %d drivers across tile pins see less than the tiles' own nets, first %s: %.3f fF against %.3f fF (%s)" \
+        [llength $join_short] $join_checked $driver $load $expected $place] "the flat read keeps every net's capacitance"
+} else {
+    check_result flat_parasitics 1 "$join_checked drivers across tile pins see at least their tiles' nets"
 }
 proc most {items} {
     return [lindex [lsort -real -decreasing -index 0 $items] 0]

@@ -142,6 +142,44 @@ flat_timing() {
             "$sta" -no_init -exit "$scripts/flat_timing.tcl"
 }
 
+flat_parasitics() {
+    # Drop the coupling capacitance of the tile output net that has the most; its total stays
+    "$python" - "$tile_spef" "$folder/flat_parasitics.spef" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+nets, start, port, coupling, section, couplings = [], None, None, 0.0, None, []
+for number, line in enumerate(lines):
+    fields = line.split()
+    if line.startswith("*D_NET"):
+        start, port, coupling, section, couplings = number, None, 0.0, None, []
+    elif start is None:
+        continue
+    elif fields[:1] in (["*CONN"], ["*CAP"], ["*RES"]):
+        section = fields[0]
+    elif fields[:1] == ["*P"] and fields[2:3] == ["O"]:
+        port = fields[1]
+    elif section == "*CAP" and len(fields) == 4:
+        coupling += float(fields[3])
+        couplings.append(number)
+    elif line.startswith("*END"):
+        if port:
+            nets.append((coupling, port, couplings))
+        start = None
+if not nets:
+    sys.exit("no output port nets in the SPEF")
+coupling, port, couplings = max(nets, key=lambda net: net[0])
+dropped = set(couplings)
+open(sys.argv[2], "w").write("\n".join(line for number, line in enumerate(lines) if number not in dropped))
+print(f"dropped {coupling * 1000:.3f} fF of coupling capacitance from the net of {port}")
+EOF
+    local inputs=(CHECK_TILE_NETLIST="$tile_netlist" CHECK_TOP_NETLIST="$top_netlist" CHECK_TOP_SPEF="$top_spef"
+                  CHECK_TILE_LIB="$tile_lib" CHECK_SDC="$top_sdc" CHECK_CORNERS=SS CHECK_MODES=func)
+    try flat_parasitics flat_parasitics env "${inputs[@]}" CHECK_TILE_SPEF="$tile_spef" CHECK_FOLDER="$folder/joined_good" \
+            "$sta" -no_init -exit "$scripts/flat_timing.tcl" \
+        -- env "${inputs[@]}" CHECK_TILE_SPEF="$folder/flat_parasitics.spef" CHECK_FOLDER="$folder/joined_fault" \
+            "$sta" -no_init -exit "$scripts/flat_timing.tcl"
+}
+
 scan_shift() {
     # Tie the scan input of one flop low, which stops its chain
     "$python" - "$tile_netlist" "$folder/scan_shift.v" <<'EOF'
@@ -169,7 +207,7 @@ xcheck() {
         -- "$python" "$scripts/xcheck.py" "$folder"/rtl/*.sv --folder "$folder/xcheck_fault"
 }
 
-checks=${*:-floorplan slvt delay_bits clock_tree flat_timing scan_shift xcheck}
+checks=${*:-floorplan slvt delay_bits clock_tree flat_timing flat_parasitics scan_shift xcheck}
 for name in $checks; do
     $name
 done
