@@ -62,3 +62,35 @@ mutant-traces:
 	    { echo "mutant-traces: no mutant check in $(MUTANT_CHECK); run make signoff-tile first"; exit 1; }
 	env SIM='$(CHECK_SIM)' python3 scripts/mutant_traces.py --check $(MUTANT_CHECK) --out $(BUILD)/mutant-traces \
 	    --jobs $(TRACE_JOBS) --cpu 900 --second-cpu 120
+
+# Where the tile views and flat timing part (runs/top-15-view-parting.rst)
+# Tabulates the tile's boundary cells and nets, runs the flat timing check with the parasitics read
+# as before (CHECK_SPEF_COUPLING=reduce, which fails flat_parasitics) and as now, times every tile
+# pin at SS in both modes from the views, from the earlier flat read and from the present one, and
+# joins the tables into $(VIEW_PARTING)/tables. Four timer sessions run side by side.
+HELP_TARGETS += view-parting
+.PHONY: view-parting
+VIEW_PARTING := $(BUILD)/view-parting
+VIEW_PARTING_INPUTS = CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
+    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
+    CHECK_TILE_LIB='$(TILE_BUILD)/ssbic_tile_{speed}.lib' CHECK_SDC=constraints/ssbic.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+view-parting: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
+	@rm -rf $(VIEW_PARTING); mkdir -p $(VIEW_PARTING)/facts
+	python3 scripts/boundary_nets.py $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef --output $(VIEW_PARTING)/boundary.tsv
+	grep -v '^#' $(VIEW_PARTING)/boundary.tsv | cut -f1 | sort -u | grep -v '^clk$$' > $(VIEW_PARTING)/bits.txt
+	env $(VIEW_PARTING_INPUTS) CHECK_SPEF_COUPLING=reduce CHECK_FOLDER=$(VIEW_PARTING)/before CHECK_JOBS=4 \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(VIEW_PARTING)/before.log 2>&1; \
+	    grep -E '^(PASS|FAIL)' $(VIEW_PARTING)/before.log; test -f $(VIEW_PARTING)/before/comparisons.txt
+	env $(VIEW_PARTING_INPUTS) CHECK_FOLDER=$(VIEW_PARTING)/after CHECK_JOBS=4 \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(VIEW_PARTING)/after.log 2>&1; \
+	    grep -E '^(PASS|FAIL)' $(VIEW_PARTING)/after.log; test -f $(VIEW_PARTING)/after/comparisons.txt
+	@for mode in func shift; do for view in model:keep flat:reduce kept:keep; do \
+	    name=$${view%%:*}; session=$$([ $$name = model ] && echo model || echo flat); \
+	    echo "env $(VIEW_PARTING_INPUTS) PART_VIEW=$$session CHECK_SPEF_COUPLING=$${view##*:} PART_CORNER=SS \
+	        PART_MODE=$$mode PART_BITS=$(VIEW_PARTING)/bits.txt PART_INTERNAL=$$([ $$mode = func ] && echo 40 || echo 0) \
+	        PART_OUTPUT=$(VIEW_PARTING)/facts/$$name.$$mode.SS.txt sta -no_init -exit scripts/view_parting.tcl \
+	        > $(VIEW_PARTING)/facts/$$name.$$mode.SS.log 2>&1 || { tail -3 $(VIEW_PARTING)/facts/$$name.$$mode.SS.log; exit 1; }"; \
+	    done; done | xargs -P 4 -I{} sh -c '{}'
+	python3 scripts/view_parting.py --before $(VIEW_PARTING)/before/comparisons.txt \
+	    --after $(VIEW_PARTING)/after/comparisons.txt --boundary $(VIEW_PARTING)/boundary.tsv \
+	    --facts $(VIEW_PARTING)/facts --output $(VIEW_PARTING)/tables
