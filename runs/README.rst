@@ -285,6 +285,18 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - tile 2,787, top 2,764
      - tile 18,899, top 21,350
      - d5c9d58
+   * - top-15-view-parting
+     - tile and top
+     - the views and flat timing parted at the flat read of nets across tile pins; read with coupling kept, they agree within 3.0 ps
+     - own flat timing check on the release layouts
+     - flat 6.9
+     -
+     - flat 9.7
+     -
+     -
+     -
+     -
+     - f0d17a7
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder

@@ -116,3 +116,8 @@ sending tile's ``east_real_out[26]`` a slew of 42.8 ps where flat timing has 26.
 the channel's input buffer, and gives the receiving pin a setup constraint about 6 ps tighter
 than its flat path. Before the clock root buffer the same check agreed within 2.3 ps. The item
 stays in ``signoff/pending``.
+
+Correction: the 2.3 ps figure could not be reproduced. The tile rebuilt without its root buffer
+parts from flat timing by up to 18.3 ps in the release block, and the parting came from the flat
+read, which lost the coupling capacitance of nets across the tiles' pins
+(runs/top-15-view-parting.rst).

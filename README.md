@@ -15,7 +15,7 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derive
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
 notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1
+## Release 1.2
 
 **The design is not signed off; no level is.** Both levels route cleanly and meet timing at every
 corner and mode, and every check of the sign-off command passes but one: the tile's control
@@ -26,46 +26,42 @@ a case that the specification allows
 (runs/tile-08-mutant-traces.rst). The check would set aside the three that need `scan_en`, but its
 second analysis stops at an 11 s CPU limit that `patience` does not raise, so the row in
 [signoff/pending](signoff/pending) starts with `tool:` and `make mutant-traces` stands in. The
-tile's whole run is therefore `SIGNOFF OPEN` (27 passed), and the block's is `SIGNOFF OPEN` (29
-passed) on `levels` alone, which follows the tile's verdict. `signoff run --release` fails at the
-tile on the same item (27 passed) and at the block on `levels` (29 passed). Of the project's
-own checks, all pass but the
-comparison of tile-to-tile slack from the tile's views with flat timing, which misses 10 ps on a
-few bits a tile at SS (238 of 126,336 comparisons over 10 ps, up to 13.2 ps). Both items stand in
-the pending list with their figures, and [doc/release.rst](doc/release.rst) gives each release's
-contents, commit and verdicts.
+tile's whole run is therefore `SIGNOFF OPEN`, and the block's is `SIGNOFF OPEN` on `levels` alone,
+which follows the tile's verdict; `signoff run --release` fails at both levels on the same items.
+Every own check of the project passes.
 
-Release 1.1 changes no RTL, flow or layout: the tile testbench became the tile's own bench, so
-sign-off runs it at gate level and a release judges the tile on it, and the survivors were
-traced. The release is named by its commit, d5c9d58; the repository carries no tags. Every
-figure below comes from `make signoff` in a clean checkout of that commit beside the locked
-limits, which built both levels in an empty build folder, signed both off and ran the own checks
-in 1,953 s; it exits non-zero on the one failing own check. Its layouts are byte for byte those
-of release 1.0. CI (`.ci/run` from a fresh clone with an empty HOME) passed 15 of 15 on 8189510
-in 535 s. The records are in [runs/](runs/) and their table is
+Release 1.2 changes no RTL, flow, layout or view. It closes the comparison of tile-to-tile slack
+from the tile's views with flat timing, which release 1.1 missed at SS (238 of 126,336
+comparisons over 10 ps, up to 13.2 ps). Measured pin by pin, the parting came from flat timing,
+not from the views: read without the coupling capacitance kept, the flat design lost the part of
+each net across a tile pin that the tile's extraction puts at the pin's node, up to 3.6 fF on the
+tile's long output nets. Read with it kept, the views agree within 3.0 ps at every corner and
+mode, and a new own check fails any flat read that drops part of such a net
+(runs/top-15-view-parting.rst). [doc/release.rst](doc/release.rst) gives each release's contents,
+commit and verdicts. The records are in [runs/](runs/) and their table is
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-13-release |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-13-release |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.8 ps | runs/top-13-release (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 238 of 126,336 comparisons over 10 ps, up to 13.2 ps, all at SS, the views pessimistic (miss) | runs/top-13-release (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-13-release |
-| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-13-release (own check) |
-| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-13-release |
-| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-13-release |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-13-release |
-| aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19, at placement | runs/top-01-outline |
-| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-13-release (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-13-release (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-13-release (own check) |
-| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39%, top 1.85% (estimate: rests on the bump grid) | runs/top-13-release |
-| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/tile-08-mutant-traces |
-| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-13-release (own check) |
-| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-13-release |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-13-release, 021f274 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-13-release, 021f274 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.8 ps | runs/top-13-release, 021f274 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 3.0 ps | runs/top-15-view-parting, f0d17a7 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-13-release, 021f274 |
+| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-13-release, 021f274 (own check) |
+| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-13-release, 021f274 |
+| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-13-release, 021f274 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-13-release, 021f274 |
+| aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19, at placement | runs/top-01-outline, e1462a0 |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-13-release, 021f274 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-13-release, 021f274 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-13-release, 021f274 (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39%, top 1.85% (estimate: rests on the bump grid) | runs/top-13-release, 021f274 |
+| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/top-14-release-1-1, d5c9d58 |
+| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-13-release, 021f274 (own check) |
+| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-13-release, 021f274 |
 
 The top holds 11,811 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
@@ -112,6 +108,7 @@ off.
 | `make tile`, `make top-gds` | one level's flow |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make mutant-traces` | counterexample traces of the tile's surviving mutants, after `make signoff` (runs/tile-08-mutant-traces.rst) |
+| `make view-parting` | the tables of tile views against flat timing, pin by pin, on the final layouts (runs/top-15-view-parting.rst) |
 | `tb/run_bench.sh` | the 12 block testbench runs on the RTL |
 
 In a working checkout, put `build/` on a link to a folder under `/var/cache`; a stage is redone
