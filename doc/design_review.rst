@@ -106,7 +106,7 @@ at release 1.0 (doc/release.rst). The runs are described in the verification doc
        wrap registers on a matched branch, and a hold budget on every tile input.
      - flat timing across the hierarchy at SS, TT and FF in both modes, and the comparison of
        tile-to-tile slack from the tile models with flat timing
-     - flat timing meets setup by 6.9 ps and hold by 9.7 ps, tile-input hold by 17.8 ps; the views agree with flat timing within 10 ps but for 238 of 126,336 comparisons at SS (up to 13.2 ps, open)
+     - flat timing meets setup by 6.9 ps and hold by 9.7 ps, tile-input hold by 17.9 ps; the views agree with flat timing within 3.0 ps in all 126,336 comparisons at SS, TT and FF (runs/top-15-view-parting: 238 were over 10 ps while the flat read dropped the coupling capacitance of nets across tile pins)
    * - R11
      - The delay matching was stated as 800 bits but comes to about 1,360.
      - low

@@ -258,7 +258,11 @@ Hand-off views
 ``build/views/ssbic/`` and ``build/views/ssbic_tile/``. It builds whatever is out of date first,
 and each view is written again only when the content of its inputs changes. You need the tile's
 views for flat timing and for LVS of the block, because the block's netlist and SPEF stop at the
-tiles.
+tiles. For flat timing in OpenSTA, read the block's SPEF and then the tile's once for each
+instance (``read_spef -path``), both with ``-keep_capacitive_coupling``: without it, each net
+across a tile pin loses the coupling capacitance that the tile's extraction puts at the pin's
+node, up to 3.6 fF, and flat timing comes out up to 13 ps optimistic at SS on the tiles' long
+output nets (runs/top-15-view-parting.rst).
 
 .. list-table:: Views of each level (``NAME`` is ``ssbic`` or ``ssbic_tile``)
    :header-rows: 1
