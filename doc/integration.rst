@@ -62,9 +62,11 @@ over the whole height. The grid assumes a bump grid of 16 um square bumps on M9 
 at 25 um, VDD and VSS alternating along every row and column, so that each rail's bumps stand on a
 50 um square grid. The first VDD bump is centred at (19, 10) um from the block's lower left corner,
 so one row of bumps lies over the south strip. Sign-off feeds the grid at these bumps and gives a
-static drop of 1.75% on VDD and 1.85% on VSS in the top, against its 2% of the 3% limit, and 0.37%
-and 0.39% in the tile, against its 1% (floorplan document, *Power grid*) *(estimate)*. If your
-bumps differ, the drop must be analysed again.
+static drop of 1.886% on VDD and 1.996% on VSS in the top, against its 2% of the 3% limit, and
+0.36% and 0.39% in the tile, against its 1% (floorplan document, *Power grid*), with each tile
+at the 20.36 mW of its own workload (runs/top-16-release-1-2.rst) *(estimate)*. The top's VSS
+drop is 0.004 points under its share: if your bumps differ, or the tiles draw more than this
+workload, the drop must be analysed again.
 
 M8 and M9 carry only the power mesh, and the block obstructs every layer from M1 to M9 over its
 whole outline, so route nothing across it.

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with flat timing read as the two levels' extractions give it, and
+with it the comparison of tile-to-tile slack from the tile's views against flat timing closed.
+Neither the RTL, the constraints, the flow nor the views changed, and the layouts are byte for
+byte those of releases 1.0 and 1.1. The design is not signed off: no level is.
+
+What changed:
+
+* Flat timing reads the block's SPEF and each tile instance's SPEF with the coupling capacitance
+  kept (``scripts/check_common.tcl``). Read without it, each net across a tile pin lost the
+  coupling that the tile's extraction puts at the pin's node, up to 3.6 fF on the tile's long
+  output nets, and flat timing came out up to 13.2 ps optimistic at SS against the views, which
+  were right. Measured pin by pin on the release layouts in runs/top-15-view-parting.rst.
+* A new own check, ``flat_parasitics``, fails a flat read in which a driver of a net across a
+  tile pin sees less capacitance than the tile's SPEF totals for its nets; it was seen to fail
+  on the earlier read and on a tile SPEF with one net's coupling removed
+  (``tests/cases/faults/check_faults.sh flat_parasitics``).
+* ``make view-parting`` writes the tables that compare the views with both flat reads, pin by
+  pin and by bit class.
+* The pending row ``ssbic/model_agreement`` is gone: 0 of 126,336 comparisons are over 10 ps,
+  the largest 3.0 ps (func 1.8, 1.7 and 1.6 ps at SS, TT and FF; shift 2.0, 3.0 and 3.0 ps).
+* The README's targets name the run and commit of each figure. Its IR row had kept release
+  1.0's 1.85% for the top through release 1.1; with each tile at the 20.36 mW of its own
+  workload, the top's static drop is 1.996% on VSS and 1.886% on VDD, 0.004 points under its 2%
+  (runs/top-16-release-1-2.rst). The integration notes give the same figures.
+* The tile's mutant check was run again at signoff 1.6d: its second analysis still stops at
+  ``prlimit --cpu=11`` with ``patience = 10``, and the verdict is the same, 12 of 20.
+
+Release commit: 2768aa4. ``make signoff`` in a clean checkout of it, beside the locked limits and
+in an empty build folder, built both levels from RTL to GDS, ran the whole sign-off of the tile
+and then of the block, and ran the project's own checks, in 2,262 s (8 threads a layout step).
+It exits 0: every own check passes. ``lock`` passes at both levels (2 of 2). ``signoff run
+--release`` of both levels ran in the same checkout on the same layouts (200 s for the tile,
+833 s for the block). SHA-256 of the final DEF: tile
+871a3aa5c153db4b909693dee0f68132427f06db6ad7dca7e24e8b6b4ac465a7, block
+76e554fe08fc36832cb275e02bfd01511a391e07f38b90caaede050a19910919, the same as release 1.1's.
+The record is runs/top-16-release-1-2.rst.
+
+.. list-table:: Verdicts of release 1.2
+   :header-rows: 1
+
+   * - run
+     - ``ssbic_tile``
+     - ``ssbic``
+   * - ``make signoff``, whole sign-off
+     - ``SIGNOFF OPEN``, 27 passed, open: mutants
+     - ``SIGNOFF OPEN``, 29 passed, open: levels
+   * - ``signoff run --release``
+     - ``SIGNOFF FAIL``, 27 passed, failed: mutants (12 of 20 control mutants)
+     - ``SIGNOFF FAIL``, 29 passed, failed: levels
+   * - the project's own checks
+     - all pass
+     - all pass
+
+.. list-table:: Open items of release 1.2 (``signoff/pending``)
+   :header-rows: 1
+
+   * - key
+     - figure
+     - cause
+   * - ``ssbic_tile:mutants:control``
+     - 12 of 20 control mutants caught, at least 14 needed
+     - ``tool:``, as in release 1.1; the check's second analysis stops at the same CPU limit at
+       signoff 1.6d (runs/tile-08-mutant-traces.rst)
+
+The block's ``levels`` check follows the tile's verdict and needs no row of its own.
+
 Release 1.1
 -----------
 

@@ -297,6 +297,18 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      -
      -
      - f0d17a7
+   * - top-16-release-1-2
+     - tile and top
+     - release 1.2: a clean make signoff of the release commit exits 0, on the layouts of release 1.1; the top's VSS drop is 1.996%
+     - sign-off, release bars
+     - tile 6.9, top 29.9
+     - 0
+     - tile 9.8, top 13.8
+     -
+     - 0
+     - tile 2,786.8, top 2,763.5
+     - tile 18,899, top 21,350
+     - 2768aa4
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder

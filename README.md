@@ -37,7 +37,10 @@ not from the views: read without the coupling capacitance kept, the flat design 
 each net across a tile pin that the tile's extraction puts at the pin's node, up to 3.6 fF on the
 tile's long output nets. Read with it kept, the views agree within 3.0 ps at every corner and
 mode, and a new own check fails any flat read that drops part of such a net
-(runs/top-15-view-parting.rst). [doc/release.rst](doc/release.rst) gives each release's contents,
+(runs/top-15-view-parting.rst). The release commit is 2768aa4: `make signoff` in a clean
+checkout of it, beside the locked limits and in an empty build folder, rebuilt both levels from
+RTL, signed them off and ran the own checks in 2,262 s with exit 0, on layouts byte for byte those
+of release 1.1 (runs/top-16-release-1-2.rst). [doc/release.rst](doc/release.rst) gives each release's contents,
 commit and verdicts. The records are in [runs/](runs/) and their table is
 [runs/README.rst](runs/README.rst).
 
@@ -45,23 +48,23 @@ commit and verdicts. The records are in [runs/](runs/) and their table is
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-13-release, 021f274 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-13-release, 021f274 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.8 ps | runs/top-13-release, 021f274 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 3.0 ps | runs/top-15-view-parting, f0d17a7 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-13-release, 021f274 |
-| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-13-release, 021f274 (own check) |
-| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-13-release, 021f274 |
-| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-13-release, 021f274 |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-13-release, 021f274 |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-16-release-1-2, 2768aa4 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-16-release-1-2, 2768aa4 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.9 ps | runs/top-16-release-1-2, 2768aa4 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 3.0 ps | runs/top-16-release-1-2, 2768aa4 (own check; pin by pin in runs/top-15-view-parting) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-16-release-1-2, 2768aa4 |
+| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-16-release-1-2, 2768aa4 (own check) |
+| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-16-release-1-2, 2768aa4 |
+| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-16-release-1-2, 2768aa4 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-16-release-1-2, 2768aa4 |
 | aspect at 2 and 3 iterations | at most 1.2 | 1.19 and 1.19, at placement | runs/top-01-outline, e1462a0 |
-| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-13-release, 021f274 (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-13-release, 021f274 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-13-release, 021f274 (own check) |
-| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39%, top 1.85% (estimate: rests on the bump grid) | runs/top-13-release, 021f274 |
-| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/top-14-release-1-1, d5c9d58 |
-| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-13-release, 021f274 (own check) |
-| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-13-release, 021f274 |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-16-release-1-2, 2768aa4 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-16-release-1-2, 2768aa4 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-16-release-1-2, 2768aa4 (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39% (VSS; VDD 0.36%), top 1.996% (VSS; VDD 1.886%), 0.004 points under the top's 2% (estimate: rests on the bump grid) | runs/top-16-release-1-2, 2768aa4 |
+| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/top-16-release-1-2, 2768aa4 |
+| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-16-release-1-2, 2768aa4 (own check) |
+| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-16-release-1-2, 2768aa4 |
 
 The top holds 11,811 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
