@@ -40,8 +40,10 @@ mode, and a new own check fails any flat read that drops part of such a net
 (runs/top-15-view-parting.rst). The release commit is 2768aa4: `make signoff` in a clean
 checkout of it, beside the locked limits and in an empty build folder, rebuilt both levels from
 RTL, signed them off and ran the own checks in 2,262 s with exit 0, on layouts byte for byte those
-of release 1.1 (runs/top-16-release-1-2.rst). [doc/release.rst](doc/release.rst) gives each release's contents,
-commit and verdicts. The records are in [runs/](runs/) and their table is
+of release 1.1 (runs/top-16-release-1-2.rst). The top's static drop on VSS, 1.996%, stands 0.004
+points under its 2%: the README had given release 1.0's 1.85% until now, from before each tile
+counted at its own workload's power. [doc/release.rst](doc/release.rst) gives each release's
+contents, commit and verdicts. The records are in [runs/](runs/) and their table is
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
