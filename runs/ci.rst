@@ -60,6 +60,10 @@ in 535 s: ``function-ssbic_tile`` 90 s, now with the tile testbench as the tile'
 block testbench beside it, ``function-ssbic`` 535 s, ``flow-ssbic_tile`` 132 s and ``flow-ssbic``
 159 s, the other parts as short as above.
 
+On release 1.2 (commit 3871309, a fresh clone with an empty HOME) it passed 15 of 15 in 657 s:
+``function-ssbic_tile`` 92 s, ``function-ssbic`` 655 s, ``flow-ssbic_tile`` 159 s, ``flow-ssbic``
+261 s, ``early-ssbic_tile`` 127 s and ``early-ssbic`` 163 s, the other parts 12 s or less.
+
 The top's function part sets the length, since both flows finish beside it. About 15 minutes is
 inside the 30 that CI aims at and far inside the 180 that it is allowed.
 
