@@ -177,7 +177,9 @@ a tile pin lost the coupling capacitance that the tile's extraction places at th
 to 3.6 fF a net, and flat timing was up to 13.2 ps more optimistic than the views at the tile's
 long output nets (runs/top-15-view-parting.rst); ``flat_parasitics`` now fails such a read.
 ``CHECK_SPEF_COUPLING=reduce`` reads the parasitics the earlier way, for ``make view-parting``
-only, and fails that check. A tile
+only, and fails that check. A net that a port of the top or a tie cell drives has no delay
+arc at its driver and is counted apart; any other driver whose load the timer does not report
+fails the check. A tile
 input has no timing node of its own in the flat view, and its slack there is the worst at the
 cells that it drives inside the tile; a tile output is read at its driver. Both views are read
 without the credit for clock reconvergence, which flat timing takes from the tile's own tree and

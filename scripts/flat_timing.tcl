@@ -115,8 +115,22 @@ proc driver_load {driver} {
     return ""
 }
 
+# The cell pin that drives a net, or "" where a port of the top drives it
+proc net_driver {net} {
+    foreach leaf [get_pins -quiet -of_objects $net] {
+        if {![get_property $leaf is_hierarchical] && ![get_property $leaf is_port]
+            && [get_property $leaf direction] eq "output"} {
+            return $leaf
+        }
+    }
+    return ""
+}
+
 # Nets across the tiles' pins: each driver must see at least the capacitance of every tile net on
-# its flat net, as the tile's SPEF gives it. A read that drops a part of a net fails here.
+# its flat net, as the tile's SPEF gives it. A read that drops a part of a net fails here. A net
+# that a tile drives is traced to the driver inside the tile. A net that a port of the top drives
+# has no driver cell, and one that a tie cell drives has no delay arc; both are counted apart. Any
+# other driver whose load the timer does not report is counted as unread, which fails the check.
 proc check_joined_parasitics {paths tile_spef} {
     set tile_caps [port_net_capacitance $tile_spef]
     set nets {}
@@ -133,31 +147,27 @@ proc check_joined_parasitics {paths tile_spef} {
     }
     set checked 0
     set short {}
+    set unread {}
+    set undriven 0
     dict for {name pins} $nets {
         set expected 0.0
         set driver ""
         foreach pin [lsort -unique $pins] {
             set expected [expr {$expected + [dict get $tile_caps [lindex [split [get_full_name $pin] /] end]]}]
             if {[get_property $pin direction] eq "output"} {
-                foreach leaf [get_pins -of_objects [get_nets [get_full_name $pin]]] {
-                    if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
-                        set driver $leaf
-                    }
-                }
+                set driver [net_driver [get_nets [get_full_name $pin]]]
             }
         }
         if {$driver eq ""} {
-            foreach leaf [get_pins -quiet -of_objects [get_nets $name]] {
-                if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output"} {
-                    set driver $leaf
-                }
-            }
+            set driver [net_driver [get_nets $name]]
         }
-        if {$driver eq "" || [get_property $driver is_port]} {
+        if {$driver eq "" || [llength [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]] == 0} {
+            incr undriven
             continue
         }
         set load [driver_load $driver]
         if {$load eq ""} {
+            lappend unread [get_full_name $driver]
             continue
         }
         incr checked
@@ -165,7 +175,7 @@ proc check_joined_parasitics {paths tile_spef} {
             lappend short [list [get_full_name $driver] $load $expected]
         }
     }
-    return [list $checked $short]
+    return [list $checked $short $unread $undriven]
 }
 
 if {$view ne ""} {
@@ -365,8 +375,8 @@ foreach mode $modes {
             foreach line [split [string trim [read $handle]] \n] {
                 set kind [lindex $line 0]
                 if {$kind eq "joined"} {
-                    lassign $line kind checked short
-                    dict set joins "$mode $corner" [list $checked $short]
+                    lassign $line kind checked short unread undriven
+                    dict set joins "$mode $corner" [list $checked $short $unread $undriven]
                 } elseif {$kind eq "port"} {
                     dict set ports $view [lindex $line 1] [lrange $line 2 3]
                 } elseif {$kind in {input output} && [llength $line] != 7} {
@@ -481,27 +491,41 @@ proc least {items} {
 set join_checked 0
 set join_short {}
 set join_missing {}
+set join_unread {}
+set join_undriven 0
 foreach mode $modes {
     foreach corner $corners {
         if {![dict exists $joins "$mode $corner"]} {
             lappend join_missing "$mode $corner"
             continue
         }
-        lassign [dict get $joins "$mode $corner"] checked short
+        lassign [dict get $joins "$mode $corner"] checked short unread undriven
+        if {$undriven eq ""} {
+            lappend join_missing "$mode $corner"
+            continue
+        }
         incr join_checked $checked
+        incr join_undriven $undriven
         foreach item $short {
             lappend join_short [list {*}$item "$mode $corner"]
         }
+        foreach driver $unread {
+            lappend join_unread "$driver ($mode $corner)"
+        }
     }
 }
+set join_note [expr {$join_undriven ? ", $join_undriven nets driven by ports or tie cells not judged" : ""}]
 if {[llength $join_missing] || !$join_checked} {
     check_result flat_parasitics 0 "no joined-net figures from the flat view of [join $join_missing {, }]"
+} elseif {[llength $join_unread]} {
+    check_result flat_parasitics 0 [format "the load of %d drivers across tile pins was not reported, first %s" \
+        [llength $join_unread] [lindex $join_unread 0]] "the timer reports the load of every such driver"
 } elseif {[llength $join_short]} {
     lassign [lindex $join_short 0] driver load expected place
     check_result flat_parasitics 0 [format "%d of %d drivers across tile pins see less than the tiles' own nets, first %s: %.3f fF against %.3f fF (%s)" \
         [llength $join_short] $join_checked $driver $load $expected $place] "the flat read keeps every net's capacitance"
 } else {
-    check_result flat_parasitics 1 "$join_checked drivers across tile pins see at least their tiles' nets"
+    check_result flat_parasitics 1 "$join_checked drivers across tile pins see at least their tiles' nets$join_note"
 }
 proc most {items} {
     return [lindex [lsort -real -decreasing -index 0 $items] 0]
