@@ -99,3 +99,17 @@ chains shift.
 The tile's mutant check was also run alone at signoff 1.6d (``--only mutants``, 82 s): 12 of
 20, and its second analysis of 92, 93 and 94 still stops at ``prlimit --cpu=11`` with
 ``patience = 10`` (``spread92.log`` in frame 4 at 10.5 s), so the pending row stays as it was.
+
+After the release, ``flat_parasitics`` was made stricter (commit 30388b1): a driver whose load
+the timer does not report now fails the check, where it was skipped, and nets with no delay arc
+at their driver are counted apart. Run again on these layouts, the own flat timing check gave
+the same figures, and named the nets that it had skipped in silence, one a tile and session, 96
+in all:
+
+.. code-block:: text
+
+   PASS flat_parasitics: 50772 drivers across tile pins see at least their tiles' nets, 96 nets driven by ports or tie cells not judged
+
+Its first form counted those drivers as unread and failed (``the load of 96 drivers across tile
+pins was not reported, first g_row[0].g_col[0].u_tile_35037/H``, a tie cell's output), which
+showed the new failure; the fault case still fails the check (15 of 8,462 drivers, ``return_out[37]``).
