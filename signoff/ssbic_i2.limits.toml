@@ -1,0 +1,78 @@
+# SSBI canceller, derivative at 2 iterations (4 lane groups across, 2 iterations up),
+# block level: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# ceiling on the top's own synthesized cells: the block near 160,000 cells less 8 tiles of
+# about 17,000 leaves an estimate of 24,000, and the ceiling is twice that
+cells = 48000
+
+[limits]
+# the 3% static drop of each rail is shared: 2% here, 1% in the tile
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+# core clock, scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# configuration ring clock, asynchronous to clk
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# sample input, 40% of the period
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.284]
+against = "mean"
+
+# corrected output, 45% of the period
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.319]
+against = "mean"
+
+# ring input
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+against = "mean"
+
+# ring output
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+# 32 samples a cycle at the core clock: 45.1 GSa/s
+[[goal]]
+figure = "throughput_gsps"
+value = "bench_samples_per_cycle / period_ns"
+min = 45.1
+
+# outline at 2 iterations: 4 x 2 square tiles at 68% starting utilization (62.1 um) with channels
+# of 10 um at most and the same side margins are about 290.6 um wide; the aspect limit of 1.2 then
+# sets the height at 242.2 um, the south strip taking what the two rows leave
+[[goal]]
+figure = "die_area_um2"
+max = 70400
