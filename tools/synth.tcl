@@ -40,8 +40,8 @@ set options [list -top $top -ignore_assertions]
 foreach module [setting SYNTH_BLACKBOXES none] {
     if {$module ne "none"} { lappend options -blackbox $module }
 }
-foreach parameter [setting SYNTH_PARAMETERS none] {
-    if {$parameter ne "none"} { lappend options -parameter $parameter }
+foreach define [setting SYNTH_DEFINES none] {
+    if {$define ne "none"} { lappend options -define $define }
 }
 read_rtl {*}$options {*}[setting SYNTH_SOURCES]
 

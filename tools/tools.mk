@@ -12,8 +12,8 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | grep -m1 '^$(LA
 # Synthesis
 # $(call synthesize,LOG) runs tools/synth.tcl on the SYNTH_* variables of the environment:
 # SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_LIBS, SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_NETLIST and
-# SYNTH_REPORTS, and for a level with hardened blocks SYNTH_BLACKBOXES, SYNTH_BLOCK_LIBERTY and
-# SYNTH_PARAMETERS.
+# SYNTH_REPORTS, for a level with hardened blocks SYNTH_BLACKBOXES and SYNTH_BLOCK_LIBERTY, and
+# SYNTH_DEFINES for the project's defines.
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 

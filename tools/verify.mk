@@ -13,14 +13,14 @@ EQUIV_WALL_S ?= 1800
 equiv_comma := ,
 EQUIV_LIBERTY = $(subst ' ','$(equiv_comma) ',$(foreach lib,$(ASAP7_LIBS_SS),'$(lib)'))
 
-# $(call equivalence,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES)
-# Proves NETLIST equal to the RTL in SOURCES in functional mode, with scan_en held low and the scan
-# outputs taken off both designs, because the RTL ties them low. BLACKBOXES are compared at their
-# pins. The checker refuses a path through a symbolic link and inputs in its own folder, so it
+# $(call equivalence,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES,DEFINES)
+# Proves NETLIST equal to the RTL in SOURCES, read with the project's DEFINES (NAME=VALUE), in
+# functional mode, with scan_en held low and the scan outputs taken off both designs, because the
+# RTL ties them low. BLACKBOXES are compared at their pins. The checker refuses a path through a symbolic link and inputs in its own folder, so it
 # runs in the real FOLDER with its inputs in FOLDER/in. Only exit code 0 is a proof.
 define equivalence
 	rm -rf $(4) && mkdir -p $(4)/in $(4)/out
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS_SS)) $(addprefix --blackbox ,$(5)) \
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS_SS)) $(addprefix --blackbox ,$(5)) $(addprefix -D ,$(6)) \
 	    --remove-port scan_out -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(abspath $(3)) > $(4)/ref.log 2>&1 || \
 	    { tail -5 $(4)/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)/eqcheck/remove_ports.py $(2) $(4)/in/net.v --top $(1) --port scan_out
