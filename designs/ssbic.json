@@ -55,7 +55,9 @@
       "tb/ssbic_model.sv",
       "tb/ssbic_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -346,6 +346,53 @@ included. The block therefore places 323,734 cells (16 tiles and the top). The r
 estimate the top at 26,000 cells. The units above need fewer, and no logic is added to reach the
 estimate.
 
+Derivative at two iterations
+----------------------------
+
+The requirements accept an iteration count ``I`` of 2 to 4. Besides the default block at
+``I = 4``, the project builds and signs off the derivative ``ssbic_i2``: the same top ``ssbic``
+elaborated at ``I = 2``, with eight instances of the same tile in four lane groups across and two
+iterations upward. One project define, ``SSBIC_ITERATIONS``, sets the default of the top's
+``ITERATIONS`` parameter and the testbench's iteration count; it is 4 when unset, and the
+derivative's design file sets it to 2 for the RTL, the testbench and synthesis. Instance names,
+constraints and scripts are those of the four-iteration block.
+
+.. list-table:: The derivative against the default block
+   :header-rows: 1
+
+   * - item
+     - ``I = 4`` (``ssbic``)
+     - ``I = 2`` (``ssbic_i2``)
+   * - rows of tiles, tiles
+     - 4, 16
+     - 2, 8
+   * - samples, rate
+     - 32 a cycle in, 32 out, 45.1 GSa/s at 709 ps
+     - the same
+   * - latency ``L = 3 + 15 I``
+     - 63 cycles
+     - 33 cycles
+   * - output
+     - ``clean_4``
+     - ``clean_2``
+   * - rows whose gain and bypass are used
+     - 0 to 3
+     - 0 and 1
+   * - ``GAIN2``, ``GAIN3`` and ``BYPASS`` bits 3:2
+     - used
+     - stored, read back and committed, but used by no row
+   * - ``scan_in``, ``scan_out``
+     - 170 bits: tile chains 0 to 159, top chains 160 to 169
+     - 90 bits: tile chains 0 to 79, top chains 80 to 87 (``clk``) and 88, 89 (``ring_clk``)
+   * - ports, registers, ring, resets, monitor
+     - as in the interface document
+     - the same
+
+Every other statement of this document holds at ``I = 2`` with ``I`` put in. The register map,
+the ring frames and the defaults are the same: a register of an absent row is written, read back
+and taken by a commit like any other, so firmware written for four rows runs unchanged, and the
+output is that of the two rows present. To run one iteration, bypass row 0.
+
 Latency
 -------
 

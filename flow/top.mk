@@ -2,8 +2,20 @@
 
 include flow/top/config.mk
 
+# Level
+# TOP_LEVEL names the design file, build folder, views and sign-off configuration: ssbic, or the
+# derivative ssbic_i2 of the same top module. Its design file's SSBIC_ITERATIONS (4 where it sets
+# none) gives the iteration count, which synthesis takes as the same define. ITERATIONS=N on the
+# command line builds another count under the level's folder, for the outline check.
+BLOCK_LEVELS := ssbic ssbic_i2
+TOP_LEVEL ?= ssbic
 TOP := ssbic
-TOP_BUILD := $(BUILD)/$(TOP)$(if $(filter 4,$(ITERATIONS)),,/iterations_$(ITERATIONS))
+level_iterations = $(shell python3 -c 'import json, sys; \
+    print(json.load(open(sys.argv[1])).get("defines", {}).get("SSBIC_ITERATIONS", 4))' designs/$(1).json)
+TOP_DESIGN_ITERATIONS := $(call level_iterations,$(TOP_LEVEL))
+ITERATIONS ?= $(TOP_DESIGN_ITERATIONS)
+-include flow/top/$(TOP_LEVEL).mk
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)$(if $(filter $(TOP_DESIGN_ITERATIONS),$(ITERATIONS)),,/iterations_$(ITERATIONS))
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_SDC := constraints/$(TOP).sdc
@@ -11,6 +23,7 @@ TOP_SDC := constraints/$(TOP).sdc
 # RTL of the top, with the tile as a black box
 TOP_TILE_RTL ?= rtl/ssbic_tile.sv
 TOP_RTL ?= $(sort $(wildcard rtl/ssbic*.sv) $(TOP_TILE_RTL))
+TOP_HEADERS := $(wildcard rtl/*.svh)
 
 # Views of the hardened tile, from the tile flow
 TOP_TILE_LEF ?= $(BUILD)/ssbic_tile/ssbic_tile.lef
@@ -23,16 +36,16 @@ TOP_TILE_LATENCY = $(shell sed -n 's/^tile final: all registers .* mean \([0-9.]
     $(BUILD)/ssbic_tile/logs/final.log 2>/dev/null)
 
 # Stage inputs
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC) $(SYNTH_SCRIPT) $(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)
 TOP_SYNTH_WORDS = $(SYNTH_VERSION) $(TOP_DONT_USE) $(TOP_LEAK_PRICE) $(ITERATIONS)
-TOP_COMMON = flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
-TOP_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS) $(ITERATIONS) $(TOP_TILE_LATENCY)
+TOP_COMMON = flow/top/open.tcl flow/top/config.mk $(wildcard flow/top/$(TOP_LEVEL).mk) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+TOP_LAYOUT_WORDS = $(LAYOUT_VERSION) $(LAYOUT_CTS_OPTIONS) $(ITERATIONS) $(TOP_TILE_LATENCY) $(TOP_SPARE_HEIGHT) $(TOP_LEAST_HEIGHT)
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
     TOP_LEFS="$(ASAP7_LEFS) $(TOP_TILE_LEF)" \
     TOP_LIBS_SLOW="$(ASAP7_LIBS_SS) $(TOP_TILE_LIB_SLOW)" TOP_LIBS_FAST="$(ASAP7_LIBS_FF) $(TOP_TILE_LIB_FAST)" \
     TOP_DONT_USE="$(TOP_DONT_USE)" TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
-    TOP_HALO_X=$(TOP_HALO_X) TOP_HALO_Y=$(TOP_HALO_Y) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+    TOP_HALO_X=$(TOP_HALO_X) TOP_HALO_Y=$(TOP_HALO_Y) TOP_SPARE_HEIGHT=$(TOP_SPARE_HEIGHT) TOP_LEAST_HEIGHT=$(TOP_LEAST_HEIGHT) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
     TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_TREE_BUFFER=$(TOP_TREE_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
     TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
     TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -62,8 +75,8 @@ $(TOP_STAMPS)/synth.sum: FORCE
 
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
 	@mkdir -p $(TOP_LOGS)
-	@echo "synthesis of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/synth.log"
-	SYNTH_TOP=$(TOP) SYNTH_PARAMETERS=ITERATIONS=$(ITERATIONS) SYNTH_BLACKBOXES=ssbic_tile \
+	@echo "synthesis of $(TOP_LEVEL) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/synth.log"
+	SYNTH_TOP=$(TOP) SYNTH_DEFINES=SSBIC_ITERATIONS=$(ITERATIONS) SYNTH_BLACKBOXES=ssbic_tile \
 	SYNTH_SOURCES="$(abspath $(TOP_RTL))" SYNTH_SDC=$(abspath $(TOP_SDC)) \
 	SYNTH_LIBS="$(ASAP7_LIBS_SS)" SYNTH_LEFS="$(ASAP7_LEFS)" \
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLOCK_LIBERTY="$(abspath $(TOP_TILE_LIB_SLOW))" \
@@ -83,7 +96,7 @@ $(TOP_STAMPS)/$(1).sum: FORCE | $(2)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
-	@echo "$(1) of $(TOP) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/$(1).log"
+	@echo "$(1) of $(TOP_LEVEL) at ITERATIONS=$(ITERATIONS): log in $(TOP_LOGS)/$(1).log"
 	@rm -f $$@
 	@env $$(TOP_LAYOUT_ENV) $$(call layout,flow/top/$(1).tcl,$(TOP_LOGS)/$(1).log) || \
 	    { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
@@ -168,7 +181,7 @@ HELP_TARGETS += top-picture
 top-picture: $(TOP_BUILD)/final.gds
 	@mkdir -p doc/images
 	@PICTURE_GDS=$(TOP_BUILD)/final.gds PICTURE_DEF=$(TOP_BUILD)/final.def \
-	    PICTURE_FILE=$(abspath doc/images/$(TOP)_layout.png) \
+	    PICTURE_FILE=$(abspath doc/images/$(TOP_LEVEL)_layout.png) \
 	    $(PYTHON_EXE) flow/scripts/top_picture.py > $(TOP_LOGS)/picture.log 2>&1 || \
 	    { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@grep -h '^picture' $(TOP_LOGS)/picture.log
@@ -180,7 +193,7 @@ top-outlines:
 	$(MAKE) top-place ITERATIONS=4
 
 top-clean:
-	rm -rf $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(TOP_LEVEL)
 
 # Run a script of your own in a session with the top's settings
 # make top-script SCRIPT=file.tcl LOG=file.log

@@ -1,7 +1,9 @@
 // SSBI canceller top
 
+`include "ssbic_iterations.svh"
+
 module ssbic #(
-  parameter int ITERATIONS = 4
+  parameter int ITERATIONS = `SSBIC_ITERATIONS
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

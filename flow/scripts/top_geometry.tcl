@@ -65,11 +65,25 @@ proc top_geometry {} {
     set width [top_snap_up [expr {2 * $side + $array_width}] 0.432]
 
     # Height
-    # The south strip takes whatever height the aspect limit asks for at fewer iterations.
+    # At fewer iterations the aspect limit asks for more height than strip, rows and north margin
+    # take. TOP_SPARE_HEIGHT puts it north of the array, beside no path, or into the south strip.
+    # TOP_LEAST_HEIGHT raises the die further, to bring a row of bumps over its north edge.
     set north 4.0
     set array_height [expr {($iterations - 1) * $pitch_y + $tile_height}]
-    set strip [expr {max(20.0, $width / 1.19 - $array_height - $north)}]
-    set strip [top_snap_up $strip 0.048]
+    set least [expr {max($width / 1.19, $::env(TOP_LEAST_HEIGHT))}]
+    switch $::env(TOP_SPARE_HEIGHT) {
+        north {
+            set strip [top_snap_up 20.0 0.048]
+            set north [expr {max($north, $least - $strip - $array_height)}]
+        }
+        strip {
+            set strip [expr {max(20.0, $least - $array_height - $north)}]
+            set strip [top_snap_up $strip 0.048]
+        }
+        default {
+            error "top_geometry: TOP_SPARE_HEIGHT is $::env(TOP_SPARE_HEIGHT), not north or strip"
+        }
+    }
     set height [top_snap_up [expr {$strip + $array_height + $north}] 0.27]
     set aspect [expr {max($width / $height, $height / $width)}]
     if {$aspect > 1.2} {
@@ -103,6 +117,7 @@ proc top_report_geometry {geometry} {
             $iterations $width $height $aspect]
         puts [format "top outline: tile %.3f x %.3f um, pitch %.3f x %.3f um, channels %.3f x %.3f um" \
             $tile_width $tile_height $pitch_x $pitch_y $channel_x $channel_y]
-        puts [format "top outline: south strip %.3f um, side margins %.3f um" $strip $side]
+        puts [format "top outline: south strip %.3f um, north of the array %.3f um, side margins %.3f um" \
+            $strip [expr {$height - $strip - ($iterations - 1) * $pitch_y - $tile_height}] $side]
     }
 }

@@ -1,8 +1,5 @@
 # Top layout settings
 
-# Size
-ITERATIONS ?= 4
-
 # Cells never used
 TOP_DONT_USE = $(ASAP7_DONT_USE)
 
@@ -14,6 +11,12 @@ TOP_LEAK_PRICE = 0.1
 TOP_TAP_DISTANCE = 25
 TOP_HALO_X = 1.0
 TOP_HALO_Y = 1.08
+
+# Height beyond strip, rows and north margin, where the aspect limit asks for it at fewer
+# iterations: north of the array, away from every path between the strip and the tiles
+# (doc/floorplan.rst). A level's own settings may raise the least height.
+TOP_SPARE_HEIGHT = north
+TOP_LEAST_HEIGHT = 0
 
 # Scan
 TOP_CORE_CHAINS = 8

@@ -1,0 +1,11 @@
+# Canceller derivative at two iterations: sign-off configuration
+# The top ssbic at SSBIC_ITERATIONS = 2 (designs/ssbic_i2.json), with eight instances of the same
+# tile, read from the same views as the four-iteration block.
+include = ["signoff/ssbic_i2.limits.toml", "signoff/ssbic_i2_bumps.toml", "signoff/ssbic_common.toml"]
+design = "designs/ssbic_i2.json"
+patience = 3
+
+[files]
+synth = "build/ssbic_i2/synth.v"
+def = "build/ssbic_i2/final.def"
+gds = "build/ssbic_i2/final.gds"
