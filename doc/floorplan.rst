@@ -36,10 +36,11 @@ Outline
      - 6.048 um west, at least that east
      - 6.048 um
    * - south strip
-     - 20 um, or more where the aspect limit asks
+     - 20 um, rounded up to 0.048 um
      - 20.016 um
    * - north margin
-     - at least 4 um, the rest of a whole row
+     - at least 4 um, the rest of a whole row, and at fewer iterations the height that the aspect
+       limit adds
      - 4.176 um
    * - core
      - the die less 1.08 um (four rows) on every side
@@ -50,8 +51,9 @@ tile pins fall on the top's routing tracks and facing pins line up across each c
 must stay between 8 and 10 um, and the die's aspect at most 1.2. The floorplan script stops with
 an error when either is broken.
 
-With fewer rows the array is as wide but shorter, so the south strip grows until the aspect is
-1.19:
+With fewer rows the array is as wide but shorter, and the die grows north of the array until the
+aspect is 1.19. The south strip keeps its 20 um at every size, for the reasons given under
+*Derivative at two iterations* below:
 
 .. list-table:: Outlines by size
    :header-rows: 1
@@ -60,18 +62,22 @@ With fewer rows the array is as wide but shorter, so the south strip grows until
      - die (um)
      - aspect
      - south strip (um)
+     - north of the array (um)
    * - 4
      - 288.144 x 299.700
      - 1.040
      - 20.016
+     - 4.176
    * - 3
      - 288.144 x 242.190
      - 1.190
-     - 33.792
-   * - 2
-     - 288.144 x 242.190
-     - 1.190
-     - 104.928
+     - 20.016
+     - 17.802
+   * - 2 (``ssbic_i2``)
+     - 288.144 x 243.270
+     - 1.184
+     - 20.016
+     - 90.018
 
 A channel is wide enough for rows of repeaters and the row's clock branch beside 1 um halos
 (1.08 um above and below a tile), and narrow enough that an exchange wire from register to
@@ -266,3 +272,58 @@ routed again.
 The tile figures count the tile's own report of its pin to flop latency. Timed flat, with every
 tile by its routed netlist and parasitics, the tree reaches 54,083 flops within 410.5 ps of the
 ``clk`` pin with a skew of 30.0 ps, and each tile's flops lie 150.4 to 160.5 ps behind its pin.
+
+Derivative at two iterations
+----------------------------
+
+The derivative ``ssbic_i2`` has two rows of the same tiles under the same rules: the array is as
+wide as at four iterations, the channels are the same 9.180 and 9.036 um, and the pins, the wrap
+regions and the clock tree follow the same scripts with two rows. The two rows and the 20 um strip
+take 153.3 um of height, while the aspect limit asks for at least 240.1 um, so about 90 um are
+left over. Where they go is set by ``TOP_SPARE_HEIGHT`` and decided by the data flow.
+
+Every path between the top and the array crosses the strip's north edge: ``raw_in`` and
+``clean_in`` of row 0 from the carrier subtraction, and ``return_out`` of row 0 down to the output
+registers, 240 bits a column. The sample pins and the output pins are on the south edge, so any
+height put into the strip lengthens all of these paths and the pin paths too, while height put
+north of the top row lies beside no path at all. Both were placed with the same netlist, die
+height and settings:
+
+.. list-table:: Placed top at two iterations, spare height south or north (slow corner, placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - in the strip (106.1 um)
+     - north of the array (strip 20.0 um)
+   * - worst setup slack, whole top
+     - 20.3 ps
+     - 35.7 ps
+   * - sample inputs to their registers
+     - 165.7 ps
+     - 290.4 ps
+   * - strip to row 0 (``raw_in``, ``clean_in``)
+     - 384.6 ps
+     - 404.0 ps
+   * - row 0 ``return_out`` to the output registers
+     - 407.2 ps
+     - 474.0 ps
+   * - output registers to ``out_data``
+     - 112.4 ps
+     - 136.5 ps
+   * - signal wire, half perimeter
+     - 279,298 um
+     - 226,788 um
+   * - top cells after repair
+     - 15,826
+     - 15,104
+
+Every path group is faster with the height north, the top needs 722 fewer cells, mostly repair
+buffers on the stretched south paths, and its wire is 19% shorter. The spare height therefore goes
+north of the array, and the strip is 20.016 um as at four iterations. You can repeat the
+comparison with ``make top-place TOP_LEVEL=ssbic_i2 TOP_SPARE_HEIGHT=strip`` into a separate
+``TOP_BUILD`` and ``make top-script SCRIPT=scripts/spare_height.tcl`` on each placement.
+
+The empty area north of the array holds standard-cell rows with taps, filled with decap and filler
+cells, and carries the M5 to M9 grid and the bumps like the rest of the die. The die is 243.270 um
+high rather than the 242.190 um that the aspect alone would give, so that the bump grid's tenth row
+(see *Power grid*), centred at 235 um, lies inside the die and covers its north edge.
