@@ -6,14 +6,15 @@ CI_SIGNOFF := $(CI_BUILD)/signoff
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Threads
-# Five parts run at once: the two sign-off runs and the layout at 4 threads each, and two small
-# parts beside them (equivalence at 2, the rest at 1), so that CI never takes more than 15.
+# Five parts run at once, the sign-off runs and layouts at 3 threads each and the small parts at 1
+# or 2 (equivalence), so that CI never takes more than 15.
 CI_JOBS := 5
-CI_THREADS := 4
+CI_THREADS := 3
 
-CI_PARTS := function-ssbic_tile function-ssbic flow-ssbic_tile flow-ssbic \
-    figures-ssbic_tile early-ssbic_tile equiv-ssbic_tile floorplan-ssbic_tile slvt-ssbic_tile delay-bits \
-    figures-ssbic early-ssbic equiv-ssbic floorplan-ssbic slvt-ssbic
+CI_BLOCK_PARTS := function flow figures early equiv floorplan slvt
+CI_PARTS := function-ssbic_tile flow-ssbic_tile figures-ssbic_tile early-ssbic_tile equiv-ssbic_tile \
+    floorplan-ssbic_tile slvt-ssbic_tile delay-bits \
+    $(foreach level,$(BLOCK_LEVELS),$(addsuffix -$(level),$(CI_BLOCK_PARTS)))
 
 # $(call ci_start,PART) and $(call ci_pass,PART) record a part's start and its pass with its time
 ci_start = mkdir -p $(CI_RESULTS) && date +%s > $(CI_RESULTS)/$(1).start && echo "ci: $(1) started"
@@ -60,7 +61,7 @@ check-tools:
 	@echo "check-tools: $$(signoff --version 2>&1 | head -1), $$(openroad -version 2>&1 | head -1), kit in $(PLATFORM_DIR)"
 
 # Sign-off of the function
-ci-function-ssbic_tile ci-function-ssbic: ci-function-%:
+$(addprefix ci-function-,ssbic_tile $(BLOCK_LEVELS)): ci-function-%:
 	@$(call ci_start,function-$*)
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_SIGNOFF)/$*
 	@$(call ci_pass,function-$*)
@@ -72,12 +73,12 @@ ci-flow-ssbic_tile:
 	    tile-timing tile-views
 	@$(call ci_pass,flow-ssbic_tile)
 
-# Top flow through routing
-ci-flow-ssbic: ci-flow-ssbic_tile
-	@$(call ci_start,flow-ssbic)
-	$(MAKE) --no-print-directory -j 1 top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final \
-	    top-timing
-	@$(call ci_pass,flow-ssbic)
+# Flow of each block level through routing
+$(addprefix ci-flow-,$(BLOCK_LEVELS)): ci-flow-%: ci-flow-ssbic_tile
+	@$(call ci_start,flow-$*)
+	$(MAKE) --no-print-directory -j 1 TOP_LEVEL=$* top-synth top-floorplan top-place top-cts top-groute top-route \
+	    top-eco top-final top-timing
+	@$(call ci_pass,flow-$*)
 
 # Flow figures
 ci-figures-ssbic_tile: ci-flow-ssbic_tile
@@ -86,11 +87,11 @@ ci-figures-ssbic_tile: ci-flow-ssbic_tile
 	    --timing $(TILE_LOGS)/timing_final.log --drc $(TILE_BUILD)/reports/eco_drc.rpt
 	@$(call ci_pass,figures-ssbic_tile)
 
-ci-figures-ssbic: ci-flow-ssbic
-	@$(call ci_start,figures-ssbic)
-	python3 .ci/flow_figures.py --level ssbic --log $(TOP_LOGS)/final.log --prefix 'top final:' \
-	    --timing $(TOP_LOGS)/timing_final.log --drc $(TOP_BUILD)/reports/eco_drc.rpt
-	@$(call ci_pass,figures-ssbic)
+$(addprefix ci-figures-,$(BLOCK_LEVELS)): ci-figures-%: ci-flow-%
+	@$(call ci_start,figures-$*)
+	python3 .ci/flow_figures.py --level $* --log $(BUILD)/$*/logs/final.log --prefix 'top final:' \
+	    --timing $(BUILD)/$*/logs/timing_final.log --drc $(BUILD)/$*/reports/eco_drc.rpt
+	@$(call ci_pass,figures-$*)
 
 # Early sign-off on the placed layouts
 ci-early-ssbic_tile: ci-flow-ssbic_tile
@@ -98,10 +99,10 @@ ci-early-ssbic_tile: ci-flow-ssbic_tile
 	signoff run signoff/ssbic_tile.toml --early $(TILE_BUILD)/place.def -j 1 --out $(CI_SIGNOFF)/ssbic_tile.early
 	@$(call ci_pass,early-ssbic_tile)
 
-ci-early-ssbic: ci-flow-ssbic
-	@$(call ci_start,early-ssbic)
-	signoff run signoff/ssbic.toml --early $(TOP_BUILD)/place.def -j 1 --out $(CI_SIGNOFF)/ssbic.early
-	@$(call ci_pass,early-ssbic)
+$(addprefix ci-early-,$(BLOCK_LEVELS)): ci-early-%: ci-flow-%
+	@$(call ci_start,early-$*)
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j 1 --out $(CI_SIGNOFF)/$*.early
+	@$(call ci_pass,early-$*)
 
 # Equivalence of the last netlists with the RTL
 ci-equiv-ssbic_tile: ci-flow-ssbic_tile
@@ -109,10 +110,11 @@ ci-equiv-ssbic_tile: ci-flow-ssbic_tile
 	$(call equivalence,ssbic_tile,$(TILE_BUILD)/final.v,$(TILE_RTL),$(CI_BUILD)/equiv/ssbic_tile)
 	@$(call ci_pass,equiv-ssbic_tile)
 
-ci-equiv-ssbic: ci-flow-ssbic
-	@$(call ci_start,equiv-ssbic)
-	$(call equivalence,ssbic,$(TOP_BUILD)/final.v,$(TOP_RTL),$(CI_BUILD)/equiv/ssbic,ssbic_tile)
-	@$(call ci_pass,equiv-ssbic)
+$(addprefix ci-equiv-,$(BLOCK_LEVELS)): ci-equiv-%: ci-flow-%
+	@$(call ci_start,equiv-$*)
+	$(call equivalence,ssbic,$(BUILD)/$*/final.v,$(TOP_RTL),$(CI_BUILD)/equiv/$*,ssbic_tile,\
+	    SSBIC_ITERATIONS=$(call level_iterations,$*))
+	@$(call ci_pass,equiv-$*)
 
 # Project checks on the layouts
 # A failure that signoff/pending lists under LEVEL/CHECK lets the part pass.
@@ -124,21 +126,21 @@ ci-floorplan-ssbic_tile: ci-flow-ssbic_tile
 	    $(CI_OWN_CHECK) ssbic_tile openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 	@$(call ci_pass,floorplan-ssbic_tile)
 
-ci-floorplan-ssbic: ci-flow-ssbic
-	@$(call ci_start,floorplan-ssbic)
-	CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/place.def CHECK_LEFS=$(TOP_TILE_LEF) \
-	    CHECK_SETTINGS=flow/top/config.mk $(CI_OWN_CHECK) ssbic openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
-	@$(call ci_pass,floorplan-ssbic)
+$(addprefix ci-floorplan-,$(BLOCK_LEVELS)): ci-floorplan-%: ci-flow-%
+	@$(call ci_start,floorplan-$*)
+	CHECK_LEVEL=ssbic CHECK_DATABASE=$(BUILD)/$*/place.def CHECK_LEFS=$(TOP_TILE_LEF) \
+	    CHECK_SETTINGS=flow/top/config.mk $(CI_OWN_CHECK) $* openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	@$(call ci_pass,floorplan-$*)
 
 ci-slvt-ssbic_tile: ci-flow-ssbic_tile
 	@$(call ci_start,slvt-ssbic_tile)
 	$(CI_OWN_CHECK) ssbic_tile python3 scripts/count_slvt.py $(TILE_BUILD)/final.v
 	@$(call ci_pass,slvt-ssbic_tile)
 
-ci-slvt-ssbic: ci-flow-ssbic
-	@$(call ci_start,slvt-ssbic)
-	$(CI_OWN_CHECK) ssbic python3 scripts/count_slvt.py $(TOP_BUILD)/final.v
-	@$(call ci_pass,slvt-ssbic)
+$(addprefix ci-slvt-,$(BLOCK_LEVELS)): ci-slvt-%: ci-flow-%
+	@$(call ci_start,slvt-$*)
+	$(CI_OWN_CHECK) $* python3 scripts/count_slvt.py $(BUILD)/$*/final.v
+	@$(call ci_pass,slvt-$*)
 
 ci-delay-bits: ci-flow-ssbic_tile
 	@$(call ci_start,delay-bits)

@@ -3,51 +3,75 @@
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 OWN_CHECKS := $(BUILD)/checks
 
-HELP_TARGETS += signoff own-checks
-.PHONY: signoff signoff-tile signoff-top own-checks
+HELP_TARGETS += signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top signoff-level own-checks own-checks-tile own-checks-level
 
-# Build both levels to GDS, sign off the tile before the top, which needs its verdict, and run the
-# project's own checks on the final layouts
-signoff: signoff-top
+# Build every level to GDS, sign off the tile before the blocks, which need its verdict, and run
+# the project's own checks on the final layouts
+signoff: signoff-tile
+	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
 	@$(MAKE) --no-print-directory own-checks
-	@echo "signoff: tile and top verdicts in $(SIGNOFF_LOGS)"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(SIGNOFF_LOGS)/ssbic.log
+	@echo "signoff: verdicts in $(SIGNOFF_LOGS)"
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(BLOCK_LEVELS)))
 
 signoff-tile: tile
 	@mkdir -p $(SIGNOFF_LOGS)
 	set -o pipefail; signoff run signoff/ssbic_tile.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic_tile.log | grep -v '^ *note:'
 
-signoff-top: signoff-tile top-gds top-timing
-	set -o pipefail; signoff run signoff/ssbic.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic.log | grep -v '^ *note:'
+# One block level, TOP_LEVEL, after the tile
+signoff-top: signoff-tile
+	@$(MAKE) --no-print-directory signoff-level
+
+signoff-level: top-gds top-timing
+	@mkdir -p $(SIGNOFF_LOGS)
+	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | grep -v '^ *note:'
 
 # Run the project's own checks on the final layouts, and count their failures
-# The flat timing and clock tree checks read both levels' final SPEF, which the GDS does not need.
+# The tile's come first, then those of each block level with its tiles.
+own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks-tile || failed=$$((failed + 1)); \
+	for level in $(BLOCK_LEVELS); do \
+	    $(MAKE) --no-print-directory own-checks-level TOP_LEVEL=$$level || failed=$$((failed + 1)); \
+	done; \
+	echo "own-checks: $$failed of $(words tile $(BLOCK_LEVELS)) levels failed"; test $$failed -eq 0
+
+# The flat timing and clock tree checks read the final SPEF, which the GDS does not need.
 # The paths are expanded a second time, because this file is read before the levels' settings.
 .SECONDEXPANSION:
-own-checks: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
+own-checks-tile: $$(TILE_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl; \
-	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
-	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run python3 scripts/count_slvt.py $(TILE_BUILD)/final.v; \
-	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
 	run python3 scripts/count_delay_bits.py $(TILE_BUILD)/synth.v --patterns scripts/delay_registers.txt; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/final.def CHECK_SPEF=$(TILE_BUILD)/final.spef \
 	    CHECK_SDC=constraints/ssbic_tile.sdc openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TILE_BUILD)/final.v --top ssbic_tile \
+	    --folder $(OWN_CHECKS)/ssbic_tile/scan_shift; \
+	echo "own-checks: ssbic_tile, $$failed failed"; test $$failed -eq 0
+
+own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
+	@mkdir -p $(OWN_CHECKS)/$(TOP_LEVEL); failed=0; \
+	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
+	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
+	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
 	run env CHECK_LEVEL=ssbic CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
 	    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
 	    CHECK_SDC=constraints/ssbic.sdc sta -no_init -exit scripts/check_clock_tree.tcl; \
 	run env CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
 	    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
 	    CHECK_TILE_LIB='$(TILE_BUILD)/ssbic_tile_{speed}.lib' CHECK_SDC=constraints/ssbic.sdc \
-	    sta -no_init -exit scripts/flat_timing.tcl; \
-	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TILE_BUILD)/final.v --top ssbic_tile; \
-	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v --top ssbic; \
-	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py rtl/ssbic*.sv; \
-	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v; \
-	echo "own-checks: $$failed failed"; test $$failed -eq 0
+	    CHECK_FOLDER=$(OWN_CHECKS)/$(TOP_LEVEL)/flat_timing sta -no_init -exit scripts/flat_timing.tcl; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v --top ssbic \
+	    --folder $(OWN_CHECKS)/$(TOP_LEVEL)/scan_shift; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py rtl/ssbic*.sv --iterations $(ITERATIONS) \
+	    --folder $(OWN_CHECKS)/$(TOP_LEVEL)/xcheck; \
+	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v \
+	    --iterations $(ITERATIONS) --folder $(OWN_CHECKS)/$(TOP_LEVEL)/xcheck; \
+	echo "own-checks: $(TOP_LEVEL), $$failed failed"; test $$failed -eq 0
 
 # Counterexample traces of the tile's surviving mutants
 # Reads the netlist that the mutant check of the tile's last whole sign-off wrote, builds each

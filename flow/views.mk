@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEWS_STAMPS := $(VIEWS)/stamps
 VIEWS_LOGS := $(VIEWS)/logs
 TILE_VIEWS := $(VIEWS)/$(TILE)
-TOP_VIEWS := $(VIEWS)/$(TOP)
+TOP_VIEWS := $(VIEWS)/$(TOP_LEVEL)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
@@ -33,18 +33,25 @@ TOP_VIEWS_LIBS_TYPICAL = $(ASAP7_LIBS_TT) $(TILE_BUILD)/$(TILE)_typical.lib
 TOP_VIEWS_ENV = $(TOP_LAYOUT_ENV) TOP_LIBS_TYPICAL="$(TOP_VIEWS_LIBS_TYPICAL)" TOP_VIEWS=$(TOP_VIEWS)
 
 HELP_TARGETS += views
-.PHONY: views
+.PHONY: views views-tile views-level
 
-views: $(addprefix $(TILE_VIEWS)/,$(call view_files,$(TILE))) $(addprefix $(TOP_VIEWS)/,$(call view_files,$(TOP)))
+# Views of the tile and of every block level
+# A derivative's views keep the module's name, ssbic, in a folder named by the level.
+views: views-tile
+	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory views-level TOP_LEVEL=$$level || exit 1; done
+
+views-tile: $(addprefix $(TILE_VIEWS)/,$(call view_files,$(TILE)))
+
+views-level: $(addprefix $(TOP_VIEWS)/,$(call view_files,$(TOP)))
 
 # Copy a file of the final layout
 # $(call view_copy,TARGET,SOURCE,RULE) copies SOURCE when its content changes. RULE is the target
 # that makes SOURCE, brought up to date first.
 define view_copy
-$(VIEWS_STAMPS)/$(notdir $(1)).sum: FORCE | $(3)
+$(VIEWS_STAMPS)/$(subst /,-,$(patsubst $(VIEWS)/%,%,$(1))).sum: FORCE | $(3)
 	$$(call stamp,$$@,$(2),)
 
-$(1): $(VIEWS_STAMPS)/$(notdir $(1)).sum
+$(1): $(VIEWS_STAMPS)/$(subst /,-,$(patsubst $(VIEWS)/%,%,$(1))).sum
 	@mkdir -p $$(dir $$@)
 	cp $(2) $$@
 endef
@@ -65,62 +72,63 @@ $(foreach corner,$(VIEW_CORNERS),\
 # Block abstract and timing views
 # Each corner's view is written in a session that loads that corner alone, with the tile timed by
 # its own view of the same corner.
-$(VIEWS_STAMPS)/$(TOP)-views.sum: FORCE | $(TOP_BUILD)/final.spef $(TILE_LIBS_BUILT)
+$(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum: FORCE | $(TOP_BUILD)/final.spef $(TILE_LIBS_BUILT)
 	$(call stamp,$@,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/top/views.tcl flow/top/abstract.tcl \
 	    $(TOP_COMMON) $(TILE_LIBS_BUILT),$(TOP_LAYOUT_WORDS) $(TOP_VIEWS_LIBS_TYPICAL))
 
-$(TOP_VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/$(TOP)-views.sum
+$(TOP_VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum
 	@mkdir -p $(TOP_VIEWS) $(VIEWS_LOGS)
-	@echo "abstract of $(TOP): log in $(VIEWS_LOGS)/$(TOP)_abstract.log"
+	@echo "abstract of $(TOP_LEVEL): log in $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log"
 	@rm -f $@
-	@env $(TOP_VIEWS_ENV) $(call layout,flow/top/abstract.tcl,$(VIEWS_LOGS)/$(TOP)_abstract.log) || \
-	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP)_abstract.log; exit 1; }
-	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP)_abstract.log
+	@env $(TOP_VIEWS_ENV) $(call layout,flow/top/abstract.tcl,$(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log) || \
+	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log; exit 1; }
+	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP)-views.sum
+$(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum
 	@mkdir -p $(TOP_VIEWS) $(VIEWS_LOGS)
-	@echo "$* timing view of $(TOP): log in $(VIEWS_LOGS)/$(TOP)_$*.log"
+	@echo "$* timing view of $(TOP_LEVEL): log in $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log"
 	@rm -f $@
-	@env $(TOP_VIEWS_ENV) TOP_CORNER=$* $(call layout,flow/top/views.tcl,$(VIEWS_LOGS)/$(TOP)_$*.log) || \
-	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP)_$*.log; exit 1; }
-	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP)_$*.log
+	@env $(TOP_VIEWS_ENV) TOP_CORNER=$* $(call layout,flow/top/views.tcl,$(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log) || \
+	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log; exit 1; }
+	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log
 
 # Constraints of each mode
 # They are written out by the layout tool from a session on the final database with the mode set,
 # rather than handed over as constraints/*.sdc. The written file holds the port budgets with the
 # register that they count from resolved and scan_en held for the mode, so it reads in any timer
 # without the sign-off command's SDC procedures or the flow's Tcl variables.
-# $(call view_constraints,LEVEL,BUILD,VIEWS,SDC,OPEN,ENVIRONMENT)
+# $(call view_constraints,NAME,BUILD,VIEWS,SDC,OPEN,ENVIRONMENT) writes NAME_MODE.sdc into VIEWS, whose
+# folder name, the level's, names its stamp and logs.
 define view_constraints
-$(VIEWS_STAMPS)/$(1)-constraints.sum: FORCE | $(2)/final.spef
+$(VIEWS_STAMPS)/$(notdir $(3))-constraints.sum: FORCE | $(2)/final.spef
 	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) $(5) flow/scripts/mode_constraints.tcl,$$(LAYOUT_VERSION))
 
-$(3)/$(1)_%.sdc: $(VIEWS_STAMPS)/$(1)-constraints.sum
+$(3)/$(1)_%.sdc: $(VIEWS_STAMPS)/$(notdir $(3))-constraints.sum
 	@mkdir -p $(3) $(VIEWS_LOGS)
-	@echo "$$* constraints of $(1): log in $(VIEWS_LOGS)/$(1)_$$*_sdc.log"
+	@echo "$$* constraints of $(notdir $(3)): log in $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log"
 	@rm -f $$@
 	@env $$($(6)) VIEWS_OPEN=$(5) VIEWS_DATABASE=$(2)/final.odb VIEWS_SPEF=$(2)/final.spef VIEWS_SDC=$(4) \
-	    VIEWS_MODE=$$* VIEWS_OUTPUT=$$@ $$(call layout,flow/scripts/mode_constraints.tcl,$(VIEWS_LOGS)/$(1)_$$*_sdc.log) || \
-	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(1)_$$*_sdc.log; exit 1; }
-	@grep -h '^constraints' $(VIEWS_LOGS)/$(1)_$$*_sdc.log
+	    VIEWS_MODE=$$* VIEWS_OUTPUT=$$@ $$(call layout,flow/scripts/mode_constraints.tcl,$(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log) || \
+	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log; exit 1; }
+	@grep -h '^constraints' $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log
 endef
 
 $(eval $(call view_constraints,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(TILE_SDC),flow/tile/open.tcl,TILE_LAYOUT_ENV))
 $(eval $(call view_constraints,$(TOP),$(TOP_BUILD),$(TOP_VIEWS),$(TOP_SDC),flow/top/open.tcl,TOP_LAYOUT_ENV))
 
 # Pin order
-# $(call view_pins,LEVEL,BUILD,VIEWS,BUSES,ORDERED EDGES)
+# $(call view_pins,NAME,BUILD,VIEWS,BUSES,ORDERED EDGES)
 define view_pins
-$(VIEWS_STAMPS)/$(1)-pins.sum: FORCE | $(2)/final.odb
+$(VIEWS_STAMPS)/$(notdir $(3))-pins.sum: FORCE | $(2)/final.odb
 	$$(call stamp,$$@,$(2)/final.odb flow/scripts/pin_order.tcl,$$(LAYOUT_VERSION) $(4) $(5))
 
-$(3)/$(1)_pins.csv: $(VIEWS_STAMPS)/$(1)-pins.sum
+$(3)/$(1)_pins.csv: $(VIEWS_STAMPS)/$(notdir $(3))-pins.sum
 	@mkdir -p $(3) $(VIEWS_LOGS)
 	@rm -f $$@
 	@env PINS_DESIGN=$(2)/final.odb PINS_BUSES="$(4)" PINS_ORDERED="$(5)" PINS_FILE=$$@ \
-	    $$(call layout,flow/scripts/pin_order.tcl,$(VIEWS_LOGS)/$(1)_pins.log) || \
-	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(1)_pins.log; exit 1; }
-	@grep -h '^pin order' $(VIEWS_LOGS)/$(1)_pins.log
+	    $$(call layout,flow/scripts/pin_order.tcl,$(VIEWS_LOGS)/$(notdir $(3))_pins.log) || \
+	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(notdir $(3))_pins.log; exit 1; }
+	@grep -h '^pin order' $(VIEWS_LOGS)/$(notdir $(3))_pins.log
 endef
 
 $(eval $(call view_pins,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(TILE_PIN_BUSES),$(TILE_PIN_ORDERED)))
