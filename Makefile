@@ -16,6 +16,9 @@ endef
 .PHONY: help FORCE
 FORCE:
 
+# Block levels: the four-iteration block and the two-iteration derivative, of one top module
+BLOCK_LEVELS := ssbic ssbic_i2
+
 include tools/tools.mk
 -include flow/*.mk
 

@@ -7,7 +7,6 @@ include flow/top/config.mk
 # derivative ssbic_i2 of the same top module. Its design file's SSBIC_ITERATIONS (4 where it sets
 # none) gives the iteration count, which synthesis takes as the same define. ITERATIONS=N on the
 # command line builds another count under the level's folder, for the outline check.
-BLOCK_LEVELS := ssbic ssbic_i2
 TOP_LEVEL ?= ssbic
 TOP := ssbic
 level_iterations = $(shell python3 -c 'import json, sys; \
