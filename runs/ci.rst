@@ -128,8 +128,12 @@ Mutants and coverage
      - passes
      - passes
 
-The eight tile survivors are clock-gate enables that change no register, and so no port, in any
-cycle (runs record tile-06).
+The eight tile survivors make a stage register or the west power-sum register load at every edge.
+Traced with the open model checker and replayed in the simulator (runs record tile-08), five of
+them (96, 100, 101, 105 and 107) change a tile output only when ``tile_first`` changes, which the
+chip ties, and are proved equal with it held at 0 or at 1 and ``scan_en`` low. The other three (92,
+93 and 94) change a tile output with ``scan_en`` high in functional mode. With ``scan_en`` held low
+92 is proved equal, and for 93 and 94 neither a proof nor a difference was found.
 
 Not run in CI
 -------------
