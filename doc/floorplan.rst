@@ -327,3 +327,40 @@ The empty area north of the array holds standard-cell rows with taps, filled wit
 cells, and carries the M5 to M9 grid and the bumps like the rest of the die. The die is 243.270 um
 high rather than the 242.190 um that the aspect alone would give, so that the bump grid's tenth row
 (see *Power grid*), centred at 235 um, lies inside the die and covers its north edge.
+
+The grid is that of the four-iteration block on the new outline: the same M5 to M9 straps and the
+same mesh, with the pins of every tile joined in the same way. The bump grid keeps the block's
+checkerboard at 25 um with the first bump, of VDD, at (19, 10) um. On 243.270 um it has 10 rows of
+bumps (y = 10 to 235 um) and 11 columns (x = 19 to 269 um), 55 bumps a rail, and its north row
+reaches 243 um, so the north edge of the die is covered. Sign-off feeds each rail there
+(``signoff/ssbic_i2_bumps.toml``, written by ``scripts/bump_sources.py`` from the derivative's
+final DEF).
+
+The worst static drop arises where sign-off draws each tile's current, at the tile's centre, and
+comes from the grid below the bumps rather than from the bumps' positions. The top's own cells
+see at most 0.52% on either rail, while the tiles' nodes see 1.86 to 2.00% on VSS in row 0 and
+1.68 to 1.88% on VDD in row 1, exactly as in the same rows at four iterations. Moving the bump grid
+did not lower it:
+
+.. list-table:: Worst static drop of the derivative's top by bump grid (workload, TT)
+   :header-rows: 1
+
+   * - bump grid
+     - VDD
+     - VSS
+   * - first bump of VDD at (19, 10) um, 55 a rail (kept)
+     - 1.878%
+     - 1.996%
+   * - the same with the rails swapped
+     - 1.895%
+     - 2.003%
+   * - first bump at (9, 10) um, 55 a rail
+     - 1.888%
+     - 1.998%
+   * - first bump at (31.5, 10) um, 50 a rail
+     - 1.888%
+     - 2.035%
+
+The drop therefore stands 0.004 points under the top's 2%, on VSS at the tile in row 0, column 1.
+Any change of the tile's power, its supply pins or the straps over the tiles must be checked
+against this margin at both sizes.

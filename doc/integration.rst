@@ -320,3 +320,43 @@ output nets (runs/top-15-view-parting.rst).
      - paths inside the block, power, the setup of ``scan_in`` and ``scan_en`` (only their hold
        is modelled), and exceptions given with ``-to`` or ``-through``, so the view may be
        tighter than the block
+
+Derivative at two iterations
+----------------------------
+
+``ssbic_i2`` is the same module ``ssbic`` at two iterations, delivered as its own hard block of
+288.144 by 243.270 um with eight instances of the same tile. You place it as the four-iteration
+block: the south edge carries the same 604 pins in the same order and positions, the scan chains
+leave at the west and east edges beside the two rows (90 chains, ``scan_in[89:0]`` and
+``scan_out[89:0]``), and nothing enters from the north. The north 90 um of the block hold no
+logic, only fill, decap and the power grid, and the LEF obstructs every layer there as over the
+rest of the block.
+
+The ports, registers, ring frames, resets, clocks, port budgets and constants are those of the
+four-iteration block, and so are the notes above. What differs is in the table.
+
+.. list-table:: Derivative against the four-iteration block
+   :header-rows: 1
+
+   * - item
+     - ``ssbic``
+     - ``ssbic_i2``
+   * - outline
+     - 288.144 x 299.700 um
+     - 288.144 x 243.270 um
+   * - latency
+     - 63 cycles
+     - 33 cycles
+   * - scan chains
+     - 170
+     - 90
+   * - ``GAIN2``, ``GAIN3``, ``BYPASS`` bits 3:2
+     - used by rows 2 and 3
+     - stored and read back, used by no row
+   * - assumed bump grid
+     - first bump, of VDD, at (19, 10) um
+     - see the floorplan document, *Power grid*
+
+``make views`` writes its views into ``build/views/ssbic_i2/``. They keep the module's name, so
+the files are ``ssbic.gds``, ``ssbic.lef`` and so on, as in the table above, and its LEF macro and
+Liberty cell are ``ssbic``: a chip uses one of the two blocks, not both.
