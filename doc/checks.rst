@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-``ssbic`` and ``ssbic_tile`` are signed off by the sign-off command, which times the layout, checks
+``ssbic_tile``, ``ssbic`` and the derivative ``ssbic_i2`` are signed off by the sign-off command, which times the layout, checks
 the netlists and the layout, and runs the testbench. A few targets of the specification lie
 outside what it measures: the floorplan and scan targets, the SLVT share, the delay-matching
 bits, the clock tree figures, flat timing across the hierarchy, the scan shift and the four-state
@@ -9,6 +9,10 @@ behaviour after reset. The scripts in ``scripts/`` check these. Each prints its 
 closing line per check (``PASS name: figure`` or ``FAIL name: figure (limit)``) and exits non-zero
 on any failure. A missing file, an unread report section or a figure that cannot be found is a
 failure, never a pass.
+
+``make own-checks`` runs them on the tile and then on each block level with its tiles, the
+derivative's with the same scripts, which read the row count from the layout or from
+``--iterations``. Each level's results go into ``build/checks/LEVEL/``.
 
 Checks
 ------
@@ -167,7 +171,8 @@ Flat timing (one ``sta`` session for each view, corner and mode, twelve in all):
 In a file name, ``{corner}`` stands for ``SS``, ``TT`` or ``FF`` and ``{speed}`` for ``slow``,
 ``typical`` or ``fast``. ``CHECK_CORNERS`` and ``CHECK_MODES`` narrow the runs, ``CHECK_JOBS``
 (default 3, at most 4) sets how many sessions run at once, ``STA_EXE`` names the timer and
-``CHECK_FOLDER`` (default ``build/checks/flat_timing``) keeps each session's log and slack table.
+``CHECK_FOLDER`` (default ``build/checks/flat_timing``, and ``build/checks/LEVEL/flat_timing`` under
+``make own-checks``) keeps each session's log and slack table.
 On the placed top with the routed tile, one session took about two minutes. The model view is the top as the sign-off command times it, with each tile by its
 Liberty view. The flat view reads both netlists, the top's SPEF, and the tile's SPEF once for
 each instance (``read_spef -path``), so the two levels' parasitics join at the tiles' pins. Both
@@ -203,6 +208,8 @@ RVT models only.
    python3 scripts/scan_shift_sim.py build/ssbic/final.v build/ssbic_tile/final.v --top ssbic
    python3 scripts/xcheck.py rtl/ssbic*.sv
    python3 scripts/xcheck.py --netlist build/ssbic/final.v build/ssbic_tile/final.v
+   python3 scripts/xcheck.py rtl/ssbic*.sv --iterations 2
+   python3 scripts/xcheck.py --netlist build/ssbic_i2/final.v build/ssbic_tile/final.v --iterations 2
 
 The scan shift holds ``scan_en`` high, shifts 880 random words through all chains at once and
 finds, for each chain, the length and inversion that explain what comes out. A chain that gives
