@@ -127,12 +127,15 @@ small four-level signal and noise, unless stated.
    * - ``gaps``
      - Single-cycle ``in_valid`` gaps, long gaps and short bursts, then samples of 0 and 255
        with level -512 and 511 and gains -512 and 511, and uniform samples with random gains.
-     - saturation
+       Last, every row's gain steps through eight values of 1 to 3.7 in magnitude, in which each
+       group of gain bits ``2j + 1`` to ``2j - 1`` takes every value but 000, on small samples.
+     - saturation, gain products
    * - ``commits``
      - Commits of level and gains at random ring phases, each placed by ``COMMIT_WORD``, bit-exact
        through the change. Each row's bypass set and cleared over long spans and by two commit
-       frames one idle cycle apart, every row bypassed, and the lowest two rows bypassed.
-     - R1, R2
+       frames one idle cycle apart, every row bypassed, and the lowest half of the rows bypassed.
+       Below four iterations, the settings of the absent rows (*Two iterations*).
+     - R1, R2, D1
    * - ``monitor``
      - ``MON_WINDOW`` clamps. ``W = 7`` with 16 pairs of back-to-back eight-byte reads, then
        quiet windows, windows stretched by gaps, a change to ``W = 8``, a commit that keeps the
@@ -154,9 +157,11 @@ Running the testbench
 ---------------------
 
 ``tb/run_bench.sh`` builds the testbench once with Verilator (``--binary --timing``) from every
-``rtl/*.sv``, the PDK's clock-gate cell model and the two testbench files, then runs every entry
-from the project root and prints each run's verdict, time and figures, and a closing line such as
-``12 passed, 0 failed``. Logs go to ``build/tb/bench/``.
+``rtl/*.sv``, the PDK's clock-gate cell model and the two testbench files, with ``rtl/`` on the
+include path, then runs every entry from the project root and prints each run's verdict, time and
+figures, and a closing line such as ``12 passed, 0 failed``. A run passes only if its last line is
+``BENCH PASS``, it exits with 0 and the simulator printed no error. Builds and logs go to
+``build/tb/iN/`` for the iteration count ``N``, so the counts can be built side by side.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +176,9 @@ from the project root and prints each run's verdict, time and figures, and a clo
      - the compiler, which must take Verilator's options (default ``verilator``)
    * - ``PERIOD_NS``
      - the ``clk`` period passed as ``+period_ns`` (default 0.709)
+   * - ``ITERATIONS``
+     - the iteration count, 2 to 4, passed to the RTL and the testbench as the define
+       ``SSBIC_ITERATIONS`` (default 4)
 
 A run also takes ``+cycles=N`` (workload length) and ``+limit_ns=T`` (watchdog, 400 us).
 
@@ -187,6 +195,98 @@ Each check was seen to fail once on a deliberately wrong copy of the testbench: 
 79 instead of 78 (every run fails on the data), an ID of 0x5D (ring run), a window one word
 longer (workload, resets and monitor runs), and inverted ``STATUS`` expectations (every run tried).
 
+Two iterations
+--------------
+
+The derivative ``ssbic_i2`` is the same top at ``ITERATIONS`` = 2 (specification, *Derivative at
+two iterations*). The testbench takes its iteration count ``I`` from the project define
+``SSBIC_ITERATIONS`` (``rtl/ssbic_iterations.svh``, 4 when unset), which the derivative's design
+file sets to 2 for the RTL and the testbench alike, so the testbench overrides no parameter. From
+``I`` it derives the latency ``3 + 15 I`` (33 cycles), the scan buses of ``40 I + 10`` bits (90)
+and the model's iteration count. Two iterations reach 18 samples each way, well inside the
+model's five words. You build and run the testbench at two iterations with
+``ITERATIONS=2 tb/run_bench.sh``.
+
+At ``I = 2`` the runs differ in three ways:
+
+* ``GAIN2``, ``GAIN3`` and ``BYPASS`` bits 3:2 are stored, read back and committed, but change no
+  output. Every run writes and commits all four rows as at four iterations, and the model uses
+  only the rows present, so every output word checked with other values in the absent rows
+  shows that they change nothing. The ``commits`` run also bypasses rows 2 and 3 alone, and adds
+  six commits that give the absent rows gains of -512, 511 and random values with every pattern
+  of their bypass bits, one of them with row 0 bypassed and one with a new gain in row 0. After
+  each it reads ``GAIN0`` to ``GAIN3`` and ``BYPASS`` and compares them with the values written.
+  The run fails if no output word was checked with settings in the absent rows.
+* Fewer iterations are run by bypassing the lowest half of the rows, which is rows 0 and 1 at
+  four iterations and row 0 at two.
+* The reset trials write their commit frames from ``GAIN3`` on. At two iterations such a commit
+  changes no output, so the output words could not place it, and a commit that the core applied
+  could be taken for a dropped one. Below four iterations the trials therefore write the level
+  and the lower gains first. For the same reason the queued commit of the ``resets`` run carries
+  a new gain of row 1 instead of row 2.
+
+At four iterations the stimulus is as before, apart from the gain steps at the end of the
+``gaps`` run, and each run's log matches the earlier testbench's up to those steps, apart from
+its first line, which now gives the iteration count.
+
+.. list-table:: Runs at both iteration counts
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - figure
+     - ``I = 4``
+     - ``I = 2``
+     - from
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+     - ``tb/run_bench.sh``
+   * - ``FIGURE samples_per_cycle``
+     - 32.00
+     - 32.00
+     - ``workload``, seed 1
+   * - ``FIGURE cycles``
+     - 13419
+     - 13419
+     - ``workload``, seed 1
+   * - ``traffic_start_ns`` to ``traffic_end_ns``
+     - 692.0 to 10206.1
+     - 670.7 to 10184.8
+     - ``workload``, seed 1
+   * - output words checked with settings in rows 2 and 3
+     - not counted
+     - 20,991, 21,343 and 21,103
+     - ``commits``, seeds 1 to 3
+   * - lines and branches covered
+     - 413 of 413, 170 of 170
+     - 413 of 413, 170 of 170
+     - sign-off, function checks
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - sign-off, function checks
+
+The sign-off figures come from ``signoff run`` with ``--only design,bench,coverage,mutants`` on
+each level's configuration, which passed at both counts. The four-iteration figures equal those
+of the earlier testbench, with the same control survivor (stage 10's load rule in the tile of
+row 3, column 2, flag 10 stuck at 1). At two iterations the testbench before the gain steps left
+two survivors in the gain multiply of single tiles: the radix-4 digit for gain bits 7 to 5 at
+100 in row 0, column 0, which only gains of 128 to 159 or -384 to -353 use, and a high carry bit
+of the product in row 1, column 2. The gain steps of the ``gaps`` run catch both. Gate simulation
+of the derivative's netlists was not run.
+
+The 12 runs take 18 to 27 s together at two iterations and 26 to 38 s at four on the shared
+15-core machine, depending on its load. The gain steps add about 2 s at four iterations.
+
+Each new check was seen to fail once on a deliberately wrong copy of the testbench at two
+iterations: a model in which ``BYPASS`` bit 2 also zeroes row 0's estimate (the three ``commits``
+runs fail on data), and a copy that expects ``BYPASS`` bits 3:2 to read 0 and never counts a word
+with settings in the absent rows (the ``commits`` runs fail on the read-back and on the count).
+The model check also passes at two iterations, in a copy of ``ssbic_model_check`` with its count
+set to 2 (8,476 comparisons), and fails when only its whole-stream form is set to 2.
+``tb/run_bench.sh`` was seen to fail a stand-in that printed ``BENCH PASS`` and exited with 134,
+and one that printed a simulator error before ``BENCH PASS``.
+
 Not covered
 -----------
 
@@ -197,7 +297,8 @@ Not covered
 * That a commit cut by a core reset before its acknowledge is loaded again after the reset, as
   the interface specifies. Its first loading shows only in output words that the reset discards,
   so the testbench checks only the second.
-* Iteration counts other than 4, because the testbench does not override parameters.
+* Three iterations in sign-off. The 12 runs pass at ``ITERATIONS=3`` with ``tb/run_bench.sh``,
+  but no design file builds that count.
 
 RTL freeze
 ----------

@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "ssbic_iterations.svh"
+
 package ssbic_bench_pkg;
   import ssbic_model_pkg::*;
 
@@ -136,7 +138,7 @@ module ssbic_tb;
   import ssbic_model_pkg::*;
   import ssbic_bench_pkg::*;
 
-  localparam int ITERATIONS = 4;
+  localparam int ITERATIONS = `SSBIC_ITERATIONS;
   localparam int LATENCY = 3 + 15 * ITERATIONS;
   localparam int SCAN_CHAINS = 40 * ITERATIONS + 10;
   localparam real RING_PERIOD_NS = 10.0;
@@ -203,6 +205,7 @@ module ssbic_tb;
   int status_bits_checked = 0;
   int monitor_reads_identified = 0;
   int most_lost = 0;
+  int absent_words_checked = 0;
   bit finishing = 1'b0;
 
   // Random numbers (own generator, so every simulator draws the same stream)
@@ -819,6 +822,13 @@ module ssbic_tb;
     end
   endfunction
 
+  // Tell whether a word carries settings of a row above the last iteration
+  function automatic bit absent_rows_set(settings_t s);
+    for (int k = ITERATIONS; k < ROWS; k++)
+      if (s.bypass[k] || s.gain[k] != 10'(DEFAULT_GAIN)) return 1;
+    return 0;
+  endfunction
+
   function automatic void check_slot(int s);
     logic [255:0] data[5];
     bit valid[5];
@@ -830,6 +840,7 @@ module ssbic_tb;
     expected = compute_word(data, valid, window, ITERATIONS);
     words_checked++;
     if (valid[2]) valid_words_checked++;
+    if (absent_rows_set(window[2])) absent_words_checked++;
     if (out_v[s] !== logic'(valid[2]) || out_d[s] !== expected) report_word(s, expected, valid[2]);
   endfunction
 
@@ -1626,6 +1637,12 @@ module ssbic_tb;
     wait_core(core_cycles);
   endtask
 
+  // The trials' commit frames write from GAIN3 on. Below four iterations that changes no output,
+  // so a commit could not be placed by the output words. Write the level and lower gains first.
+  task automatic write_present_rows(byte_t low[$]);
+    if (ITERATIONS < ROWS) ring_write(ADDR_LEVEL, low);
+  endtask
+
   // Core reset in one cycle of a commit transfer
   task automatic core_reset_trial(int offset);
     settings_t s;
@@ -1640,6 +1657,7 @@ module ssbic_tb;
     s = random_settings(0, 10);
     settings_bytes(s, low, high);
     high.push_back(8'h01);
+    write_present_rows(low);
     count_before = commits.size();
     f = make_frame(ring_id, 1, 8'h0A, high, high.size());
     send(f);
@@ -1681,6 +1699,7 @@ module ssbic_tb;
     s = random_settings(0, 10);
     settings_bytes(s, low, high);
     high.push_back(8'h01);
+    write_present_rows(low);
     count_before = commits.size();
     f = make_frame(ring_id, 1, 8'h0A, high, high.size());
     send(f);
@@ -1767,10 +1786,12 @@ module ssbic_tb;
     s = random_settings(0, 10);
     write_settings(s, 1, c);
     c.infer = 1;
+
+    // Change the gain of a row present (row 2 at four iterations), which the queued commit must carry
     gain.delete();
     gain.push_back(8'(pick(90, 130)));
     gain.push_back(8'h00);
-    ring_write(8'h08, gain);
+    ring_write(8'(ADDR_GAIN + 2 * (ITERATIONS / 2)), gain);
     ring_write(ADDR_COMMIT, commit_byte);
     wait_core(140);
     core_release_request = 1;
@@ -1850,6 +1871,10 @@ module ssbic_tb;
     ring_read(ADDR_MON_SUM, 8, data);
   endtask
 
+  // Gains of 1 to 3.7 in magnitude whose three-bit groups cover every value but 000
+  localparam logic [9:0] GAIN_PATTERNS[8] = '{10'h155, 10'h2AA, 10'h222, 10'h377, 10'h088, 10'h1DD, 10'h0FE,
+                                               10'h380};
+
   task automatic test_gaps();
     settings_t s;
     power_up();
@@ -1875,7 +1900,7 @@ module ssbic_tb;
       s = random_settings(0, 10);
       s.level = (i % 2 == 0) ? 10'h200 : 10'h1FF;
       for (int k = 0; k < ROWS; k++) s.gain[k] = ((i + k) % 2 == 0) ? 10'h200 : 10'h1FF;
-      if (i >= 4) s.gain[i % 4] = 10'(pick(0, 1023));
+      if (i >= 4) s.gain[i % ITERATIONS] = 10'(pick(0, 1023));
       $display("[%t] gaps: extremes, level %0d", $time, $signed(s.level));
       commit_and_read(s);
       wait_core(300);
@@ -1883,6 +1908,18 @@ module ssbic_tb;
     end
     valid_mode = VALID_ALWAYS;
     wait_core(400);
+
+    // Walk every row through gains in which each group of bits 2j+1 to 2j-1 takes every value
+    // but 000 at some step, on small samples so that the products seldom saturate
+    source_mode = SOURCE_REALISTIC;
+    s = random_settings(0, 10);
+    for (int step = 0; step < 8; step++) begin
+      for (int k = 0; k < ROWS; k++) s.gain[k] = GAIN_PATTERNS[(step + k) % 8];
+      $display("[%t] gaps: gain patterns, %s", $time, settings_text(s));
+      commit_and_read(s);
+      wait_core(pick(20, 60));
+    end
+    wait_core(200);
   endtask
 
   task automatic test_commits();
@@ -1905,10 +1942,12 @@ module ssbic_tb;
       wait_core(pick(0, 60));
     end
 
-    // Set and clear each row's bypass over long spans
+    // Set and clear each row's bypass over long spans. A row above the last iteration must
+    // leave the output unchanged.
     for (int k = 0; k < ROWS; k++) begin
       s.bypass = 4'(1 << k);
-      $display("[%t] commits: bypass row %0d", $time, k);
+      if (k < ITERATIONS) $display("[%t] commits: bypass row %0d", $time, k);
+      else $display("[%t] commits: bypass row %0d, above the last iteration", $time, k);
       commit_and_read(s);
       wait_core(pick(50, 300));
       s.bypass = 0;
@@ -1944,16 +1983,18 @@ module ssbic_tb;
       resolve_commit(commits[commits.size() - 1], current_word0() + word);
     end
 
-    // Bypass every row, then run fewer iterations by bypassing the lowest
+    // Bypass every row, then run fewer iterations by bypassing the lowest half
     s.bypass = 4'b1111;
     commit_and_read(s);
     wait_core(200);
-    s.bypass = 4'b0011;
+    s.bypass = 4'((1 << (ITERATIONS / 2)) - 1);
     commit_and_read(s);
     wait_core(200);
     s.bypass = 4'b0000;
     commit_and_read(s);
     wait_core(200);
+
+    if (ITERATIONS < ROWS) absent_rows_trials(s);
 
     // Report the bypass spans of the back-to-back commits
     for (int i = 0; i + 1 < short_spans.size(); i += 2) begin
@@ -1963,6 +2004,46 @@ module ssbic_tb;
                  short_spans[i + 1].word - short_spans[i].word);
       else
         fail("a commit of a back-to-back pair was not applied");
+    end
+  endtask
+
+  // Rows above the last iteration keep their gain and bypass registers. Commit them with
+  // extreme and random values, read them back, and check every output word against the rows
+  // present alone.
+  task automatic absent_rows_trials(settings_t s);
+    byte_t data[8];
+    byte_t low[$];
+    byte_t high[$];
+    byte_t stored[$];
+    for (int trial = 0; trial < 6; trial++) begin
+      for (int k = ITERATIONS; k < ROWS; k++) begin
+        case (trial % 3)
+          0: s.gain[k] = 10'h200;
+          1: s.gain[k] = 10'h1FF;
+          default: s.gain[k] = 10'(pick(0, 1023));
+        endcase
+        s.bypass[k] = (trial + k) % 3 != 0;
+      end
+
+      // Keep the rows present running, with row 0 bypassed in one trial and a new gain in another
+      for (int k = 0; k < ITERATIONS; k++) s.bypass[k] = 0;
+      if (trial == 4) s.bypass[0] = 1;
+      if (trial == 5) s.gain[0] = 10'(pick(24, 72));
+      $display("[%t] commits: absent rows, %s", $time, settings_text(s));
+      commit_and_read(s);
+      wait_core(pick(100, 200));
+
+      // Read back every gain and the bypass bits
+      settings_bytes(s, low, high);
+      stored = low[2:7];
+      stored.push_back(high[0]);
+      stored.push_back(high[1]);
+      ring_read(ADDR_GAIN, 8, data);
+      for (int j = 0; j < 8; j++)
+        if (data[j] != stored[j])
+          fail($sformatf("GAIN%0d byte %0d reads %02h, written %02h", j / 2, j % 2, data[j], stored[j]));
+      ring_read(ADDR_BYPASS, 1, data);
+      if (data[0] != high[2]) fail($sformatf("BYPASS reads %02h, written %02h", data[0], high[2]));
     end
   endtask
 
@@ -2145,8 +2226,8 @@ module ssbic_tb;
   initial begin
     #0;
     #0;
-    $display("[%t] %s: seed %0d, clock period %0.3f ns, latency %0d cycles", $time, test_name, seed, period_ns,
-             LATENCY);
+    $display("[%t] %s: seed %0d, %0d iterations, clock period %0.3f ns, latency %0d cycles", $time, test_name, seed,
+             ITERATIONS, period_ns, LATENCY);
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
@@ -2165,6 +2246,8 @@ module ssbic_tb;
     foreach (commits[i])
       if (commits[i].state == COMMIT_WAITING) fail($sformatf("commit %0d was never placed", commits[i].id));
     if (words_checked == 0) fail("no output word was checked");
+    if (ITERATIONS < ROWS && test_name == "commits" && absent_words_checked == 0)
+      fail("no output word was checked with settings in the absent rows");
 
     $display("%s: %0d output words checked (%0d valid), %0d data errors", test_name, words_checked,
              valid_words_checked, data_errors);
@@ -2174,6 +2257,9 @@ module ssbic_tb;
              commits_inferred);
     $display("%s: %0d windows, %0d monitor reads matched to a window, highest MON_LOST %0d, %0d status bits checked",
              test_name, monitor.done.size(), monitor_reads_identified, most_lost, status_bits_checked);
+    if (ITERATIONS < ROWS)
+      $display("%s: %0d output words checked with settings in rows %0d to %0d", test_name, absent_words_checked,
+               ITERATIONS, ROWS - 1);
     $display("%s: %0d errors", test_name, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
