@@ -130,3 +130,69 @@ at release 1.0 (doc/release.rst). The runs are described in the verification doc
        overwrites them in passing with the fixed forwarding latency.
      - testbench run ``ring`` (read request, one idle cycle, then a frame for another node)
      - passes
+
+Review of the two-iteration derivative
+--------------------------------------
+
+The plan's section on the derivative ``ssbic_i2`` was read once more against the requirements, its
+limits and the released block's documents, for ordinary operation, limits, mode changes and
+budgets. The plan carries every fix, and the outcomes are those of release 1.3 (doc/release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 22 17 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome at release 1.3
+   * - D1
+     - The design file set no parameter and the bench may not override one, so the derivative's
+       checks would have run the four-iteration RTL and bench: bench, coverage and mutants on the
+       wrong design, gate simulation expecting the first word 30 cycles late, 8 tiles compared
+       with 16. A wrapper top would rename every instance path.
+     - high
+     - One project define, ``SSBIC_ITERATIONS`` (4 when unset), sets the top's default and the
+       bench's count. The derivative's design file sets 2 for RTL and bench, and synthesis takes
+       the same value.
+     - sign-off of ``ssbic_i2`` with bench, gate simulation, netlist against RTL, coverage and
+       mutants on the two-iteration design, and the four-iteration runs unchanged
+     - the derivative's bench (12 runs), gate simulation, netlist against RTL, coverage
+       (413 of 413 lines, 170 of 170 branches) and mutants (30 of 30, control 20 of 20) pass on the
+       two-iteration design; the four-iteration runs pass with their figures unchanged
+       (runs/top-17-derivative)
+   * - D2
+     - The derivative reuses the tile's views, which disagreed with flat timing by up to 13.2 ps.
+     - medium
+     - The derivative is built on the tile and views that release 1.2 left.
+     - the agreement check at every corner and mode on the four-iteration block, then on the
+       derivative
+     - 0 of 61,248 comparisons over 10 ps, largest 2.1 ps; flat setup +6.9 ps, hold +9.8 ps,
+       tile-input hold +23.0 ps (runs/top-17-derivative)
+   * - D3
+     - ``levels`` follows the tile's verdict, so the derivative is open while the tile is, and
+       fails under ``--release``.
+     - medium
+     - The plan states that the derivative's ``levels`` follows the tile and is listed.
+     - the derivative's pending row, pointing at the tile's, and the README's statement of which
+       levels are signed off
+     - row ``ssbic_i2:levels`` in signoff/pending points at ``ssbic_tile:mutants:control``; no
+       level is signed off
+   * - D4
+     - The released bump rule on a 242 um die left the north edge of the top row without a bump
+       above it, with the top's drop close to its 2%.
+     - medium
+     - The bump grid covers the whole die, north edge included.
+     - sign-off IR drop of ``ssbic_i2`` on its own bump file, with the positions in the floorplan
+       document
+     - 10 rows by 11 columns up to 243 um; sign-off drop 1.996% on VSS and 1.878% on VDD (limit 2%), at the row-0 and row-1
+       tiles' nodes; three other bump grids gave no lower drop
+   * - D5
+     - The plan's size added to 172,000 cells, not "about 160,000".
+     - low
+     - The size is given as built, with the specification's estimate beside it.
+     - the derivative's placed cell count in its run record
+     - 168,191 placed cells (8 tiles of 18,899 and a top of 16,999), beside the estimate
+       near 160,000

@@ -272,8 +272,8 @@ of the earlier testbench, with the same control survivor (stage 10's load rule i
 row 3, column 2, flag 10 stuck at 1). At two iterations the testbench before the gain steps left
 two survivors in the gain multiply of single tiles: the radix-4 digit for gain bits 7 to 5 at
 100 in row 0, column 0, which only gains of 128 to 159 or -384 to -353 use, and a high carry bit
-of the product in row 1, column 2. The gain steps of the ``gaps`` run catch both. Gate simulation
-of the derivative's netlists was not run.
+of the product in row 1, column 2. The gain steps of the ``gaps`` run catch both. The derivative's whole sign-off also runs the 12 runs on its netlists in gate
+simulation (runs/top-17-derivative.rst).
 
 The 12 runs take 18 to 27 s together at two iterations and 26 to 38 s at four on the shared
 15-core machine, depending on its load. The gain steps add about 2 s at four iterations.

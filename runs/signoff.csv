@@ -17,6 +17,24 @@ ssbic,synth_cells,11795
 ssbic,throughput_gsps,45.134
 ssbic,timed_endpoints,25992
 ssbic,wire_length_um,419099
+ssbic_i2,bench_cycles,13419
+ssbic_i2,bench_samples_per_cycle,32
+ssbic_i2,bench_traffic_end_ns,10184.8
+ssbic_i2,bench_traffic_start_ns,670.7
+ssbic_i2,cell_area_um2,2328.75
+ssbic_i2,core_area_um2,68953.6
+ssbic_i2,die_area_um2,70096.8
+ssbic_i2,excepted_endpoints,828
+ssbic_i2,exceptions,12
+ssbic_i2,hold_slack_ns,0.015711
+ssbic_i2,max_delays_ns,0.709
+ssbic_i2,period_ns,0.709
+ssbic_i2,power_mw,179.19
+ssbic_i2,setup_slack_ns,0.027968
+ssbic_i2,synth_cells,11191
+ssbic_i2,throughput_gsps,45.134
+ssbic_i2,timed_endpoints,17888
+ssbic_i2,wire_length_um,237658
 ssbic_tile,cell_area_um2,2786.76
 ssbic_tile,core_area_um2,3723.44
 ssbic_tile,die_area_um2,3856.41
