@@ -1,9 +1,9 @@
 Runs
 ====
 
-This folder holds one short record of each run that decided a step of the tile ``ssbic_tile``
-or the top ``ssbic``, the record of continuous integration, and the tile's sign-off figures in
-``signoff.csv``. The table below gives the figures of each record.
+This folder holds one short record of each run that decided a step of the tile ``ssbic_tile``,
+the top ``ssbic`` or its two-iteration derivative ``ssbic_i2``, the record of continuous
+integration, and the sign-off figures of every level in ``signoff.csv``. The table below gives the figures of each record.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +309,19 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - tile 2,786.8, top 2,763.5
      - tile 18,899, top 21,350
      - 2768aa4
+   * - top-17-derivative
+     - derivative
+     - the derivative at two iterations on release 1.2's tile: spare height north of the array,
+       routed and signed off but for levels; VSS drop 1.996% wherever the bumps are placed
+     - sign-off
+     - 28.0
+     - 0
+     - 15.7
+     -
+     - 0
+     - 2,328.7
+     - 8 tiles of 18,899, top 16,999
+     - 28bce56
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder
@@ -322,17 +335,17 @@ or the top ``ssbic``, the record of continuous integration, and the tile's sign-
      - tile 18,899, top 21,350
      - 1d73a83
    * - signoff.csv
-     - tile and top
-     - figures of the whole sign-off of both levels, against which the record check compares
+     - tile, top and derivative
+     - figures of the whole sign-off of every level, against which the record check compares
      - sign-off
-     - tile 6.908, top 29.863
+     - tile 6.908, top 29.863, derivative 27.968
      -
-     - tile 9.771, top 13.795
+     - tile 9.771, top 13.795, derivative 15.711
      -
      -
-     - tile 2,786.76, top 2,763.51
-     - tile 15,989, top 11,795 synthesized
-     - d5c9d58
+     - tile 2,786.76, top 2,763.51, derivative 2,328.75
+     - tile 15,989, top 11,795, derivative 11,191 synthesized
+     - 28bce56
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.
