@@ -1,8 +1,8 @@
 Continuous integration
 ======================
 
-CI checks every landing of ``ssbic_tile`` and ``ssbic`` at full size. ``.ci/run`` sets up a plain
-environment, checks the tools, links ``build/`` to an empty folder of its own under ``/var/tmp``
+CI checks every landing of ``ssbic_tile``, ``ssbic`` and the derivative ``ssbic_i2`` at full size.
+``.ci/run`` sets up a plain environment, checks the tools, links ``build/`` to an empty folder of its own under ``/var/tmp``
 and runs ``make ci``. No stage of an earlier run is reused, so a landing shows that the committed
 files rebuild every result. The folder is removed after a pass and kept after a failure, for its
 logs. ``.ci/run`` refuses a checkout that already has ``build/``: in a working checkout you make
@@ -11,12 +11,13 @@ that link yourself, to a folder under ``/var/cache``, and run ``make ci`` direct
 Parts
 -----
 
-``make ci`` runs fifteen parts, five at a time, and closes with one line such as
-``15 passed, 0 failed``. A part that needs a failed part is counted as failed and not run. Every
-part is pinned: the two sign-off runs and the layout take 4 threads each, equivalence 2 and the
-other parts 1, so that CI never uses more than 15 threads.
+``make ci`` runs 22 parts, five at a time, and closes with one line such as
+``22 passed, 0 failed``. A part that needs a failed part is counted as failed and not run. Every
+part is pinned: the sign-off runs and the layouts take 3 threads each, equivalence 2 and the other
+parts 1, so that CI never uses more than 15 threads. Each block level, ``ssbic`` and ``ssbic_i2``,
+has the same seven parts.
 
-.. list-table:: ``.ci/run`` from a fresh clone of commit 1d73a83 with an empty HOME
+.. list-table:: ``.ci/run`` from a fresh clone of commit 37a4761 with an empty HOME
    :header-rows: 1
    :widths: 24 56 10
 
@@ -25,47 +26,48 @@ other parts 1, so that CI never uses more than 15 threads.
      - time (s)
    * - ``function-ssbic_tile``
      - sign-off of lock, design, bench, mutants and coverage of the tile, with the tile testbench
-     - 639
-   * - ``function-ssbic``
-     - the same for the top
-     - 915
+     - 214
+   * - ``function-ssbic``, ``function-ssbic_i2``
+     - the same for each block level, with the block testbench at its iteration count
+     - 1172, 883
    * - ``flow-ssbic_tile``
      - the tile from synthesis through routing, the ECO and the final stage, its timing at every
        corner and mode, and its LEF and Liberty views
-     - 276
-   * - ``flow-ssbic``
-     - the top on the tile's views, through the ECO and the final timing
-     - 377
-   * - ``figures-ssbic_tile``, ``figures-ssbic``
-     - flow figures (see below)
-     - 0, 0
-   * - ``early-ssbic_tile``, ``early-ssbic``
+     - 371
+   * - ``flow-ssbic``, ``flow-ssbic_i2``
+     - each block level on the tile's views, through the ECO and the final timing
+     - 493, 399
+   * - ``figures-*``
+     - flow figures of each level (see below)
+     - 0, 0, 0
+   * - ``early-*``
      - early sign-off on the placed DEF of each level
-     - 201, 193
-   * - ``equiv-ssbic_tile``, ``equiv-ssbic``
-     - equivalence of the final netlist with the RTL, the top with its tiles at their pins
-     - 9, 20
-   * - ``floorplan-ssbic_tile``, ``floorplan-ssbic``
+     - 265, 284, 244
+   * - ``equiv-*``
+     - equivalence of the final netlist with the RTL, a block with its tiles at their pins and the
+       derivative's RTL read at two iterations
+     - 14, 17, 16
+   * - ``floorplan-*``
      - floorplan and scan check on the placed DEF
-     - 3, 6
-   * - ``slvt-ssbic_tile``, ``slvt-ssbic``, ``delay-bits``
+     - 6, 5, 5
+   * - ``slvt-*``, ``delay-bits``
      - SLVT share of each final netlist, delay-matching bits of the tile
-     - 2, 3, 2
+     - 1, 2, 2, 2
    * - whole run
-     - ``15 passed, 0 failed``
-     - 917
+     - ``22 passed, 0 failed``
+     - 1173
 
-The same run on release 1.1 (commit 8189510, a fresh clone with an empty HOME) passed 15 of 15
-in 535 s: ``function-ssbic_tile`` 90 s, now with the tile testbench as the tile's bench and no
-block testbench beside it, ``function-ssbic`` 535 s, ``flow-ssbic_tile`` 132 s and ``flow-ssbic``
-159 s, the other parts as short as above.
+The times of a ``*`` row are those of the tile, ``ssbic`` and ``ssbic_i2`` in that order. This run
+went beside a whole ``make signoff`` of the same commit on the same 15 cores, so its parts took
+longer than they would alone.
 
-On release 1.2 (commit 3871309, a fresh clone with an empty HOME) it passed 15 of 15 in 657 s:
-``function-ssbic_tile`` 92 s, ``function-ssbic`` 655 s, ``flow-ssbic_tile`` 159 s, ``flow-ssbic``
-261 s, ``early-ssbic_tile`` 127 s and ``early-ssbic`` 163 s, the other parts 12 s or less.
+The same run on release 1.2 (commit 3871309, a fresh clone with an empty HOME), before the
+derivative, passed 15 of 15 in 657 s: ``function-ssbic_tile`` 92 s, ``function-ssbic`` 655 s,
+``flow-ssbic_tile`` 159 s, ``flow-ssbic`` 261 s, ``early-ssbic_tile`` 127 s and ``early-ssbic``
+163 s, the other parts 12 s or less.
 
-The top's function part sets the length, since both flows finish beside it. About 15 minutes is
-inside the 30 that CI aims at and far inside the 180 that it is allowed.
+The top's function part sets the length, since the flows finish beside it. About 20 minutes is
+far inside the 180 that CI is allowed.
 
 Flow figures
 ------------
@@ -83,24 +85,30 @@ which is the routing stage's when the ECO repairs nothing.
      - from
      - tile
      - top
+     - derivative
    * - setup and hold WNS
      - ``logs/timing_final.log``
      - 6.9 ps, 9.8 ps
      - 29.9 ps, 13.8 ps
+     - 28.0 ps, 15.7 ps
    * - slew and capacitance violations
      - ``logs/timing_final.log``
+     - 0, 0
      - 0, 0
      - 0, 0
    * - unconstrained endpoints, constraints that match nothing
      - ``tile final:``, ``top final:``
      - 0, 0
      - 0, 0
+     - 0, 0
    * - supply pins on no supply net, unrouted nets
      - ``tile final:``, ``top final:``
      - 0, 0
      - 0, 0
+     - 0, 0
    * - router violations
      - ``reports/eco_drc.rpt``
+     - 0
      - 0
      - 0
 
@@ -127,6 +135,10 @@ Mutants and coverage
      - 30 of 30
      - passes
      - passes
+   * - ``ssbic_i2``
+     - 30 of 30
+     - passes
+     - passes
 
 The eight tile survivors make a stage register or the west power-sum register load at every edge.
 Traced with the open model checker and replayed in the simulator (runs record tile-08), five of
@@ -139,4 +151,6 @@ Not run in CI
 -------------
 
 The whole sign-off, the project's own clock tree, flat timing, scan shift and four-state checks,
-and the views other than the tile's LEF and Liberty. ``make signoff`` runs them.
+and the views other than the tile's LEF and Liberty, at every level. For the derivative that
+leaves out of CI its gate simulation, crossings, timing, power, IR drop, DRC and LVS checks, its
+flat timing and view agreement, and its views. ``make signoff`` runs them all.
