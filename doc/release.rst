@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the two-iteration derivative ``ssbic_i2`` built and signed off as
+a level of its own, on release 1.2's tile, whose layout and views are reused byte for byte. The
+four-iteration block stays the default build, and its layouts are byte for byte those of release
+1.2. The design is not signed off: no level is.
+
+What changed:
+
+* One project define, ``SSBIC_ITERATIONS`` (``rtl/ssbic_iterations.svh``, 4 when unset), sets the
+  default of the top's ``ITERATIONS`` and the testbench's iteration count. The derivative's design
+  file sets it to 2, and synthesis and the equivalence reference read the same define, where
+  synthesis took a parameter override before. No wrapper top is used, so instance paths,
+  constraints and scripts are those of the four-iteration block. This is the one RTL change.
+* The top's flow builds a level by ``TOP_LEVEL`` (``ssbic`` or ``ssbic_i2``) into
+  ``build/LEVEL``, and ``make signoff``, ``make views``, the own checks and CI take every level.
+  Both block configurations share ``signoff/ssbic_common.toml``.
+* Height that the aspect limit adds at fewer iterations now goes north of the array, where the
+  south strip had taken it. Placed at two iterations, every path group between the pins, the
+  strip and row 0 was faster so, with 722 fewer cells and 19% less wire. The derivative's die is
+  raised to 243.270 um so that its bump grid's tenth row covers the north edge
+  (doc/floorplan.rst, *Derivative at two iterations*).
+* The derivative's bump file (``signoff/ssbic_i2_bumps.toml``). Its top's static drop is 1.996% on
+  VSS, as at four iterations, at the row-0 tiles' nodes; three other placings of the bump grid gave
+  1.998 to 2.035% (runs/top-17-derivative.rst).
+* The block testbench runs at any iteration count, checks that the absent rows' registers are
+  stored, read back and change no output, and ends its ``gaps`` run with eight gain steps, which
+  catch the derivative's two gain-multiply survivors. At four iterations its figures are unchanged.
+* ``signoff/pending`` lists the ``levels`` check of both block levels, each pointing at the tile's
+  mutant row, and the review table gains rows D1 to D5.
+* ``runs/ci.rst`` describes the tile's survivors as the traces of runs/tile-08 show them.
+
+Release commit: 37a4761. ``make signoff`` in a clean checkout of it, beside the locked limits and
+in an empty build folder, built the tile, the block and the derivative from RTL to GDS, ran the
+whole sign-off of the tile and then of each block level, and ran the project's own checks of all
+three levels, in 7,812 s (8 threads a layout step, beside a CI run of the same commit). It exits
+0: every own check passes. ``lock`` passes at every level (2 of 2). ``signoff run --release`` of
+each level ran in the same checkout on the same layouts. SHA-256 of the final DEF: tile
+871a3aa5c153db4b909693dee0f68132427f06db6ad7dca7e24e8b6b4ac465a7 and block
+76e554fe08fc36832cb275e02bfd01511a391e07f38b90caaede050a19910919, the same as release 1.2's, and
+derivative e09638828026896a7f95cbd96ee0374a76d90dc1d05ebaa427c83b3e6e363c3a. The records are
+runs/top-17-derivative.rst and runs/top-18-release-1-3.rst.
+
+.. list-table:: Verdicts of release 1.3
+   :header-rows: 1
+
+   * - run
+     - ``ssbic_tile``
+     - ``ssbic``
+     - ``ssbic_i2``
+   * - ``make signoff``, whole sign-off
+     - ``SIGNOFF OPEN``, 27 passed, open: mutants
+     - ``SIGNOFF OPEN``, 29 passed, open: levels
+     - ``SIGNOFF OPEN``, 29 passed, open: levels
+   * - ``signoff run --release``
+     - ``SIGNOFF FAIL``, 27 passed, failed: mutants (12 of 20 control mutants)
+     - ``SIGNOFF FAIL``, 29 passed, failed: levels
+     - not yet run
+   * - the project's own checks
+     - all pass
+     - all pass
+     - all pass
+
+.. list-table:: Open items of release 1.3 (``signoff/pending``)
+   :header-rows: 1
+
+   * - key
+     - figure
+     - cause
+   * - ``ssbic_tile:mutants:control``
+     - 12 of 20 control mutants caught, at least 14 needed
+     - ``tool:``, as in release 1.2 (runs/tile-08-mutant-traces.rst)
+   * - ``ssbic:levels``, ``ssbic_i2:levels``
+     - the tile's run is open
+     - each follows the tile's verdict and points at its row
+
+Not changed or not run: the sign-off at three iterations (placement only), and the figures of
+the four-iteration block, which are those of release 1.2.
+
 Release 1.2
 -----------
 

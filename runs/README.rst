@@ -322,6 +322,19 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - 2,328.7
      - 8 tiles of 18,899, top 16,999
      - 28bce56
+   * - top-18-release-1-3
+     - tile, top and derivative
+     - release 1.3: a clean make signoff of the release commit exits 0 with all three levels, the
+       tile's and block's layouts byte for byte those of release 1.2
+     - sign-off, release bars
+     - tile 6.9, top 29.9, derivative 28.0
+     - 0
+     - tile 9.8, top 13.8, derivative 15.7
+     -
+     - 0
+     - tile 2,786.8, top 2,763.5, derivative 2,328.7
+     - tile 18,899, top 21,350, derivative 16,999
+     - 37a4761
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder
