@@ -59,7 +59,7 @@ runs/top-17-derivative.rst and runs/top-18-release-1-3.rst.
    * - ``signoff run --release``
      - ``SIGNOFF FAIL``, 27 passed, failed: mutants (12 of 20 control mutants)
      - ``SIGNOFF FAIL``, 29 passed, failed: levels
-     - not yet run
+     - ``SIGNOFF FAIL``, 29 passed, failed: levels
    * - the project's own checks
      - all pass
      - all pass

@@ -46,7 +46,10 @@ derivative's is e0963882..., the same as in the working build of runs record top
            fail ssbic_tile: .../rel13-tile/report.json says FAIL [open: follows the tile's verdict ...]
    SIGNOFF FAIL ssbic (not signed off): 29 passed; failed: levels
 
-The derivative's ``--release`` run had not finished when this record was written.
+   signoff run signoff/ssbic_i2.toml --release              (1,325 s)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ssbic_tile: .../rel13-tile/report.json says FAIL [open: follows the tile's verdict ...]
+   SIGNOFF FAIL ssbic_i2 (not signed off): 29 passed; failed: levels
 
 The derivative's record check now compares its figures with those that runs record top-17 wrote,
 so its whole run counts 29 passed where that run counted 28. Every figure of runs records top-16
