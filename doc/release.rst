@@ -78,8 +78,8 @@ runs/top-17-derivative.rst and runs/top-18-release-1-3.rst.
      - the tile's run is open
      - each follows the tile's verdict and points at its row
 
-Not changed or not run: the sign-off at three iterations (placement only), and the figures of
-the four-iteration block, which are those of release 1.2.
+Not run: the sign-off at three iterations, which was taken through placement only. The
+four-iteration block's figures are unchanged from release 1.2.
 
 Release 1.2
 -----------
