@@ -196,3 +196,72 @@ budgets. The plan carries every fix, and the outcomes are those of release 1.3 (
      - the derivative's placed cell count in its run record
      - 168,191 placed cells (8 tiles of 18,899 and a top of 16,999), beside the estimate
        near 160,000
+
+Review of the rotating raw delay
+--------------------------------
+
+The tile's raw delay was changed from a shift register to a rotating buffer behind clock gates
+(specification, *Tile*, *Raw delay*) to save power. The change was reviewed by one reader who had
+no part in it, given the specification and the changed plan only, before its RTL was written. The
+delay's arithmetic, power-up from random states and from all ones, resets in mid-traffic, bypass
+spans, scan shift and the clock tree showed no fault. The plan carries every fix, and the
+outcomes are those of release 1.4 (doc/release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 22 17 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome at release 1.4
+   * - P1
+     - In four-state simulation the pointer starts unknown and, with no reset, stays unknown, so
+       every tile's ``raw_out`` and ``clean_out`` and the block's ``out_data`` never become known.
+       Resetting the pointer would break the port rule, which keeps ``raw_out`` equal to
+       ``raw_in`` of 13 edges before across a reset in mid-traffic (a reset held at 0 writes one
+       entry only, and opening every gate in reset returns one word 12 times).
+     - high
+     - The pointer and select register keep no reset, which the port rule needs. The
+       specification states that data outputs stay unknown in four-state simulation until the
+       registers are started at values, and that every control output is known after reset.
+     - the project's four-state check of the control outputs on RTL and netlists at both block
+       sizes; the tile testbench's reset runs from a random start; gate simulation from random
+       starts and from all ones
+     - open until release 1.4 is signed off
+   * - P2
+     - With ``scan_en`` high in functional mode every entry loads at every edge, so the delay is
+       one edge instead of 12, while the port table stated 13 edges without condition.
+     - medium
+     - The specification qualifies ``raw_out`` and ``clean_out``: they follow the table once
+       ``scan_en`` has been low for 13 edges.
+     - the scan shift simulation through every chain on the netlists, which fails if a gate
+       does not open; the testbenches hold ``scan_en`` low
+     - open until release 1.4 is signed off
+   * - P3
+     - Mutants of the new control that keep a rotation of period 12 leave every port unchanged,
+       and the testbench cannot change in this release.
+     - medium
+     - The control is one 4-bit pointer, its wrap and a one-hot select register loaded from its
+       next value. A mutant of any of these that changes the rotation changes the delay. Any
+       survivor is listed in signoff/pending with the test that would catch it.
+     - the tile's mutant check
+     - open until release 1.4 is signed off
+   * - P4
+     - A multiplexer written with an exactly-one assumption gives another value than the RTL for
+       a select register that is not one-hot, as after power-up, so the netlist against RTL
+       proof could fail.
+     - low
+     - The multiplexer is a plain AND-OR of the select bits, and synthesis keeps the pointer's
+       encoding.
+     - the netlist against RTL proof of every final netlist
+     - open until release 1.4 is signed off
+   * - P5
+     - The delay-matching count grows by the 16 control flops, and the specification's figure was
+       out of date.
+     - low
+     - The figure is updated and the count takes the pointer and select register.
+     - the delay-matching count at synthesis, seen to fail once on a longer line
+     - open until release 1.4 is signed off

@@ -161,7 +161,34 @@ followed by a 20-bit add and saturation does not fit one 709 ps cycle at SS.
 
 The tile latency is 14 cycles. ``raw`` is delayed by 13 cycles in flops (1,040 bits), ``re`` is
 aligned with ``im`` and ``p`` with its window, and the delay matching comes to about 1,360 flop
-bits a tile, under the limit of 1,500. The count is checked at every synthesis.
+bits a tile, under the limit of 1,500, or about 1,380 with the raw delay's pointer and select
+register counted. The count is checked at every synthesis.
+
+*Raw delay.* The first 12 cycles of the delay are a rotating buffer, the last is ``raw_out``'s
+register. The buffer has twelve entries of 80 bits. A pointer counts 0 to 11 and wraps to 0, and
+from any value above 11 it goes to 0 at the next edge; a select register of 12 bits holds the
+pointer's value one-hot, loaded at each edge from the pointer's next value. At each edge the
+entry that the select register names takes the input register's ``raw``, and the other eleven
+hold, each with its clock stopped by a clock gate of its own whose enable is its select bit
+(``scan_en`` opens every gate, so that all entries load at every edge when it is high). The
+subtraction and ``raw_out``'s register read the named entry through a one-hot multiplexer, before
+it is written again: it holds the word written 12 edges earlier, which is what stage 12 of a
+shift register would hold. The multiplexer is a plain AND-OR of the select bits, with no
+assumption that exactly one is set. The pointer and the select register have no reset, as the
+data registers have none, so a reset in mid-traffic leaves the delay unchanged, as the port rule
+below requires. From any start the select register is one-hot after the first edge, so the delay
+is known as soon as a shift register's would be. The buffer replaces a shift register that
+clocked its 1,040 flops at every edge (2.92 mW of the tile's 20.36 mW at TT, runs/tile-09): it
+clocks 80 of its 960 entry flops at an edge, and the ports carry the same values in every cycle
+while ``scan_en`` is low.
+
+Two consequences must be known to a user. In four-state simulation the pointer starts unknown
+and, having no reset, stays unknown, so ``raw_out`` and ``clean_out`` of every tile, and
+``out_data``, stay unknown too, while every control output is known after reset. A four-state
+gate-level simulation must therefore start the tile's registers at values, as is usual for
+registers without reset. With ``scan_en`` high every entry loads at every edge, so the buffer
+delays by one edge instead of 12, and ``raw_out`` and ``clean_out`` follow the table below only
+once ``scan_en`` has been low for the 13 edges before.
 
 The return path passes each tile as one register from ``return_in`` on the north edge to
 ``return_out`` on the south edge. In the top row, ``clean_out`` is joined to ``return_in``, so the
@@ -229,8 +256,9 @@ stand before each edge. They are unknown after power-up until a word has reached
 *Load rule.* The registers of stage ``s``, for ``s`` from 1 to 12, load at an edge unless both
 ``b(s-1)`` and ``bs`` are set just before that edge, that is unless both the word arriving and the
 word held are bypassed. Otherwise they keep their content. When ``scan_en`` is high, every stage
-loads at every edge. The input register, the flags, the ``raw`` delay, ``clean_out`` and
-``return_out`` load at every edge.
+loads at every edge. The input register, the flags, ``raw_out``'s register, ``clean_out`` and
+``return_out`` load at every edge, and the ``raw`` delay's entries one at an edge, in turn, as
+*Raw delay* says (every entry at every edge when ``scan_en`` is high).
 
 .. list-table:: Tile registers and what each loads, by stage
    :header-rows: 1
@@ -285,7 +313,8 @@ edge) under the rule of stage 2, and the power-sum register loads ``p`` of the s
    * - ``raw_out``
      - ``raw_in`` sampled at edge ``t - 13``
    * - ``clean_out``
-     - for the word whose ``raw`` the delay line holds in stage 12 just before edge ``t``:
+     - for the word whose ``raw`` (``raw_in`` sampled at edge ``t - 13``) the delay reads just
+       before edge ``t``:
        that ``raw`` if ``b12`` or ``b13`` is set just before edge ``t``, else
        ``sat(raw - est)`` with ``est`` from stage 12
    * - ``return_out``
