@@ -98,17 +98,58 @@ module ssbic_tile (
     .gated_clk   (power_west_clk)
   );
 
-  // Delay raw to the subtraction
-  logic [12:0][79:0] raw_delay;
+  // Delay raw to the subtraction in a rotating buffer
+  // Twelve entries are written in turn, one at an edge, and each is read in the cycle before it
+  // is written again, 12 edges later. The pointer has no reset, so that a reset does not move the
+  // delay, and from any value above 11 it returns to 0 at the next edge.
+  logic [3:0]  raw_pointer;
+  logic [3:0]  raw_pointer_next;
+  logic [11:0] raw_select;
+  logic [11:0] raw_entry_clk;
+  logic [11:0][79:0] raw_named;
+  logic [79:0] raw_read;
+  logic [79:0] raw_last;
+
+  assign raw_pointer_next = (raw_pointer >= 4'd11) ? 4'd0 : raw_pointer + 4'd1;
 
   always_ff @(posedge clk) begin
-    raw_delay[0] <= raw_input;
-    for (int s = 1; s < 13; s++) begin
-      raw_delay[s] <= raw_delay[s-1];
+    raw_pointer <= raw_pointer_next;
+  end
+
+  for (genvar e = 0; e < 12; e++) begin : g_raw_entry
+    logic [79:0] word;
+
+    always_ff @(posedge clk) begin
+      raw_select[e] <= (raw_pointer_next == 4'(e));
+    end
+
+    ssbic_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (raw_select[e]),
+      .test_enable (scan_en),
+      .gated_clk   (raw_entry_clk[e])
+    );
+
+    always_ff @(posedge raw_entry_clk[e]) begin
+      word <= raw_input;
+    end
+
+    assign raw_named[e] = {80{raw_select[e]}} & word;
+  end
+
+  // Read the entry that the select register names
+  always_comb begin
+    raw_read = '0;
+    for (int e = 0; e < 12; e++) begin
+      raw_read = raw_read | raw_named[e];
     end
   end
 
-  assign raw_out = raw_delay[12];
+  always_ff @(posedge clk) begin
+    raw_last <= raw_read;
+  end
+
+  assign raw_out = raw_last;
 
   // Stages 1 and 2: gain, into register G
   logic [7:0][9:0] real_next;
@@ -252,7 +293,7 @@ module ssbic_tile (
     logic [10:0] difference;
     logic [9:0]  cleaned;
 
-    assign raw_sample = raw_delay[11][10*lane +: 10];
+    assign raw_sample = raw_read[10*lane +: 10];
     assign difference = {raw_sample[9], raw_sample} - {2'b0, estimate[lane]};
 
     always_comb begin
