@@ -38,7 +38,7 @@ TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC
     TILE_CTS_BUFFERS="$(TILE_CTS_BUFFERS)" TILE_CTS_CLUSTER=$(TILE_CTS_CLUSTER) \
     TILE_CLOCK_DELAY_BUFFERS="$(TILE_CLOCK_DELAY_BUFFERS)" \
     TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
-    TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
+    TILE_RECOVERY_MARGIN=$(TILE_RECOVERY_MARGIN) TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
 
 HELP_TARGETS += tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds \
     tile-views tile-clean tile-script
@@ -95,7 +95,7 @@ $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl
 $(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
-$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef $(TILE_LOGS)/timing_route.log flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef $(TILE_LOGS)/timing_route.log flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/threshold_recovery.tcl flow/scripts/extraction.tcl))
 $(eval $(call tile_stage,final,$(TILE_BUILD)/eco.odb,flow/tile/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
 # Extraction of the routed and the final layout, from the DEF

@@ -49,7 +49,8 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
     TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
     TOP_CORE_CHAINS=$(TOP_CORE_CHAINS) TOP_RING_CHAINS=$(TOP_RING_CHAINS) \
-    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_RECOVERY_MARGIN=$(TOP_RECOVERY_MARGIN) \
+    TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
 HELP_TARGETS += top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
     top-outlines top-clean top-script
@@ -108,7 +109,7 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef $(TOP_LOGS)/timing_route.log flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef $(TOP_LOGS)/timing_route.log flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/threshold_recovery.tcl flow/scripts/extraction.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
 
 # Extraction of the routed and the final layout, from the DEF

@@ -43,6 +43,11 @@ TILE_CTS_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TILE_CTS_CLUSTER = 32
 TILE_CLOCK_DELAY_BUFFERS = BUFx12f_ASAP7_75t_L
 
+# ECO
+# Logic steps up a threshold class where 10 ps of setup remain as the layout tool times it, twice
+# the margin of the timing repair before it.
+TILE_RECOVERY_MARGIN = 10
+
 # Fill
 TILE_FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavor)))

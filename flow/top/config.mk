@@ -40,6 +40,11 @@ TOP_ROUTE_LAYERS = M2-M7
 TOP_CLOCK_LAYERS = M4-M7
 TOP_LAYER_ADJUSTMENT = 0.10
 
+# ECO
+# Logic steps up a threshold class where 10 ps of setup remain as the layout tool times it, which
+# is the top's hold margin too.
+TOP_RECOVERY_MARGIN = 10
+
 # Fill
 TOP_FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavor)))
