@@ -5,6 +5,11 @@ include = ["signoff/ssbic_i2.limits.toml", "signoff/ssbic_i2_bumps.toml", "signo
 design = "designs/ssbic_i2.json"
 patience = 3
 
+# Power at TT on the workload, 10% under release 1.3's 179.2 mW
+[[goal]]
+figure = "power_mw"
+max = 161.3
+
 [files]
 synth = "build/ssbic_i2/synth.v"
 def = "build/ssbic_i2/final.def"

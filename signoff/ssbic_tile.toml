@@ -5,6 +5,11 @@ include = "signoff/ssbic_tile.limits.toml"
 patience = 10
 design = "designs/ssbic_tile.json"
 
+# Power at TT on the workload, 10% under release 1.3's 20.36 mW
+[[goal]]
+figure = "power_mw"
+max = 18.32
+
 [files]
 synth = "build/ssbic_tile/synth.v"
 def = "build/ssbic_tile/final.def"
