@@ -300,6 +300,18 @@ Not covered
 * Three iterations in sign-off. The 12 runs pass at ``ITERATIONS=3`` with ``tb/run_bench.sh``,
   but no design file builds that count.
 
+The testbench is frozen from release 1.4 on, so these weaknesses, found in release 1.3, stay:
+
+* ``tb/ssbic_model_check.sv`` compares the model with its whole-stream form at four iterations
+  only. It passed at two in a copy with its count changed, which is not part of any run.
+* At two iterations the ``commits`` run cannot place a commit that changes only the absent rows 2
+  and 3, so its lines on those rows carry no information there.
+* The gain steps of the ``gaps`` run bring the testbench's CPU time to about 38 s under load,
+  close to the 40 s that sign-off allows all runs together.
+* The raw delay's pointer and select register have no reset, so no run starts them at a known
+  value. The runs from random starts in gate simulation, and the tile testbench's ``resets`` run
+  from a random start, are what show that they settle after one edge.
+
 RTL freeze
 ----------
 
