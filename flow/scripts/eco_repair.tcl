@@ -54,6 +54,9 @@ proc eco_snapshot {block} {
 
 # Repair on the extracted layout, legalize the changed cells and route the changed nets again
 # Unchanged cells are locked while the placer legalizes, so that only new and resized cells move.
+# Design repair runs only where sign-off's timing finds slew or capacitance violations: on a
+# routed layout without them it split long nets that routing had sized for, such as a wrap of the
+# derivative, which lost 148 ps of setup.
 # The router's violations go to ECO_DRC_REPORT, which is the routing stage's report
 # (ROUTE_DRC_REPORT) when nothing needs repair.
 # Whether to repair is decided on the routed layout's timing as sign-off reads it (routed_timing),
@@ -77,7 +80,9 @@ proc eco_repair {prefix routed_timing routed_spef spef corners setup_margin hold
 
     lassign [eco_snapshot $block] cells nets
     global_route -start_incremental
-    repair_design
+    if {[dict get $signoff max_slew] > 0 || [dict get $signoff max_capacitance] > 0} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin
 
