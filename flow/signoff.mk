@@ -118,3 +118,17 @@ view-parting: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	python3 scripts/view_parting.py --before $(VIEW_PARTING)/before/comparisons.txt \
 	    --after $(VIEW_PARTING)/after/comparisons.txt --boundary $(VIEW_PARTING)/boundary.tsv \
 	    --facts $(VIEW_PARTING)/facts --output $(VIEW_PARTING)/tables
+
+# Power by group, kind, threshold class and unit, from each level's last whole sign-off
+HELP_TARGETS += power-breakdown
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py --level tile --run $(BUILD)/signoff/ssbic_tile --netlist $(TILE_BUILD)/final.v \
+	    --top ssbic_tile > $(BUILD)/power/ssbic_tile.txt
+	@for level in $(BLOCK_LEVELS); do \
+	    echo "power breakdown of $$level"; \
+	    python3 scripts/power_breakdown.py --level block --run $(BUILD)/signoff/$$level --netlist $(BUILD)/$$level/final.v \
+	        --top ssbic > $(BUILD)/power/$$level.txt || exit 1; \
+	done
+	@echo "power-breakdown: tables in $(BUILD)/power"
