@@ -227,6 +227,52 @@ activity (114 mW in all), gave 1.60% on VDD and 1.50% on VSS. The worst points l
 strip, whose logic is the densest on the die. This is an estimate, not sign-off's figure: sign-off
 measures the drop on the routed block with the workload's activity.
 
+Power
+-----
+
+Sign-off measures power at TT on the final netlist with its parasitics and the workload's
+activity, which has every word estimated and no reset, so every stage loads at every edge and
+every clock gate is open. At release 1.3 the tile took 20.36 mW, the four-iteration block 346.9 mW
+(16 tiles and 21.1 mW of the top's own cells) and the derivative 179.2 mW. Taken apart by group
+and unit (runs/tile-09-power, ``make power-breakdown``), the tile's power was 44% in its 3,225
+registers, 5% in charging their clock pins, 7% in the clock tree and 44% in logic, of which 11%
+were repair and port buffers. Its largest unit was the delay matching, at 4.44 mW, and within it
+the raw delay's 1,040 flops, clocked at every edge, at 2.92 mW. Because the top's drop arises at
+the tiles' nodes, it follows the tile's current (*Derivative at two iterations*).
+
+.. list-table:: Changes for power, by measured cause
+   :header-rows: 1
+
+   * - change
+     - cause, release 1.3
+     - expected saving
+   * - raw delay as a rotating buffer of twelve clock-gated entries (specification, *Raw delay*)
+     - 2.92 mW in 1,040 flops that load at every edge, and 0.34 mW of their clock-pin charge
+     - about 2 mW a tile: 880 of the 960 entry flops stop at each edge, against a
+       multiplexer, the written entry's fan-out and 12 clock gates
+   * - logic steps up a threshold class in the ECO where 10 ps of setup remain
+     - SLVT cells take 15.8% of the tile's power at 20.5% of its logic cells; the kit's SLVT and
+       LVT cells spend about 30% and 8% more energy a transition than RVT
+     - about 0.3 mW a tile, and less at the top, whose logic is 8.6% SLVT
+   * - none to the grid
+     - the top's worst drop is set by each tile's current at its node
+     - the drop falls with the tile's power, to about 1.75% at 13% less
+
+Candidates that the breakdown did not support:
+
+* Clock gating where registers hold. In the workload no stage holds, so a gate saves nothing
+  there, and the stage gates already stop the estimate path during a bypass.
+* Activity-aware mapping (*A Power Optimization Toolbox for Logic Synthesis and Mapping*,
+  section 4.1, Technology Mapping) and operands' correlation in the XOR trees of the compressors
+  (*Improving XOR-Dominated Circuits by Exploiting Dependencies between Operands*, section 5,
+  Selective Expansion of XORs). Sign-off counts no glitches, where much of a compressor tree's
+  extra switching lies, and the two changes above meet the targets without a new synthesis of the
+  logic, so the sums are left as they are.
+* The top's delay buffers on its register branch. They take 0.01 mW, and their latency sets hold
+  between the strip and row 0.
+* The tile's clock tree. It takes 7.5% of the tile, and the change above removes a quarter of its
+  switching sinks.
+
 Clock plan
 ----------
 
