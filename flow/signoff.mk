@@ -27,7 +27,8 @@ signoff-level: top-gds top-timing
 	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | grep -v '^ *note:'
 
 # Run the project's own checks on the final layouts, and count their failures
-# The tile's come first, then those of each block level with its tiles.
+# The tile's come first, then those of each block level with its tiles. A failure passes only where
+# signoff/pending lists it as LEVEL/CHECK, as in CI.
 own-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks-tile || failed=$$((failed + 1)); \
@@ -41,7 +42,7 @@ own-checks:
 .SECONDEXPANSION:
 own-checks-tile: $$(TILE_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS); failed=0; \
-	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
+	run() { echo "own-checks: $$*"; python3 .ci/own_check.py --level ssbic_tile "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic_tile CHECK_DATABASE=$(TILE_BUILD)/place.def CHECK_SETTINGS=flow/tile/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run python3 scripts/count_slvt.py $(TILE_BUILD)/final.v; \
@@ -54,7 +55,7 @@ own-checks-tile: $$(TILE_BUILD)/final.spef
 
 own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS)/$(TOP_LEVEL); failed=0; \
-	run() { echo "own-checks: $$*"; "$$@" || failed=$$((failed + 1)); }; \
+	run() { echo "own-checks: $$*"; python3 .ci/own_check.py --level $(TOP_LEVEL) "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
 	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
