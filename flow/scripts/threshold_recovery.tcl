@@ -13,10 +13,11 @@ proc recovery_slack {cell} {
 
 # Step logic cells up one threshold class where setup allows
 # The three classes of a cell share one footprint and pin layout, so a swap moves nothing and
-# changes no wire. A cell steps up only while its worst setup slack, which covers every path
-# through it, stays at or above the margin, so no path ends below the margin or below where it
-# stood. Registers, clock gates and the clock network keep their class, which sets the latency
-# and hold of the tree. Two passes let a cell go from SLVT to RVT.
+# changes no wire. A cell steps up only while its worst setup slack after the step, which covers
+# every path through it, stays at or above the margin. The worst slack of the whole layout can
+# still end a few ps under the margin, so the final timing decides. Registers, clock gates and
+# the clock network keep their class, which sets the latency and hold of the tree. Two passes
+# let a cell go from SLVT to RVT.
 proc threshold_recovery {prefix margin} {
     set block [ord::get_db_block]
     set before [dict create setup [worst_slack -max] hold [worst_slack -min]]
