@@ -288,36 +288,33 @@ The trunk, the H of every row and one buffer under each tile's clock pin are pla
 script itself, so the tree builder does not buffer them again. The tree builder then builds only
 the register branch and the ring clock's tree. The register branch leaves the root beside the
 trunk, and the script adds delay buffers at its start until its registers' mean arrival equals the
-tiles' clock pins plus the tiles' own pin to flop latency, within half a buffer. That latency is the
-mean that the tile's final database reports at the slow corner, 162 ps (158 to 167 ps over its
-registers), and it is set in the top's flow settings, so you must update it whenever the tile is
-routed again.
+tiles' clock pins plus the tiles' own pin to flop latency, within half a buffer. The flow reads
+that latency from the tile's final stage at the slow corner (``TOP_TILE_LATENCY`` in
+``flow/top.mk``), so a tile routed again is followed without an edit: 174.9 ps at release 1.4.
 
-.. list-table:: Clock tree of the routed top, slow corner, extracted
+.. list-table:: Clock tree of the routed four-iteration top, slow corner, release 1.4 (runs/top-20-release-1-4)
    :header-rows: 1
 
    * - item
      - value
      - limit
    * - tiles' clock pins
-     - 231 to 248 ps
+     - 221.1 to 238.1 ps
      -
-   * - tiles' flops (pins plus 162 ps)
-     - 393 to 410 ps
-     - 150 to 200 ps pin to flop
    * - top registers
-     - 381 to 395 ps
+     - 396.0 to 411.5 ps
      -
-   * - insertion
-     - 410 ps
+   * - insertion, by the flow's final stage
+     - 413.0 ps
      - 650 ps
-   * - skew across the block
-     - 29 ps
+   * - skew at the top's registers and the tiles' flops, by the flow's final stage
+     - 17.0 ps
      - 120 ps
 
-The tile figures count the tile's own report of its pin to flop latency. Timed flat, with every
-tile by its routed netlist and parasitics, the tree reaches 54,083 flops within 410.5 ps of the
-``clk`` pin with a skew of 30.0 ps, and each tile's flops lie 150.4 to 160.5 ps behind its pin.
+Timed flat, with every tile by its routed netlist and parasitics (the project's clock tree check),
+the tree reaches 54,339 flops within 428.7 ps of the ``clk`` pin with a skew of 35.0 ps, and each
+tile's flops lie 175.0 to 189.2 ps behind its pin, with at most 14.1 ps between them in one tile.
+Release 1.3 measured 431.2 ps, 37.8 ps and 171.0 to 180.1 ps the same way (runs/top-18-release-1-3).
 
 Derivative at two iterations
 ----------------------------

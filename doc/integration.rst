@@ -62,10 +62,10 @@ over the whole height. The grid assumes a bump grid of 16 um square bumps on M9 
 at 25 um, VDD and VSS alternating along every row and column, so that each rail's bumps stand on a
 50 um square grid. The first VDD bump is centred at (19, 10) um from the block's lower left corner,
 so one row of bumps lies over the south strip. Sign-off feeds the grid at these bumps and gives a
-static drop of 1.886% on VDD and 1.996% on VSS in the top, against its 2% of the 3% limit, and
-0.36% and 0.39% in the tile, against its 1% (floorplan document, *Power grid*), with each tile
-at the 20.36 mW of its own workload (runs/top-16-release-1-2.rst) *(estimate)*. The top's VSS
-drop is 0.004 points under its share: if your bumps differ, or the tiles draw more than this
+static drop of 1.635% on VDD and 1.733% on VSS in the top, against its 2% of the 3% limit, and
+0.368% and 0.332% in the tile, against its 1% (floorplan document, *Power grid*), with each tile
+at the 17.64 mW of its own workload (runs/top-19-power.rst) *(estimate)*. The drop arises at the
+tiles' nodes and follows their power: if your bumps differ, or the tiles draw more than this
 workload, the drop must be analysed again.
 
 M8 and M9 carry only the power mesh, and the block obstructs every layer from M1 to M9 over its
@@ -193,6 +193,11 @@ states (:doc:`interface`, *Reset and word numbering*), so you can drive it from 
      - 16 cycles of ``ring_clk``
    * - both together, at power-up
      - both low together for 16 cycles of ``ring_clk``
+
+The data registers have no reset, and neither has the pointer of each tile's raw delay, which
+must keep its delay across a reset. In a four-state gate-level simulation ``out_data`` therefore
+stays unknown until the registers are started at values (any values), as is usual for registers
+without reset; ``out_valid`` and the ring outputs are known after reset in any case.
 
 Both clocks must run during every reset. At power-up, assert both resets together and hold them
 for 16 cycles of ``ring_clk`` (160 ns), which covers the core's 128 cycles. The interface sets no
