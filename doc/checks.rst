@@ -12,7 +12,8 @@ failure, never a pass.
 
 ``make own-checks`` runs them on the tile and then on each block level with its tiles, the
 derivative's with the same scripts, which read the row count from the layout or from
-``--iterations``. Each level's results go into ``build/checks/LEVEL/``.
+``--iterations``. Each level's results go into ``build/checks/LEVEL/``. A failure counts unless
+``signoff/pending`` lists it as ``LEVEL/CHECK`` (``.ci/own_check.py``), as in CI.
 
 Checks
 ------
@@ -220,10 +221,11 @@ low and ``ring_in_data`` unknown between bytes.
 Mutant traces
 -------------
 
-The sign-off command's mutant check leaves eight of the tile's control mutants as survivors, and
-its second analysis, which would set aside those that show only with ``scan_en`` high, stops at
-its CPU limit (``signoff/pending``, a row that starts with ``tool:``). ``make mutant-traces``
-(``scripts/mutant_traces.py``) stands in for that analysis. It reads the netlist that the mutant
+At release 1.3 the sign-off command's mutant check left eight of the tile's control mutants as
+survivors, and its second analysis, which would set aside those that show only with ``scan_en``
+high, stopped at its CPU limit. The check passes from release 1.4 on (14 of 20), and six
+survivors remain. ``make mutant-traces`` (``scripts/mutant_traces.py``) traces survivors in place
+of that analysis. It reads the netlist that the mutant
 check wrote, builds each survivor's miter against the unmutated design with the open tools' model
 checker, and asks whether a tile output can differ with every input free, with ``scan_en`` held
 low, and with ``scan_en`` low and ``tile_first`` held at 0 and at 1. Each difference is replayed
