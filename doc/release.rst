@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the power release: the tile's power is recovered at its causes and all three
+levels are laid out again at full size on the new tile. The function, the ports, the registers
+and the latency (63 cycles at four iterations, 33 at two) are those of release 1.3, and the
+testbench is frozen at release 1.3's. All three levels are signed off: ``SIGNOFF PASS`` for the
+tile, the block and the derivative.
+
+What changed:
+
+* The tile's raw delay is a rotating buffer of twelve clock-gated entries behind ``raw_out``'s
+  register, where a shift register clocked 1,040 flops at every edge (specification, *Raw delay*;
+  review rows P1 to P5). The release 1.3 breakdown had put 2.92 mW of the tile's 20.36 mW there
+  (runs/tile-09-power.rst, ``make power-breakdown``).
+* The ECO stage steps logic cells up a threshold class where 10 ps of setup remain, at the tile
+  and at both tops, and brings the tile's port registers within 10 ps by the threshold class of
+  their leaf clock buffers. Its design repair runs only where sign-off's timing of the routed
+  layout finds slew or capacitance violations.
+* Each level holds its power target as a goal: tile 18.32 mW, block 312.2 mW, derivative
+  161.3 mW. They measure 17.64, 303.17 and 157.8 mW.
+* The top's static drop is 1.733% on VSS and 1.635% on VDD at four iterations, and 1.733% and
+  1.628% at two, from 1.996% at both; the grid and the bump grid are unchanged.
+* The tile's control mutants pass, 14 of 20: seven of the draw now lie in the raw delay's
+  pointer and select register, and the testbench catches them all. The ``tool:`` row and the
+  two ``levels`` rows left ``signoff/pending``; the six surviving control mutants are listed there
+  for the next release, as is the tile's placed utilization (72.8%, over the own check's 72%).
+* ``make own-checks`` passes a failure that ``signoff/pending`` lists, as CI does.
+* The floorplan document gives the power plan from the breakdown and the release's clock tree
+  figures, and the verification document lists the testbench's weaknesses that stay while it is
+  frozen.
+
 Release 1.3
 -----------
 

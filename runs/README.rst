@@ -335,6 +335,32 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - tile 2,786.8, top 2,763.5, derivative 2,328.7
      - tile 18,899, top 21,350, derivative 16,999
      - 37a4761
+   * - tile-09-power
+     - tile
+     - power by group, kind, threshold class and unit; the rotating raw delay, threshold recovery
+       and the port registers' trim take the tile from 20.36 to 17.64 mW and to SIGNOFF PASS
+     - sign-off
+     - 2.1
+     - 0
+     - 5.8
+     -
+     - 0
+     - 2,862.8
+     - 18,884
+     - a7059e4
+   * - top-19-power
+     - top and derivative
+     - the block's and derivative's power and drop maps; the ECO's design repair limited to
+       violations; both levels at SIGNOFF PASS on the recovered tile
+     - sign-off
+     - top 6.4, derivative 11.9
+     - 0
+     - top 11.1, derivative 14.7
+     -
+     - 0
+     - top 2,741.2, derivative 2,395.2
+     - top 20,645, derivative 17,347
+     - a7059e4
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder
@@ -351,14 +377,14 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - tile, top and derivative
      - figures of the whole sign-off of every level, against which the record check compares
      - sign-off
-     - tile 6.908, top 29.863, derivative 27.968
+     - tile 2.092, top 6.441, derivative 11.934
      -
-     - tile 9.771, top 13.795, derivative 15.711
+     - tile 5.791, top 11.129, derivative 14.673
      -
      -
-     - tile 2,786.76, top 2,763.51, derivative 2,328.75
-     - tile 15,989, top 11,795, derivative 11,191 synthesized
-     - 28bce56
+     - tile 2,862.83, top 2,741.2, derivative 2,395.2
+     - tile 15,691, top 11,780, derivative 11,214 synthesized
+     - a7059e4
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

@@ -183,9 +183,8 @@ Two iterations
      - 355.8 ps, 29.0 ps, 171.0 to 180.1 ps
      - 364.9 ps, 36.3 ps, 175.0 to 189.2 ps
 
-The top's own cells take 0.35 mW more than at release 1.3, in the clock tree and the repair
-buffers: the ECO no longer splits the wraps into small buffers, and the register branch holds a
-few more leaf buffers. The tiles' 21.7 mW less outweighs it.
+The top's own cells take 0.35 mW more than at release 1.3, 0.12 mW in the clock tree and
+0.23 mW in logic; the cause was not taken apart further. The tiles' 21.7 mW less outweighs it.
 
 Own checks of both levels pass (``make own-checks``: 0 of 3 levels failed, the tile's utilization
 as listed): flat setup +2.1 ps and hold +5.8 ps at both sizes, tile-input hold +25.6 ps at four
