@@ -17,7 +17,7 @@ part is pinned: the sign-off runs and the layouts take 3 threads each, equivalen
 parts 1, so that CI never uses more than 15 threads. Each block level, ``ssbic`` and ``ssbic_i2``,
 has the same seven parts.
 
-.. list-table:: ``.ci/run`` from a fresh clone of commit 37a4761 with an empty HOME
+.. list-table:: ``.ci/run`` from a fresh clone of commit a7059e4 with an empty HOME
    :header-rows: 1
    :widths: 24 56 10
 
@@ -26,40 +26,42 @@ has the same seven parts.
      - time (s)
    * - ``function-ssbic_tile``
      - sign-off of lock, design, bench, mutants and coverage of the tile, with the tile testbench
-     - 214
+     - 232
    * - ``function-ssbic``, ``function-ssbic_i2``
      - the same for each block level, with the block testbench at its iteration count
-     - 1172, 883
+     - 1241, 1046
    * - ``flow-ssbic_tile``
      - the tile from synthesis through routing, the ECO and the final stage, its timing at every
        corner and mode, and its LEF and Liberty views
-     - 371
+     - 529
    * - ``flow-ssbic``, ``flow-ssbic_i2``
      - each block level on the tile's views, through the ECO and the final timing
-     - 493, 399
+     - 745, 691
    * - ``figures-*``
      - flow figures of each level (see below)
      - 0, 0, 0
    * - ``early-*``
      - early sign-off on the placed DEF of each level
-     - 265, 284, 244
+     - 398, 352, 318
    * - ``equiv-*``
      - equivalence of the final netlist with the RTL, a block with its tiles at their pins and the
        derivative's RTL read at two iterations
-     - 14, 17, 16
+     - 14, 26, 21
    * - ``floorplan-*``
-     - floorplan and scan check on the placed DEF
-     - 6, 5, 5
+     - floorplan and scan check on the placed DEF; the tile's utilization fails as
+       ``signoff/pending`` lists it
+     - 6, 7, 7
    * - ``slvt-*``, ``delay-bits``
      - SLVT share of each final netlist, delay-matching bits of the tile
-     - 1, 2, 2, 2
+     - 1, 3, 4, 2
    * - whole run
      - ``22 passed, 0 failed``
-     - 1173
+     - 1636
 
 The times of a ``*`` row are those of the tile, ``ssbic`` and ``ssbic_i2`` in that order. This run
 went beside a whole ``make signoff`` of the same commit on the same 15 cores, so its parts took
-longer than they would alone.
+longer than they would alone. The same run on release 1.3 (commit 37a4761) passed 22 of 22 in
+1,173 s.
 
 The same run on release 1.2 (commit 3871309, a fresh clone with an empty HOME), before the
 derivative, passed 15 of 15 in 657 s: ``function-ssbic_tile`` 92 s, ``function-ssbic`` 655 s,
@@ -88,9 +90,9 @@ which is the routing stage's when the ECO repairs nothing.
      - derivative
    * - setup and hold WNS
      - ``logs/timing_final.log``
-     - 6.9 ps, 9.8 ps
-     - 29.9 ps, 13.8 ps
-     - 28.0 ps, 15.7 ps
+     - 2.1 ps, 5.8 ps
+     - 6.4 ps, 11.1 ps
+     - 11.9 ps, 14.7 ps
    * - slew and capacitance violations
      - ``logs/timing_final.log``
      - 0, 0
@@ -129,7 +131,7 @@ Mutants and coverage
      - coverage
    * - ``ssbic_tile``
      - 30 of 30
-     - 12 of 20 (at least 14) by the tile testbench, open in ``signoff/pending``
+     - 14 of 20 (at least 14) by the tile testbench
      - passes
    * - ``ssbic``
      - 30 of 30
@@ -140,12 +142,11 @@ Mutants and coverage
      - passes
      - passes
 
-The eight tile survivors make a stage register or the west power-sum register load at every edge.
-Traced with the open model checker and replayed in the simulator (runs record tile-08), five of
-them (96, 100, 101, 105 and 107) change a tile output only when ``tile_first`` changes, which the
-chip ties, and are proved equal with it held at 0 or at 1 and ``scan_en`` low. The other three (92,
-93 and 94) change a tile output with ``scan_en`` high in functional mode. With ``scan_en`` held low
-92 is proved equal, and for 93 and 94 neither a proof nor a difference was found.
+Seven of the tile's 20 control mutants now lie in the raw delay's pointer and select register,
+and the testbench catches all seven, because a wrong rotation moves the delay. The six survivors
+let a stage register or the west power-sum register load during a bypass; ``signoff/pending``
+lists each for the next release, since the testbench is frozen. Release 1.3's eight survivors of
+the same kind were traced in runs record tile-08.
 
 Not run in CI
 -------------
