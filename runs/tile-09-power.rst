@@ -119,8 +119,29 @@ Result
 
 The control draw now holds seven mutants of the raw delay's pointer and select register, and the
 tile testbench catches all seven, because a wrong rotation moves the delay. The six survivors are
-stage loads that ignore the bypass flags, of the kind that runs record tile-08 traced; the frozen
-testbench cannot observe them, and signoff/pending lists each for the next release.
+stage loads that ignore the bypass flags, of the kind that runs record tile-08 traced.
+``make mutant-traces`` traced them on this tile (five model checker runs side by side, beside the
+release's sign-off; it exits 1 because some questions stayed undecided, as it must):
+
+.. code-block:: text
+
+   mutant 92: rtl/ssbic_tile.sv:72: stage_load[12] stuck at 1
+     free      difference dprove: undecided, 147.80 s; bmc3: difference at frame 16; replay: clean_out at frame 16
+     scan_low  proved     pdr: proved, 19.16 s
+   mutant 95: rtl/ssbic_tile.sv:72: 'flag[s-1] & flag[s]' stuck at 0 in '~(flag[s-1] & flag[s])'
+     free      difference dprove: difference at frame 45; replay: west_sum_out at frame 45, east_sum_out at frame 45
+     scan_low  undecided  pdr: undecided, exit -9; dprove: undecided, 756.04 s; bmc3: no difference in frames 0 to 8
+   mutant 99: rtl/ssbic_tile.sv:72: flag[8] stuck at 0 in 'flag[s-1] & flag[s]'
+     scan_low  difference pdr: undecided, exit -9; dprove: difference at frame 36; replay: west_sum_out at frame 36
+     strap_0   proved     dprove: proved, 146.01 s
+     strap_1   proved     dprove: proved, 131.01 s
+
+Mutants 92, 95 and 97 differ at the ports only with ``scan_en`` raised in functional mode (92 is
+proved equal with it low; for 95 and 97 neither a proof nor a difference was found with it low).
+Mutants 99, 108 and 109 differ with ``scan_en`` low only when ``tile_first`` changes, and are
+proved equal with it held at 0 or at 1. Neither case is one that the specification allows in
+service, and the frozen testbench cannot reach them; signoff/pending lists each with what a test
+would need, for the next release.
 
 What is open
 ------------
