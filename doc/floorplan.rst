@@ -385,7 +385,7 @@ see at most 0.52% on either rail, while the tiles' nodes see 1.86 to 2.00% on VS
 1.68 to 1.88% on VDD in row 1, exactly as in the same rows at four iterations. Moving the bump grid
 did not lower it:
 
-.. list-table:: Worst static drop of the derivative's top by bump grid (workload, TT)
+.. list-table:: Worst static drop of the derivative's top by bump grid (workload, TT, release 1.3's tile)
    :header-rows: 1
 
    * - bump grid
@@ -404,6 +404,8 @@ did not lower it:
      - 1.888%
      - 2.035%
 
-The drop therefore stands 0.004 points under the top's 2%, on VSS at the tile in row 0, column 1.
-Any change of the tile's power, its supply pins or the straps over the tiles must be checked
-against this margin at both sizes.
+With release 1.3's tile the drop stood 0.004 points under the top's 2%, on VSS at the tile in row
+0, column 1. Release 1.4's tile takes 13% less power, and the drop there fell to 1.733% on VSS
+and 1.628% on VDD at two iterations and to 1.733% and 1.635% at four (runs/top-19-power.rst), 0.27
+points under the limit, with the same grid and bumps. Any change of the tile's power, its supply
+pins or the straps over the tiles must still be checked at both sizes.
