@@ -33,6 +33,54 @@ What changed:
   figures, and the verification document lists the testbench's weaknesses that stay while it is
   frozen.
 
+Release commit: a7059e4. ``make signoff`` in a clean checkout of it, beside the locked limits and
+in an empty build folder, built the tile, the block and the derivative from RTL to GDS, ran the
+whole sign-off of the tile and then of each block level, and ran the project's own checks of all
+three levels, in 9,136 s (8 threads a layout step, beside a CI run of the same commit). It exits
+0. ``signoff run --release`` of each level ran in the working checkout on byte-identical layouts,
+one level at a time.
+SHA-256 of the final DEF: tile
+9633c21c523607e9536b801d4130262218667ec807296a77ebb224ad605f71ef, block
+520b212f57c074ca67dc18599330ff51bce7fa5e4bcd5a39486ae5a221883697 and derivative
+bc4ecbe92bd57f02efb7202448676e06a15030294e197da96e60a1b4520f102e, the same as the working build's
+of runs records tile-09 and top-19. The record is runs/top-20-release-1-4.rst.
+
+.. list-table:: Verdicts of release 1.4
+   :header-rows: 1
+
+   * - run
+     - ``ssbic_tile``
+     - ``ssbic``
+     - ``ssbic_i2``
+   * - ``make signoff``, whole sign-off
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - the project's own checks
+     - all pass, the utilization check as listed
+     - all pass
+     - all pass
+
+.. list-table:: Open items of release 1.4 (``signoff/pending``)
+   :header-rows: 1
+
+   * - key
+     - figure
+     - cause
+   * - ``ssbic_tile/utilization`` (own check)
+     - 72.8% placed, against 66% to 72%; 69.0% at the floorplan against 68%
+     - the raw delay's multiplexer and clock gates; a 68% start needs an outline over the goal
+   * - ``next-release:ssbic_tile:mutant-*``
+     - six surviving control mutants of a passing draw (14 of 20)
+     - they differ only with ``scan_en`` high in functional mode or a changing ``tile_first``;
+       the testbench is frozen in this release
+
+Not run: the sign-off at three iterations, which was taken through placement only.
+
 Release 1.3
 -----------
 

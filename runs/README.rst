@@ -361,6 +361,19 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - top 2,741.2, derivative 2,395.2
      - top 20,645, derivative 17,347
      - a7059e4
+   * - top-20-release-1-4
+     - tile, top and derivative
+     - release 1.4: a clean make signoff of the release commit passes all three levels, and
+       --release passes at each; layouts byte for byte those of records tile-09 and top-19
+     - sign-off, release bars
+     - tile 2.1, top 6.4, derivative 11.9
+     - 0
+     - tile 5.8, top 11.1, derivative 14.7
+     -
+     - 0
+     - tile 2,862.8, top 2,741.2, derivative 2,395.2
+     - tile 18,884, top 20,645, derivative 17,347
+     - a7059e4
    * - ci
      - tile and top
      - make ci checks both levels at full size from an empty build folder

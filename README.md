@@ -17,78 +17,75 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derive
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
 notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.3
+## Release 1.4
 
-**The design is not signed off; no level is.** All three levels route cleanly and meet timing at
-every corner and mode, and every check of the sign-off command passes but one: the tile's control
-mutants, 12 of 20 caught by the tile testbench against 14. The check's proofs find a difference
-for all eight survivors; traced, five differ only when the strap `tile_first` changes, and three
-differ with `scan_en` high in functional mode (one proved equal with it low, two undecided), so
-none is a case that the specification allows (runs/tile-08-mutant-traces.rst). The check would set
-aside the three that need `scan_en`, but its second analysis stops at an 11 s CPU limit that
-`patience` does not raise, so the row in [signoff/pending](signoff/pending) starts with `tool:` and
-`make mutant-traces` stands in. The tile's whole run is therefore `SIGNOFF OPEN`, and both block
-levels are `SIGNOFF OPEN` on `levels` alone, which follows the tile's verdict and is listed for
-each; `signoff run --release` fails at all three levels on the same items. Every own check of the
-project passes at every level.
+**Every level is signed off.** The tile, the four-iteration block and the two-iteration
+derivative each end their whole sign-off with `SIGNOFF PASS`, and `signoff run --release` passes
+at all three levels (runs/top-20-release-1-4.rst). Release 1.4 recovers power at its causes: the
+tile's raw delay, a shift register that clocked 1,040 flops at every edge, became a rotating
+buffer of twelve clock-gated entries with the same ports in every cycle (doc/specification.rst,
+*Raw delay*), and the ECO stage steps logic up a threshold class where setup allows. The tile
+fell from 20.36 to 17.64 mW, the block from 346.9 to 303.2 mW and the derivative from 179.2 to
+157.8 mW, each under its goal, and the top's static drop from 1.996% to 1.733% at four
+iterations and to 1.733% at two, without a change to the grid (runs/tile-09-power.rst,
+runs/top-19-power.rst). The tile's control mutants now pass, 14 of 20, because the seven drawn in
+the raw delay's new control are all caught; the six survivors are listed in
+[signoff/pending](signoff/pending) for the next release, since the testbench is frozen.
 
-Release 1.3 adds the derivative `ssbic_i2`: the top at `SSBIC_ITERATIONS` = 2, one project define
-that sets the RTL's default, the testbench's count and synthesis, on release 1.2's tile, whose
-layout and views are reused byte for byte. Its spare height lies north of the array, where it
-stretches no path between the strip and the tiles, and its bump grid reaches the north edge
-(doc/floorplan.rst, *Derivative at two iterations*). Its top's static drop is 1.996% on VSS, as at
-four iterations: it arises at the row-0 tiles' nodes, below the bumps, and three other placings of
-the bump grid gave no lower figure (runs/top-17-derivative.rst). The four-iteration layouts are
-byte for byte those of release 1.2. The release commit is 37a4761: `make signoff` in a clean
-checkout of it, beside the locked limits and in an empty build folder, rebuilt all three levels
-from RTL, signed them off and ran the own checks in 7,812 s with exit 0
-(runs/top-18-release-1-3.rst). [doc/release.rst](doc/release.rst) gives each
-release's contents, commit and verdicts. The records are in [runs/](runs/) and their table is
+Open: the project's own utilization check of the tile fails, 72.8% placed against its 66% to
+72%, because the raw delay's multiplexer and clock gates added 2% of cell area to a tile whose
+outline stays at 62.1 um; it is listed in signoff/pending. Setup margins are thinner than at
+release 1.3: 2.1 ps in the tile, 6.4 ps in the block and 11.9 ps in the derivative. The
+release commit is a7059e4: `make signoff` in a clean checkout of it, beside the locked limits and
+in an empty build folder, rebuilt all three levels from RTL, signed them off and ran the own
+checks in 9,136 s with exit 0. [doc/release.rst](doc/release.rst) gives each release's contents,
+commit and verdicts. The records are in [runs/](runs/) and their table is
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.9 ps, block +29.9 ps | runs/top-18-release-1-3, 37a4761 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +9.8 ps, block +13.8 ps | runs/top-18-release-1-3, 37a4761 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.7 ps, tile-input hold +17.9 ps | runs/top-18-release-1-3, 37a4761 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 3.0 ps | runs/top-18-release-1-3, 37a4761 (own check; pin by pin in runs/top-15-view-parting) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-18-release-1-3, 37a4761 |
-| SLVT share per partition | at most 28% | tile 20.5%, top 8.6% | runs/top-18-release-1-3, 37a4761 (own check) |
-| tile utilization at start | 68% | 67.7% at the floorplan (74.8% routed) | runs/top-18-release-1-3, 37a4761 |
-| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-18-release-1-3, 37a4761 |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-18-release-1-3, 37a4761 |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +2.1 ps, block +6.4 ps | runs/top-20-release-1-4, a7059e4 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +5.8 ps, block +11.1 ps | runs/top-20-release-1-4, a7059e4 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.1 ps, hold +5.8 ps, tile-input hold +25.6 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 1.9 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-20-release-1-4, a7059e4 |
+| SLVT share per partition | at most 28% | tile 10.3%, top 2.0% | runs/top-20-release-1-4, a7059e4 (own check) |
+| tile utilization at start | 68% | 69.0% at the floorplan, 72.8% placed (76.9% routed); open, in signoff/pending | runs/top-20-release-1-4, a7059e4 |
+| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-20-release-1-4, a7059e4 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
 | aspect at 2 and 3 iterations | at most 1.2 | 1.184 routed (`ssbic_i2`), 1.190 at placement | runs/top-17-derivative, 28bce56 |
-| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 322 to 323, top 10 chains of at most 311; all 170 chains shift | runs/top-18-release-1-3, 37a4761 (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 8.9 ps alone and at most 8.9 ps in every instance, block 37.8 ps | runs/top-18-release-1-3, 37a4761 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile instance (179.7 to 188.7 ps for the tile alone), block 431.2 ps at most | runs/top-18-release-1-3, 37a4761 (own check) |
-| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top | tile 0.39% (VSS; VDD 0.36%), top 1.996% (VSS; VDD 1.886%), 0.004 points under the top's 2% (estimate: rests on the bump grid) | runs/top-18-release-1-3, 37a4761 |
-| power at TT, workload | | 346.9 mW, each tile at 20.36 mW on its own workload | runs/top-18-release-1-3, 37a4761 |
-| delay-matching flops | under 1,500 bits a tile | 1,366 | runs/top-18-release-1-3, 37a4761 (own check) |
-| size | about 300,000 placed cells | 16 x 18,899 + 21,350 = 323,734 | runs/top-18-release-1-3, 37a4761 |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 324 to 325, top 10 chains of at most 311; all 170 chains shift | runs/top-20-release-1-4, a7059e4 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 14.1 ps alone and at most 14.1 ps in every instance, port registers within 7.8 ps, block 35.0 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 175.0 to 189.2 ps in every tile instance (183.5 to 197.5 ps for the tile alone), block 428.7 ps at most | runs/top-20-release-1-4, a7059e4 (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top; release goal 1.90% in the top | tile 0.368% (VDD; VSS 0.332%), top 1.733% (VSS; VDD 1.635%); release 1.3: 1.996% (estimate: rests on the bump grid) | runs/top-20-release-1-4, a7059e4 |
+| tile power at TT, its workload (goal) | at most 18.32 mW | 17.64 mW; release 1.3: 20.36 mW | runs/top-20-release-1-4, a7059e4 |
+| block power at TT, workload (goal) | at most 312.2 mW | 303.2 mW (16 tiles at 17.64 mW and 20.9 mW of the top); release 1.3: 346.9 mW | runs/top-20-release-1-4, a7059e4 |
+| delay-matching flops | under 1,500 bits a tile | 1,382 | runs/top-20-release-1-4, a7059e4 (own check) |
+| size | about 300,000 placed cells | 16 x 18,884 + 20,645 = 322,789 | runs/top-20-release-1-4, a7059e4 |
 
-The top holds 11,811 synthesized cells of its own against the planned 26,000. Nothing was added
+The top holds 11,780 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
 
 ### Derivative at two iterations (`ssbic_i2`)
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +28.0 ps | runs/top-17-derivative, 28bce56 |
-| hold at SS, TT and FF | 8 ps uncertainty | +15.7 ps | runs/top-17-derivative, 28bce56 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +6.9 ps, hold +9.8 ps, tile-input hold +23.0 ps | runs/top-17-derivative, 28bce56 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 2.1 ps | runs/top-17-derivative, 28bce56 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-17-derivative, 28bce56 |
-| top's own synthesized cells | at most 48,000 | 11,191 | runs/top-17-derivative, 28bce56 |
-| SLVT share of the top | at most 28% | 10.3% | runs/top-17-derivative, 28bce56 (own check) |
-| outline (goal), aspect and channels | 70,400 um2, aspect at most 1.2, channels at most 10 um | 70,097 um2 (288.144 x 243.270 um), 1.184, 9.18 and 9.04 um | runs/top-17-derivative, 28bce56 |
-| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 279), all 90 shift | runs/top-17-derivative, 28bce56 (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | at most 8.9 ps in every tile instance, block 29.0 ps | runs/top-17-derivative, 28bce56 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 171.0 to 180.1 ps in every tile, block 355.8 ps | runs/top-17-derivative, 28bce56 (own check) |
-| static IR drop in the top, at its own bump grid | 2% | 1.996% (VSS; VDD 1.878%), 0.004 points under, at the row-0 tiles' nodes | runs/top-17-derivative, 28bce56 |
-| power at TT, workload | | 179.2 mW, 8 tiles at 20.36 mW | runs/top-17-derivative, 28bce56 |
-| size | near 160,000 placed cells | 8 x 18,899 + 16,999 = 168,191 | runs/top-17-derivative, 28bce56 |
+| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +11.9 ps | runs/top-20-release-1-4, a7059e4 |
+| hold at SS, TT and FF | 8 ps uncertainty | +14.7 ps | runs/top-20-release-1-4, a7059e4 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.1 ps, hold +5.8 ps, tile-input hold +17.2 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 2.0 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-20-release-1-4, a7059e4 |
+| top's own synthesized cells | at most 48,000 | 11,214 | runs/top-20-release-1-4, a7059e4 |
+| SLVT share of the top | at most 28% | 2.2% | runs/top-20-release-1-4, a7059e4 (own check) |
+| outline (goal), aspect and channels | 70,400 um2, aspect at most 1.2, channels at most 10 um | 70,097 um2 (288.144 x 243.270 um), 1.184, 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
+| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 279), all 90 shift | runs/top-20-release-1-4, a7059e4 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | at most 14.1 ps in every tile instance, block 36.3 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 175.0 to 189.2 ps in every tile, block 364.9 ps | runs/top-20-release-1-4, a7059e4 (own check) |
+| static IR drop in the top, at its own bump grid | 2%; release goal 1.90% | 1.733% (VSS; VDD 1.628%); release 1.3: 1.996% | runs/top-20-release-1-4, a7059e4 |
+| power at TT, workload (goal) | at most 161.3 mW | 157.8 mW (8 tiles at 17.64 mW and 16.7 mW of the top); release 1.3: 179.2 mW | runs/top-20-release-1-4, a7059e4 |
+| size | near 160,000 placed cells | 8 x 18,884 + 17,347 = 168,419 | runs/top-20-release-1-4, a7059e4 |
 
 ## Hand-off views
 
@@ -111,10 +108,13 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 
 * Sign-off of the block at 3 iterations: that size was taken through placement only.
 * The lock check where no locked copy stands beside the checkout, as in CI's clone: it is then not
-  applicable. A clean checkout beside the locked copy passes it (2 of 2 at each level).
-* The mutant traces in CI: `make mutant-traces` takes about 30 minutes and runs after a whole
-  sign-off of the tile; its figures are those of runs/tile-08-mutant-traces.rst. For mutants 93
-  and 94 with `scan_en` low it reaches no verdict.
+  applicable. A clean checkout beside the locked copy passes it (3 of 3 at each
+  level, the testbench's copy included).
+* The mutant traces in CI: `make mutant-traces` takes about 30 minutes after a whole sign-off of
+  the tile. On this release's six survivors it left mutants 95 and 97 undecided with `scan_en`
+  held low (no difference in 8 and 14 frames); the others differ only with `scan_en` high or a
+  changing `tile_first` (runs/tile-09-power.rst).
+* Glitch power: sign-off's activity comes from a simulation without cell delays.
 * Timing with on-chip variation beyond the 5% derate, noise, electromigration and any check of
   the chip around the block. The IR figures rest on the bump grid that the floorplan document
   assumes.
@@ -132,6 +132,7 @@ off.
 | `make views` | the hand-off views of every level |
 | `make tile`, `make top-gds` | one level's flow (`TOP_LEVEL=ssbic_i2` for the derivative) |
 | `make own-checks` | the project's own checks on the final layouts |
+| `make power-breakdown` | each level's power by group, kind, threshold class and unit, and the blocks' drop maps, from their last whole sign-off (runs/tile-09-power.rst) |
 | `make mutant-traces` | counterexample traces of the tile's surviving mutants, after `make signoff` (runs/tile-08-mutant-traces.rst) |
 | `make view-parting` | the tables of tile views against flat timing, pin by pin, on the final layouts (runs/top-15-view-parting.rst) |
 | `tb/run_bench.sh` | the 12 block testbench runs on the RTL (`ITERATIONS=2` for the derivative) |
