@@ -68,8 +68,9 @@ figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 45.1
 
-# outline at RTL freeze: 4 x 4 square tiles at 68% starting utilization (62.1 um), channels of
-# 10 um at most, the south strip and margins; 290.6 x 302.6 um with the channels at their limit
+# outline from release 1.5: 4 x 4 square tiles of at most 63.25 um (68% starting utilization with
+# their spare cells), channels of 10 um at most, the south strip and margins; 295.2 x 307.2 um
+# with the tiles and channels at their limits
 [[goal]]
 figure = "die_area_um2"
-max = 88000
+max = 90700

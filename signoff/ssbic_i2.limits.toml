@@ -70,9 +70,10 @@ figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 45.1
 
-# outline at 2 iterations: 4 x 2 square tiles at 68% starting utilization (62.1 um) with channels
-# of 10 um at most and the same side margins are about 290.6 um wide; the aspect limit of 1.2 then
-# sets the height at 242.2 um, the south strip taking what the two rows leave
+# outline at 2 iterations from release 1.5: 4 x 2 square tiles of at most 63.25 um (68% starting
+# utilization with their spare cells) with channels of 10 um at most and the same side margins are
+# about 295.2 um wide; the aspect limit of 1.2 then sets the height at 246.0 um, the south strip
+# taking what the two rows leave
 [[goal]]
 figure = "die_area_um2"
-max = 70400
+max = 72700

@@ -27,7 +27,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
 
-# outline at RTL freeze: square at 68% starting utilization, 62.1 um a side, with 1% in hand
+# outline from release 1.5: square at 68% starting utilization with the tile's spare cells (at
+# most 2% of its synthesized logic area) counted, at most 63.25 um a side
 [[goal]]
 figure = "die_area_um2"
-max = 3900
+max = 4000

@@ -53,8 +53,8 @@ commit and verdicts. The records are in [runs/](runs/) and their table is
 | throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-20-release-1-4, a7059e4 |
 | SLVT share per partition | at most 28% | tile 10.3%, top 2.0% | runs/top-20-release-1-4, a7059e4 (own check) |
 | tile utilization at start | 68% | 69.0% at the floorplan, 72.8% placed (76.9% routed); open, in signoff/pending | runs/top-20-release-1-4, a7059e4 |
-| tile outline (goal) | at most 3,900 um2 | 3,856 um2 (62.1 um square) | runs/top-20-release-1-4, a7059e4 |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 88,000 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
+| tile outline (goal) | at most 4,000 um2 (63.25 um square, 68% start with spare cells) | 3,856 um2 (62.1 um square) | runs/top-20-release-1-4, a7059e4 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 90,700 um2, channels at most 10 um | 1.04, 86,357 um2 (288.1 x 299.7 um), channels 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
 | aspect at 2 and 3 iterations | at most 1.2 | 1.184 routed (`ssbic_i2`), 1.190 at placement | runs/top-17-derivative, 28bce56 |
 | scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned; tile 10 chains of 324 to 325, top 10 chains of at most 311; all 170 chains shift | runs/top-20-release-1-4, a7059e4 (own checks) |
 | clock skew | 60 ps in a tile, 120 ps across the block | tile 14.1 ps alone and at most 14.1 ps in every instance, port registers within 7.8 ps, block 35.0 ps | runs/top-20-release-1-4, a7059e4 (own check) |
@@ -79,7 +79,7 @@ to reach the estimate.
 | throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-20-release-1-4, a7059e4 |
 | top's own synthesized cells | at most 48,000 | 11,214 | runs/top-20-release-1-4, a7059e4 |
 | SLVT share of the top | at most 28% | 2.2% | runs/top-20-release-1-4, a7059e4 (own check) |
-| outline (goal), aspect and channels | 70,400 um2, aspect at most 1.2, channels at most 10 um | 70,097 um2 (288.144 x 243.270 um), 1.184, 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
+| outline (goal), aspect and channels | 72,700 um2, aspect at most 1.2, channels at most 10 um | 70,097 um2 (288.144 x 243.270 um), 1.184, 9.18 and 9.04 um | runs/top-20-release-1-4, a7059e4 |
 | scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 279), all 90 shift | runs/top-20-release-1-4, a7059e4 (own checks) |
 | clock skew | 60 ps in a tile, 120 ps across the block | at most 14.1 ps in every tile instance, block 36.3 ps | runs/top-20-release-1-4, a7059e4 (own check) |
 | insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 175.0 to 189.2 ps in every tile, block 364.9 ps | runs/top-20-release-1-4, a7059e4 (own check) |
