@@ -38,16 +38,17 @@ TILE_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC
     TILE_CTS_BUFFERS="$(TILE_CTS_BUFFERS)" TILE_CTS_CLUSTER=$(TILE_CTS_CLUSTER) \
     TILE_CLOCK_DELAY_BUFFERS="$(TILE_CLOCK_DELAY_BUFFERS)" \
     TILE_ROUTE_LAYERS=$(TILE_ROUTE_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
-    TILE_RECOVERY_MARGIN=$(TILE_RECOVERY_MARGIN) TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
+    TILE_RECOVERY_MARGIN=$(TILE_RECOVERY_MARGIN) TILE_SPARE_GRID=$(TILE_SPARE_GRID) TILE_FILL_CELLS="$(TILE_FILL_CELLS)"
 
-HELP_TARGETS += tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds \
+HELP_TARGETS += tile tile-synth tile-floorplan tile-spares tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds \
     tile-views tile-clean tile-script
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds tile-views \
+.PHONY: tile tile-synth tile-floorplan tile-spares tile-place tile-cts tile-route tile-eco tile-final tile-timing tile-gds tile-views \
     tile-clean tile-script
 
 tile: tile-gds tile-views tile-timing
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-spares: $(TILE_BUILD)/spares.odb
 tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
@@ -92,7 +93,8 @@ $(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).sum
 endef
 
 $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/scripts/scan_swap.tcl))
-$(eval $(call tile_stage,place,$(TILE_BUILD)/floorplan.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
+$(eval $(call tile_stage,spares,$(TILE_BUILD)/floorplan.odb,flow/tile/spares.tcl flow/scripts/spare_cells.tcl))
+$(eval $(call tile_stage,place,$(TILE_BUILD)/spares.odb,flow/tile/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,flow/tile/cts.tcl))
 $(eval $(call tile_stage,route,$(TILE_BUILD)/cts.odb,flow/tile/route.tcl))
 $(eval $(call tile_stage,eco,$(TILE_BUILD)/route.odb,$(TILE_BUILD)/route.spef $(TILE_LOGS)/timing_route.log flow/tile/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/threshold_recovery.tcl flow/scripts/extraction.tcl))

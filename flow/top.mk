@@ -49,16 +49,17 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(T
     TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_CLUSTER=$(TOP_CTS_CLUSTER) TOP_TILE_LATENCY=$(TOP_TILE_LATENCY) \
     TOP_ROUTE_LAYERS=$(TOP_ROUTE_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
     TOP_CORE_CHAINS=$(TOP_CORE_CHAINS) TOP_RING_CHAINS=$(TOP_RING_CHAINS) \
-    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_RECOVERY_MARGIN=$(TOP_RECOVERY_MARGIN) \
+    TOP_CHAIN_MAX=$(TOP_CHAIN_MAX) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_RECOVERY_MARGIN=$(TOP_RECOVERY_MARGIN) TOP_SPARE_STRIP=$(TOP_SPARE_STRIP) \
     TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
-HELP_TARGETS += top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
+HELP_TARGETS += top-synth top-floorplan top-spares top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
     top-outlines top-clean top-script
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
+.PHONY: top-synth top-floorplan top-spares top-place top-cts top-groute top-route top-eco top-final top-timing top-gds \
     top-outlines top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-spares: $(TOP_BUILD)/spares.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
@@ -105,7 +106,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/floorplan.odb,flow/top/place.tcl flow/scripts/scan_stitch.tcl))
+$(eval $(call top_stage,spares,$(TOP_BUILD)/floorplan.odb,flow/top/spares.tcl flow/scripts/spare_cells.tcl flow/scripts/top_geometry.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/spares.odb,flow/top/place.tcl flow/scripts/scan_stitch.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/top/cts.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))

@@ -23,8 +23,8 @@ ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DH
 TILE_LEAK_PRICE = 0.1
 
 # Floorplan
-# The side gives 68% utilization with scan flops counted (Tile budgets, Size).
-TILE_SIDE = 62.10
+# The side gives 68% utilization with scan flops and spare cells counted (Tile budgets, Size).
+TILE_SIDE = 63.18
 TILE_MARGIN = 0.54
 TILE_TAP_DISTANCE = 25
 TILE_STRAP_WIDTH = 0.12
@@ -32,6 +32,11 @@ TILE_STRAP_SPACING = 0.072
 TILE_STRAP_PITCH = 5.4
 TILE_CHAINS = 10
 TILE_CHAIN_MAX = 400
+
+# Spare cells
+# A 4 x 4 grid of groups puts a group within 16 um of every cell, along x and y (Floorplan, Spare
+# cells).
+TILE_SPARE_GRID = 4
 
 # Placement
 TILE_PLACE_DENSITY = 0.72

@@ -2,7 +2,7 @@
 
 set flow [file dirname [info script]]
 source $flow/open.tcl
-read_db $::env(TILE_BUILD)/floorplan.odb
+read_db $::env(TILE_BUILD)/spares.odb
 read_tile_constraints
 set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal $::env(TILE_ROUTE_LAYERS) -clock $::env(TILE_CLOCK_LAYERS)

@@ -18,6 +18,10 @@ TOP_HALO_Y = 1.08
 TOP_SPARE_HEIGHT = north
 TOP_LEAST_HEIGHT = 0
 
+# Spare cells
+# Groups along the south strip, at a pitch of about 26 um (Floorplan, Spare cells)
+TOP_SPARE_STRIP = 11
+
 # Scan
 TOP_CORE_CHAINS = 8
 TOP_RING_CHAINS = 2

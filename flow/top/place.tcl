@@ -3,7 +3,7 @@
 set here [file dirname [info script]]
 source [file join $here open.tcl]
 
-read_db $::env(TOP_BUILD)/floorplan.odb
+read_db $::env(TOP_BUILD)/spares.odb
 read_top_constraints
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $::env(TOP_DONT_USE)
