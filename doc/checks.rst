@@ -28,8 +28,15 @@ Checks
      - seen to fail on
    * - ``utilization``
      - tile cells (taps and fill aside) over the core, 66% to 72% when placed
-     - floorplan, *Outline* (68% at the floorplan, with scan flops)
+     - floorplan, *Outline*, and tile budgets, *Size* (68% at the floorplan, with scan flops and
+       spare cells)
      - not planted
+   * - ``spares``
+     - every spare group whole and fixed, every spare input but the flop's clock and scan pins
+       driven by a tie cell, outputs open, and a group within 16 um (along x and y) of every cell
+       of the level's own logic, buffers and inverters aside
+     - floorplan, *Spare cells*
+     - a spare inverter's input taken off its tie, and a layout without spares
    * - ``outline``
      - tile square within 1%, block aspect at most 1.2
      - floorplan, *Outline*

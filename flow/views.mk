@@ -9,9 +9,9 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
 # View files of a level
-# $(call view_files,NAME) lists the GDS, LEF, netlist, pin order, and the Liberty and SPEF of each
-# corner and the constraints of each mode.
-view_files = $(1).gds $(1).lef $(1).v $(1)_pins.csv $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib \
+# $(call view_files,NAME) lists the GDS, LEF, netlist, pin order, spare cell table, and the Liberty
+# and SPEF of each corner and the constraints of each mode.
+view_files = $(1).gds $(1).lef $(1).v $(1)_pins.csv $(1)_spares.tsv $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib \
     $(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
 
 # Sample buses and their lanes
@@ -68,6 +68,21 @@ $(foreach corner,$(VIEW_CORNERS),\
     $(eval $(call view_copy,$(TILE_VIEWS)/$(TILE)_$(corner).lib,$(TILE_BUILD)/$(TILE)_$(corner).lib,$(TILE_BUILD)/$(TILE)_$(corner).lib)) \
     $(eval $(call view_copy,$(TILE_VIEWS)/$(TILE)_$(corner).spef,$(TILE_BUILD)/final.spef,$(TILE_BUILD)/final.spef)) \
     $(eval $(call view_copy,$(TOP_VIEWS)/$(TOP)_$(corner).spef,$(TOP_BUILD)/final.spef,$(TOP_BUILD)/final.spef)))
+
+# Spare cell tables
+$(VIEWS_STAMPS)/$(TILE)-spares.sum: FORCE | $(TILE_BUILD)/final.odb
+	$(call stamp,$@,$(TILE_BUILD)/final.def scripts/spare_table.py,)
+
+$(TILE_VIEWS)/$(TILE)_spares.tsv: $(VIEWS_STAMPS)/$(TILE)-spares.sum
+	@mkdir -p $(TILE_VIEWS)
+	python3 scripts/spare_table.py $(TILE_BUILD)/final.def $@
+
+$(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum: FORCE | $(TOP_BUILD)/final.odb
+	$(call stamp,$@,$(TOP_BUILD)/final.def scripts/spare_table.py,)
+
+$(TOP_VIEWS)/$(TOP)_spares.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum
+	@mkdir -p $(TOP_VIEWS)
+	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@
 
 # Block abstract and timing views
 # Each corner's view is written in a session that loads that corner alone, with the tile timed by

@@ -645,4 +645,86 @@ check_run scan_chains {
         "[expr {$level eq {ssbic_tile} ? 10 : {8 clk and 2 ring_clk}}] chains, each at most 400 flops on one clock, through every scan flop"
 }
 
+# Spare cells
+# Every group holds the whole mix, every spare input but the flop's clock, scan enable and scan
+# input is driven by a tie cell of the group, and every cell of the level's own logic has a group
+# centre within 16 um along x and y. Buffers and inverters are left out of the distance, because
+# the layout adds them for wires and the clock tree and a change of function does not touch them.
+check_run spares {
+    set groups {}
+    set problems {}
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set name [plain_name [$inst getName]]
+        if {![regexp {^spare_(\d+)_\d+_(\w+)$} $name -> group kind]} continue
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set box [$inst getBBox]
+        dict lappend groups $group [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$inst getPlacementStatus] ne "FIRM"} { lappend problems "$name is not fixed" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$kind ne "SDFHx1" && ![string match TIELO* $kind] && $net ne "NULL"} { lappend problems "$name/$pin is connected" }
+                continue
+            }
+            if {$pin in {CLK SE SI}} {
+                if {$net eq "NULL"} { lappend problems "$name/$pin is open" }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend problems "$name/$pin is not tied through a tie cell" }
+        }
+    }
+    if {![dict size $groups]} { error "no spare cells" }
+    set mix [lsort [lmap entry [lindex [dict values $groups] 0] { lindex $entry 0 }]]
+    set centres {}
+    dict for {group cells} $groups {
+        if {[lsort [lmap entry $cells { lindex $entry 0 }]] ne $mix} { lappend problems "group $group lacks part of the mix" }
+        set x 0.0
+        set y 0.0
+        foreach entry $cells {
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+        }
+        lappend centres [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+    }
+
+    set farthest 0.0
+    set beyond 0
+    set counted 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match spare_* [plain_name [$inst getName]]]} continue
+        if {[cell_role [$master getName]] in {physical buffer inverter}} continue
+        if {[string match TIE* [$master getName]]} continue
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest Inf
+        foreach centre $centres {
+            set distance [expr {abs($cx - [lindex $centre 0]) + abs($cy - [lindex $centre 1])}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        set nearest [um $nearest]
+        incr counted
+        if {$nearest > $farthest} { set farthest $nearest }
+        if {$nearest > 16.0} { incr beyond }
+    }
+    set figure [format "%d groups of %d cells, %.1f um2; %d of %d logic cells beyond 16 um, farthest %.1f um" \
+        [dict size $groups] [llength $mix] $spare_area $beyond $counted $farthest]
+    if {[llength $problems]} {
+        set figure "[llength $problems] problems: [join [lrange $problems 0 3] {; }]; $figure"
+    }
+    check_result spares [expr {![llength $problems] && $beyond == 0}] $figure \
+        "whole groups, inputs tied through tie cells, a group within 16 um of every logic cell"
+}
+
 check_finish

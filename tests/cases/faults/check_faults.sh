@@ -88,6 +88,9 @@ floorplan() {
     plant die_widened "$tile_layout" "$folder/die_widened.def" &&
     try floorplan_outline outline env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
         -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/die_widened.def" CHECK_SETTINGS="$tile_settings" $check
+    plant spare_untied "$tile_layout" "$folder/spare_untied.def" &&
+    try floorplan_spares spares env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
+        -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$folder/spare_untied.def" CHECK_SETTINGS="$tile_settings" $check
     sed -e 's/\bM5\b/M6/g' "$tile_settings" > "$folder/settings.mk"
     try floorplan_layers layers env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$tile_settings" $check \
         -- env CHECK_LEVEL=ssbic_tile CHECK_DATABASE="$tile_layout" CHECK_SETTINGS="$folder/settings.mk" $check

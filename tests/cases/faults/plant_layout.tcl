@@ -1,6 +1,6 @@
 # Layout faults for the floorplan and clock tree checks
 
-source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
+source [file join [file dirname [info script]] .. .. .. scripts check_common.tcl]
 
 set fault [check_require FAULT]
 set output [check_require FAULT_OUTPUT]
@@ -44,6 +44,13 @@ switch $fault {
         $si disconnect
         $si connect $net
         puts "SI of [$flop getName] moved to scan_in\[3\]"
+    }
+    spare_untied {
+        # Take the first spare inverter's input off its tie
+        set inst [$block findInst spare_0_1_INVx2]
+        if {$inst eq "NULL"} { error "no spare_0_1_INVx2" }
+        [$inst findITerm A] disconnect
+        puts "A of [$inst getName] left open"
     }
     tile_rotated {
         set inst [$block findInst {g_row[1].g_col[2].u_tile}]
