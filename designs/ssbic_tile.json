@@ -36,7 +36,9 @@
       "+test=spans +seed=1 +cycles=40000",
       "+test=spans +seed=2 +tile_first=1 +cycles=40000",
       "+test=resets +seed=3 +cycles=40000 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=4 +tile_first=1 +cycles=40000"
+      "+test=resets +seed=4 +tile_first=1 +cycles=40000",
+      "+test=scan_en +seed=6 +cycles=40000",
+      "+test=scan_en +seed=7 +tile_first=1 +cycles=40000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,6 +32,7 @@ package ssbic_tile_model_pkg;
   typedef struct {
     logic rst_n;
     logic bypass;
+    logic scan_en;
     logic [9:0] gain;
     logic [79:0] raw;
     logic [79:0] clean;
@@ -99,6 +100,9 @@ package ssbic_tile_model_pkg;
     bit input_known;
     int raw_line[RAW_STAGES][TILE_LANES];
     bit raw_known[RAW_STAGES];
+    int scan_age;
+    int raw_out[TILE_LANES];
+    bit raw_out_known;
 
     // Estimate stages 1 to 12, carry-save stages kept as the values they loaded
     bit known[LAST_STAGE + 1];
@@ -134,6 +138,11 @@ package ssbic_tile_model_pkg;
     int cleared_holds[LAST_STAGE + 1];
     int cleared_boundaries[LAST_STAGE + 1];
     int used_estimates;
+    int scan_edges;
+    int scan_overrides;
+    bit scan_loaded[LAST_STAGE + 1];
+    int scan_cleared[LAST_STAGE + 1];
+    int scan_reads;
 
     function new(bit first);
       tile_first = first;
@@ -150,6 +159,11 @@ package ssbic_tile_model_pkg;
       holds = 0;
       reset_edges = 0;
       used_estimates = 0;
+      scan_age = RAW_STAGES;
+      raw_out_known = 0;
+      scan_edges = 0;
+      scan_overrides = 0;
+      scan_reads = 0;
       for (int f = 0; f < FLAGS; f++) begin
         flag[f] = 0;
         flag_known[f] = 0;
@@ -158,6 +172,8 @@ package ssbic_tile_model_pkg;
         known[s] = 0;
         cleared_holds[s] = 0;
         cleared_boundaries[s] = 0;
+        scan_loaded[s] = 0;
+        scan_cleared[s] = 0;
       end
       for (int s = 0; s < RAW_STAGES; s++) begin
         raw_known[s] = 0;
@@ -176,6 +192,7 @@ package ssbic_tile_model_pkg;
         power_sent[j] = 0;
         estimate[j] = 0;
         clean_out[j] = 0;
+        raw_out[j] = 0;
       end
       for (int j = 0; j < TILE_LANES - 1; j++) west_real[j] = 0;
       for (int j = 0; j < 2; j++) west_power[j] = 0;
@@ -205,9 +222,31 @@ package ssbic_tile_model_pkg;
       endcase
     endfunction
 
+    // Take every register as unknown, as after a scan shift through stitched chains
+    function void forget();
+      reset_known = 0;
+      input_known = 0;
+      west_real_known = 0;
+      west_power_known = 0;
+      clean_known = 0;
+      raw_out_known = 0;
+      return_known = 0;
+      scan_age = RAW_STAGES;
+      for (int f = 0; f < FLAGS; f++) flag_known[f] = 0;
+      for (int s = 0; s <= LAST_STAGE; s++) begin
+        known[s] = 0;
+        scan_loaded[s] = 0;
+      end
+      for (int s = 0; s < RAW_STAGES; s++) raw_known[s] = 0;
+    endfunction
+
     // One rising edge of clk with the inputs sampled at it
     function void step(tile_inputs_t in);
       load_t decision[LAST_STAGE + 1];
+      load_t flag_rule;
+      int read_index;
+      int raw_read[TILE_LANES];
+      bit read_known;
       load_t west_real_rule;
       load_t west_power_rule;
       bit shifted[FLAGS];
@@ -215,11 +254,22 @@ package ssbic_tile_model_pkg;
       bit clearing;
 
       // Decide every load from the flags before the edge
+      // scan_en high opens every clock gate, so each stage then loads whatever its flags say.
       decision[0] = LOAD;
-      for (int s = 1; s <= LAST_STAGE; s++) decision[s] = rule(s);
+      for (int s = 1; s <= LAST_STAGE; s++) begin
+        flag_rule = rule(s);
+        decision[s] = in.scan_en ? LOAD : flag_rule;
+        if (in.scan_en && flag_rule != LOAD) begin
+          scan_overrides++;
+          scan_loaded[s] = 1;
+        end else if (decision[s] == LOAD) begin
+          scan_loaded[s] = 0;
+        end
+      end
       west_real_rule = tile_first ? decision[2] : decision[3];
       west_power_rule = tile_first ? decision[8] : decision[9];
       for (int s = 1; s <= LAST_STAGE; s++) if (decision[s] == HOLD) holds++;
+      if (in.scan_en) scan_edges++;
 
       // Count clearing edges that meet a held stage or the edge of a span
       clearing = reset_known && !reset_value;
@@ -227,17 +277,30 @@ package ssbic_tile_model_pkg;
         reset_edges++;
         for (int s = 1; s <= LAST_STAGE; s++) begin
           if (decision[s] == HOLD) cleared_holds[s]++;
+          if (decision[s] == HOLD && scan_loaded[s]) scan_cleared[s]++;
           if (flag_known[s - 1] && flag_known[s] && flag[s - 1] != flag[s]) cleared_boundaries[s]++;
         end
       end
 
+      // Read the raw delay
+      // The named entry was written 12 edges before, unless an edge with scan_en high has written
+      // every entry since. raw_line[k] holds the input register of k edges before. The port table
+      // leaves raw_out and clean_out open for 13 edges after scan_en falls, but the raw delay's own
+      // rule fixes them, so they are checked there too.
+      read_index = (scan_age + 1 < 12) ? scan_age + 1 : 12;
+      for (int j = 0; j < TILE_LANES; j++) raw_read[j] = raw_line[read_index][j];
+      read_known = raw_known[read_index];
+      if (read_index < 12) scan_reads++;
+      raw_out = raw_read;
+      raw_out_known = read_known;
+
       // Form clean_out from stage 12 and the raw delay
       if ((flag_known[12] && flag[12]) || (flag_known[13] && flag[13])) begin
-        for (int j = 0; j < TILE_LANES; j++) clean_out[j] = raw_line[12][j];
-        clean_known = raw_known[12];
+        for (int j = 0; j < TILE_LANES; j++) clean_out[j] = raw_read[j];
+        clean_known = read_known;
       end else if (flag_known[12] && flag_known[13]) begin
-        for (int j = 0; j < TILE_LANES; j++) clean_out[j] = sat(raw_line[12][j] - estimate[j]);
-        clean_known = raw_known[12] && known[12];
+        for (int j = 0; j < TILE_LANES; j++) clean_out[j] = sat(raw_read[j] - estimate[j]);
+        clean_known = read_known && known[12];
         if (clean_known) used_estimates++;
       end else begin
         clean_known = 0;
@@ -335,6 +398,7 @@ package ssbic_tile_model_pkg;
       raw_known[0] = 1;
       input_gain = int'($signed(in.gain));
       input_known = 1;
+      scan_age = in.scan_en ? 0 : ((scan_age < RAW_STAGES) ? scan_age + 1 : RAW_STAGES);
 
       // Flags shift, or clear when the reset register holds 0
       shifted[0] = in.bypass;
@@ -373,7 +437,7 @@ package ssbic_tile_model_pkg;
       o.west_sum_out = '0;
       o.east_sum_out = '0;
       for (int j = 0; j < TILE_LANES; j++) begin
-        o.raw_out[10 * j +: 10] = 10'(raw_line[RAW_STAGES - 1][j]);
+        o.raw_out[10 * j +: 10] = 10'(raw_out[j]);
         o.clean_out[10 * j +: 10] = 10'(clean_out[j]);
       end
       for (int j = 0; j < TILE_LANES - 1; j++) begin
@@ -385,7 +449,7 @@ package ssbic_tile_model_pkg;
         o.east_sum_out[10 * j +: 10] = {1'b0, 9'(power_sent[TILE_LANES - 2 + j])};
       end
       o.return_out = return_out;
-      o.raw_known = raw_known[RAW_STAGES - 1];
+      o.raw_known = raw_out_known;
       o.clean_known = clean_known;
       o.return_known = return_known;
       o.west_real_known = west_real_known;

@@ -74,6 +74,9 @@ module ssbic_tile_tb;
   int longest_span = 0;
   int resets = 0;
   int gain_changes = 0;
+  int scan_pulses = 0;
+  int longest_pulse = 0;
+  bit chains_seen = 1'b0;
   string port_name[PORTS] = '{"raw_out", "clean_out", "return_out", "west_real_out", "east_real_out",
                               "west_sum_out", "east_sum_out"};
 
@@ -144,6 +147,7 @@ module ssbic_tile_tb;
   int longest_bypass = 300;
   int longest_gap = 80;
   bit spans_on = 1'b1;
+  int scan_rate = 0;
 
   // Generator state
   int reset_left = 0;
@@ -156,6 +160,7 @@ module ssbic_tile_tb;
   bit clean_is_raw = 1'b0;
   int neighbour_left = 0;
   int neighbour_class = 0;
+  int scan_left = 0;
 
   function automatic int span_length();
     int r;
@@ -174,6 +179,15 @@ module ssbic_tile_tb;
     if (r < 45) return 2;
     if (r < 70) return pick(3, 16);
     return pick(17, longest_gap);
+  endfunction
+
+  function automatic int pulse_length();
+    int r;
+    r = pick(0, 99);
+    if (r < 30) return 1;
+    if (r < 55) return pick(2, 3);
+    if (r < 85) return pick(4, 16);
+    return pick(17, 40);
   endfunction
 
   function automatic int reset_length();
@@ -232,6 +246,20 @@ module ssbic_tile_tb;
       resets++;
     end else begin
       rst_n = 1'b1;
+    end
+
+    // Raise scan_en in functional mode
+    // No random number is drawn while scan_rate is 0, so the other runs keep their stimulus.
+    if (scan_left > 0) begin
+      scan_left--;
+      scan_en = 1'b1;
+    end else if (scan_rate > 0 && edge_number >= 200 && chance(scan_rate)) begin
+      scan_left = pulse_length() - 1;
+      scan_en = 1'b1;
+      scan_pulses++;
+      if (scan_left + 1 > longest_pulse) longest_pulse = scan_left + 1;
+    end else begin
+      scan_en = 1'b0;
     end
 
     // Bypass spans and the gaps between them
@@ -303,6 +331,7 @@ module ssbic_tile_tb;
     tile_inputs_t in;
     in.rst_n = rst_n;
     in.bypass = bypass;
+    in.scan_en = scan_en;
     in.gain = gain;
     in.raw = raw_in;
     in.clean = clean_in;
@@ -336,6 +365,11 @@ module ssbic_tile_tb;
   // layout's netlist it is the last flop of a chain.
   task automatic check_ports();
     tile_outputs_t expect_out;
+    if (scan_out !== '0 && !chains_seen) begin
+      chains_seen = 1'b1;
+      $display("[%t] %s: scan_out moves at edge %0d, so the scan chains are stitched", $time, test_name,
+               edge_number);
+    end
     expect_out = model.outputs();
     compare(0, expect_out.raw_known, raw_out, expect_out.raw_out, 8);
     compare(1, expect_out.clean_known, clean_out, expect_out.clean_out, 8);
@@ -378,6 +412,14 @@ module ssbic_tile_tb;
         longest_bypass = 40;
         longest_gap = 20;
       end
+      "scan_en": begin
+        // Resets and spans as in the resets run, with scan_en high for about a sixth of the edges
+        reset_rate = 30;
+        longest_reset = 30;
+        longest_bypass = 40;
+        longest_gap = 20;
+        scan_rate = 25;
+      end
       "workload": begin
         // Traffic as in service: every word estimated, no reset after the first
         reset_rate = 0;
@@ -395,9 +437,13 @@ module ssbic_tile_tb;
     reset_left = first_reset - 1;
 
     // Step the model at each rising edge and check the ports after it
+    // In the layout's netlist scan_en high shifts the stitched chains instead of loading the
+    // stages, so there the model forgets every register at such an edge and the ports are checked
+    // again once a reset and the pipeline have made them known.
     repeat (cycles) begin
       @(posedge clk);
       model.step(sampled_inputs());
+      if (chains_seen && scan_en) model.forget();
       edge_number++;
       @(negedge clk);
       check_ports();
@@ -422,6 +468,24 @@ module ssbic_tile_tb;
       $display("%s: stage %0d met by a clearing edge while held %0d times, at a span edge %0d times", test_name,
                s, model.cleared_holds[s], model.cleared_boundaries[s]);
     if (model.used_estimates == 0) fail("no estimate reached clean_out");
+
+    // Scan enable in functional mode
+    if (scan_rate > 0) begin
+      $display("%s: %0d scan_en pulses (longest %0d), %0d edges with scan_en high, %0d raw delay reads inside the window",
+               test_name, scan_pulses, longest_pulse, model.scan_edges, model.scan_reads);
+      $display("%s: %0d stage loads forced by scan_en against the flags", test_name, model.scan_overrides);
+      for (int s = 1; s <= 12; s++)
+        $display("%s: stage %0d held a load forced by scan_en at a clearing edge %0d times", test_name, s,
+                 model.scan_cleared[s]);
+      if (chains_seen) begin
+        $display("%s: scan chains stitched, so scan_en pulses were checked only for recovery", test_name);
+      end else begin
+        if (scan_pulses == 0 || model.scan_reads == 0) fail("scan_en was never raised");
+        for (int s = 1; s <= 12; s++)
+          if (model.scan_cleared[s] == 0)
+            fail($sformatf("stage %0d never held a load forced by scan_en at a clearing edge", s));
+      end
+    end
     $display("%s: %0d errors", test_name, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
