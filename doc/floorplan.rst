@@ -10,7 +10,7 @@ columns they feed, the wrap register of each row sits in the middle channel, and
 at the middle of the south edge.
 
 The floorplan script derives every size below from the tile's LEF and from ``ITERATIONS`` when
-it runs, so the numbers here are those of the current tile (62.1 um square). You build the top
+it runs, so the numbers here are those of the current tile (63.18 um square). You build the top
 with ``make top-place`` (``ITERATIONS=2`` or ``3`` for the smaller sizes), and ``make
 top-outlines`` builds all three sizes.
 
@@ -25,13 +25,13 @@ Outline
      - value at 4 iterations
    * - tile
      - read from the tile's LEF
-     - 62.100 x 62.100 um
+     - 63.180 x 63.180 um
    * - tile pitch across
      - tile width plus 9 um, rounded up to 0.432 um (sites and M5 tracks)
-     - 71.280 um (channel 9.180 um)
+     - 72.576 um (channel 9.396 um)
    * - tile pitch upward
      - tile height plus 9 um, rounded up to 0.048 um (M4 tracks)
-     - 71.136 um (channel 9.036 um)
+     - 72.192 um (channel 9.012 um)
    * - side margins
      - 6.048 um west, at least that east
      - 6.048 um
@@ -41,10 +41,10 @@ Outline
    * - north margin
      - at least 4 um, the rest of a whole row, and at fewer iterations the height that the aspect
        limit adds
-     - 4.176 um
+     - 4.248 um
    * - core
      - the die less 1.08 um (four rows) on every side
-     - 285.984 x 297.540 um
+     - 291.168 x 301.860 um
 
 The tiles are placed at R0 with their lower left corners on the grid points above, so that the
 tile pins fall on the top's routing tracks and facing pins line up across each channel. Channels
@@ -64,20 +64,20 @@ aspect is 1.19. The south strip keeps its 20 um at every size, for the reasons g
      - south strip (um)
      - north of the array (um)
    * - 4
-     - 288.144 x 299.700
-     - 1.040
+     - 293.328 x 304.020
+     - 1.036
      - 20.016
-     - 4.176
+     - 4.248
    * - 3
-     - 288.144 x 242.190
+     - 293.328 x 246.510
      - 1.190
      - 20.016
-     - 17.802
+     - 18.930
    * - 2 (``ssbic_i2``)
-     - 288.144 x 243.270
-     - 1.184
+     - 293.328 x 246.510
+     - 1.190
      - 20.016
-     - 90.018
+     - 91.122
 
 A channel is wide enough for rows of repeaters and the row's clock branch beside 1 um halos
 (1.08 um above and below a tile), and narrow enough that an exchange wire from register to
@@ -173,6 +173,104 @@ would end on a synchronizer's first stage.
 
 ``scan_en`` reaches every scan flop and the 16 tiles through a buffer tree, which the fan-out limit
 of 24 in design repair builds.
+
+Spare cells
+-----------
+
+Spare cells are placed in the base layers of the tile and of the top, so that a later fix of the
+function can be made by changing the metal layers alone. They stand in groups of 19 cells on two
+rows, 3.9 um wide and 0.54 um tall, and a change takes the cells of the nearest group. The mix
+follows the changes this design takes: a gated register or a changed select in the tile's
+control, an inverted or swapped bit, a term added to a comparison, or an extra pipeline flop.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``INVx2``, ``BUFx4``
+     - 2, 1
+     - an inverted bit, a buffer for a longer wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any two-input function, with the inverters
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - an enable or a term added to a condition
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1, 1
+     - a sign, a parity or a compare bit
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one inverter (the kit has no multiplexer cell)
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - compound gates of the kind synthesis uses in the control logic
+   * - ``SDFHx1`` (RVT)
+     - 1
+     - a register, the design's own scan flop and threshold class
+   * - ``TIELOx1``
+     - 2
+     - one tie for each row of the group
+
+The logic cells are LVT, the class that most of the design's logic takes after threshold
+recovery. Every spare input is tied low through the tie cell of its row, never straight to a
+rail, and every output is left open. The spare flop takes the clock and ``scan_en`` like every
+other flop, and its data input is tied low. It is therefore a scan flop of its partition's
+chains, stitched by location with the rest, so full scan holds (*Clocking, scan and layout* in
+the specification), and a new register needs only its data input and its output rewired. A
+group is 2.13 um2.
+
+.. list-table:: Spare cells by partition
+   :header-rows: 1
+
+   * - partition
+     - synthesized logic
+     - groups
+     - spare area
+     - share
+     - where
+   * - tile
+     - 2,334.1 um2
+     - 16
+     - 34.8 um2
+     - 1.49%
+     - a 4 x 4 grid over the core, at a pitch of 15.53 um
+   * - top, 4 iterations
+     - 1,735.5 um2
+     - 15
+     - 32.6 um2
+     - 1.88%
+     - 11 along the middle of the south strip at a pitch of 26.5 um, and one in the middle
+       channel beside each row, at mid-row
+   * - top, 2 iterations
+     - 1,637.4 um2
+     - 13
+     - 28.2 um2
+     - 1.72%
+     - as at 4 iterations, with two rows
+
+Spacing is counted along x and y, from a cell's centre to the centre of the nearest group, as a
+metal fix is routed. In the tile, the grid puts a group within one pitch, 15.5 um, of every point
+of the core, so every cell has one within 16 um. In the top, the south strip holds the input,
+output, monitor, configuration and ring node logic, and the history wrap's registers stand in the
+middle channel beside each row. The strip is 20 um tall and a group stands at its middle, so a
+cell of the strip can lie up to 13.2 um from a group along x and 9 um along y. The top therefore
+keeps a group within 16 um along x and y only of cells that lie near the strip's middle, and its
+own check reports how many of the top's logic cells lie farther (*Open items* in the README).
+Registers of the top that placement puts in the channels, such as the return path's, are farther
+still.
+
+A spare insertion stage (``make tile-spares``, ``make top-spares``) runs after the floorplan and
+before placement, so that the placer works round the groups. The groups are fixed and marked
+do-not-touch with their tie nets, so that design repair, timing repair, the timing ECO and
+threshold recovery leave them unchanged. The spare flops are not marked, because the chain stitch
+and the clock tree connect them, and threshold recovery never changes a flop.
+
+The cost is small. The spare flops add 16 of 3,257 clock sinks in the tile and 15 in the top, so
+they add about 0.5% to the tile's register clock pin power and take one leaf of the tree at most,
+within the tree's skew. The tied logic cells draw only leakage, and their inputs never switch.
 
 Power grid
 ----------

@@ -243,6 +243,29 @@ The ASAP7 scan flop has only an inverted output, so a chain with an odd number o
 the complement of what was shifted in. In shift mode the sample ports keep their functional
 budgets. In functional mode the scan inputs are ignored and the scan outputs carry no function.
 
+Spare cells
+-----------
+
+The tile and the top carry groups of spare cells in their base layers (floorplan document,
+*Spare cells*), listed in ``NAME_spares.tsv`` of the hand-off views. A function fix that the base
+layers must not see is made in metal as follows:
+
+#. Find the group nearest to the logic to change in the table, and take cells of the kinds that
+   the fix needs.
+#. Disconnect each chosen input from its tie net and connect it to the fix's net. Connect the
+   output to the load. Leave the unused inputs of a chosen cell on the tie.
+#. For a new register, connect the spare flop's data input and its output. Its clock and scan
+   enable are connected already, and it is on a scan chain, so the chain order and the scan
+   patterns change only if its output is moved off the chain's next scan input. Keep the chain
+   link and take the function's value from the output with an extra load.
+#. Clear the do-not-touch mark on the changed cells and nets, route the changed nets
+   incrementally, and sign off the level again with a ``[frozen]`` table that keeps the base
+   layers, listing the changed cells under its exceptions.
+
+A change that needs more cells than one group holds takes them from neighbouring groups, at the
+cost of longer wires. The spare flops are RVT and the logic cells LVT, and neither can change
+class in a metal fix.
+
 What the chip holds constant
 ----------------------------
 
@@ -288,6 +311,8 @@ output nets (runs/top-15-view-parting.rst).
      - constraints of each mode
    * - ``NAME_pins.csv``
      - pin order
+   * - ``NAME_spares.tsv``
+     - spare cells: group, kind, instance, place, orientation and the nets on their pins
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - timing views at SS, TT and FF
 

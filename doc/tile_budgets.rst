@@ -10,9 +10,11 @@ that the two levels add up.
 Size
 ----
 
-The tile is square and is sized for 68% utilization with its scan flops counted, before taps,
-clock tree, port buffers and repair. Synthesis gives the count, and the swap to scan flops adds
-0.073 um2 to each flop (SDFHx1 against DFFHQNx1).
+The tile is square and is sized for 68% utilization with its scan flops and spare cells counted,
+before taps, clock tree, port buffers and repair. Synthesis gives the count, the swap to scan
+flops adds 0.073 um2 to each flop (SDFHx1 against DFFHQNx1), and the spare groups are those of
+the floorplan document (*Spare cells*). The utilization is the project's own check's measure:
+cell area over core area, taps and fill left out.
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +22,21 @@ clock tree, port buffers and repair. Synthesis gives the count, and the swap to 
    * - item
      - value
    * - cells and registers after synthesis
-     - 15,990 cells, 3,208 flops, 14 clock gates
+     - 15,691 cells, 3,241 flops
    * - cell area after synthesis
-     - 2,289 um2
+     - 2,334.1 um2
    * - cell area with scan flops
-     - 2,523 um2
+     - 2,570.3 um2
+   * - spare cells
+     - 16 groups, 304 cells, 34.8 um2
    * - core at 68%
-     - 3,711 um2, 60.9 um a side
+     - 3,831 um2, 61.9 um a side
    * - core as built
-     - 61.02 um a side (113 rows of 0.54 um pairs), 67.8%
+     - 62.10 um a side (115 rows of 0.54 um pairs), 67.6% with the spare cells
    * - die
-     - 62.10 um a side, the core plus 0.54 um on every side
+     - 63.18 um a side, the core plus 0.54 um on every side
+   * - after placement
+     - 71.2%, within the own check's 66% to 72%
 
 The die side stays a multiple of 0.54 um, so that rows, sites and the rail pitch fit without
 remainder. When the RTL grows, you change ``TILE_SIDE`` in ``flow/tile/config.mk`` by the same rule,
