@@ -230,7 +230,7 @@ outcomes are those of release 1.4 (doc/release.rst).
      - the project's four-state check of the control outputs on RTL and netlists at both block
        sizes; the tile testbench's reset runs from a random start; gate simulation from random
        starts and from all ones
-     - open until release 1.4 is signed off
+     - closed in release 1.4 (runs/top-20-release-1-4.rst): the four-state check passed on RTL and netlists at both sizes, the tile's reset runs and gate simulation from random starts and all ones passed
    * - P2
      - With ``scan_en`` high in functional mode every entry loads at every edge, so the delay is
        one edge instead of 12, while the port table stated 13 edges without condition.
@@ -239,7 +239,7 @@ outcomes are those of release 1.4 (doc/release.rst).
        ``scan_en`` has been low for 13 edges.
      - the scan shift simulation through every chain on the netlists, which fails if a gate
        does not open; the testbenches hold ``scan_en`` low
-     - open until release 1.4 is signed off
+     - closed in release 1.5: the tile testbench's ``scan_en`` runs raise ``scan_en`` in functional mode and check every port once it has been low for 13 edges, with the model following the specification's rule (runs/top-21-spare-cells.rst); the scan shift simulation passed in release 1.4
    * - P3
      - Mutants of the new control that keep a rotation of period 12 leave every port unchanged,
        and the testbench cannot change in this release.
@@ -248,7 +248,7 @@ outcomes are those of release 1.4 (doc/release.rst).
        next value. A mutant of any of these that changes the rotation changes the delay. Any
        survivor is listed in signoff/pending with the test that would catch it.
      - the tile's mutant check
-     - open until release 1.4 is signed off
+     - closed in release 1.5: the tile's control mutants are caught 20 of 20, the six survivors of release 1.4 by the ``scan_en`` runs (runs/top-21-spare-cells.rst)
    * - P4
      - A multiplexer written with an exactly-one assumption gives another value than the RTL for
        a select register that is not one-hot, as after power-up, so the netlist against RTL
@@ -257,11 +257,11 @@ outcomes are those of release 1.4 (doc/release.rst).
      - The multiplexer is a plain AND-OR of the select bits, and synthesis keeps the pointer's
        encoding.
      - the netlist against RTL proof of every final netlist
-     - open until release 1.4 is signed off
+     - closed in release 1.4: the netlist against RTL proof passed on every final netlist (runs/top-20-release-1-4.rst)
    * - P5
      - The delay-matching count grows by the 16 control flops, and the specification's figure was
        out of date.
      - low
      - The figure is updated and the count takes the pointer and select register.
      - the delay-matching count at synthesis, seen to fail once on a longer line
-     - open until release 1.4 is signed off
+     - closed in release 1.4: the delay-matching count takes the pointer and select register, 1,382 bits (runs/top-20-release-1-4.rst)
