@@ -238,14 +238,14 @@ group is 2.13 um2.
      - 1.49%
      - a 4 x 4 grid over the core, at a pitch of 15.53 um
    * - top, 4 iterations
-     - 1,735.5 um2
+     - 1,735.4 um2
      - 15
      - 32.6 um2
      - 1.88%
      - 11 along the middle of the south strip at a pitch of 26.5 um, and one in the middle
        channel beside each row, at mid-row
    * - top, 2 iterations
-     - 1,637.4 um2
+     - 1,635.9 um2
      - 13
      - 28.2 um2
      - 1.72%

@@ -1,6 +1,37 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 puts spare cells into the base layers of the tile and of the top, and brings the tile
+back to 68% starting utilization with them. The function, the ports, the registers and the
+latency are those of release 1.4. All three levels were laid out again at full size and each
+ends its whole sign-off with ``SIGNOFF PASS``.
+
+What changed:
+
+* Spare cells: 16 groups of 19 cells in the tile (34.8 um2, 1.49% of its synthesized logic), 15
+  in the block's top and 13 in the derivative's (1.88% and 1.72%), each group two rows of
+  inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI and OAI gates, a scan flop
+  and two tie cells (floorplan, *Spare cells*). A flow stage of each level places them fixed and
+  do-not-touch before placement. Their inputs are tied through tie cells, the spare flops are on
+  the clock and the scan chains, and each level's views gain a spare table.
+* The tile is 63.18 um square (outline goal 63.25 um). It starts at 67.6% with its spares and
+  places at 71.2%, so the own utilization check passes and its row left ``signoff/pending``. The
+  block is 293.328 x 304.020 um and the derivative 293.328 x 246.510 um.
+* The tile testbench has two ``scan_en`` runs, which raise ``scan_en`` in functional mode and
+  check every port once the specification's window after it has passed. The tile's control
+  mutants are caught 20 of 20, and the six rows of release 1.4's survivors left
+  ``signoff/pending``. The testbench is no longer frozen.
+* The own floorplan check gains ``spares``. It passes in the tile and fails at both tops, where
+  about 18% of the top's logic cells lie more than 16 um from a group (``signoff/pending``).
+* The planted layout faults of the own checks run again: their script had not found the common
+  check procedures since it moved under ``tests/cases``.
+
+Records: runs/top-21-spare-cells.rst. Not run for this release: ``signoff run --release`` of the
+block and the derivative, and a clean ``make signoff`` of the release commit.
+
 Release 1.4
 -----------
 

@@ -398,6 +398,18 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - tile 2,862.83, top 2,741.2, derivative 2,395.2
      - tile 15,691, top 11,780, derivative 11,214 synthesized
      - a7059e4
+   * - top-21-spare-cells
+     - tile, top, derivative
+     - spare cells in every level, the tile at 63.18 um for 68% with them; all three levels signed off
+     - sign-off
+     - tile 6.547, top 5.425, derivative 13.204
+     -
+     - tile 7.600, top 14.432, derivative 15.860
+     -
+     -
+     - tile 2,878.2, top 2,801.3, derivative 2,485.4
+     - tile 15,691, top 11,810, derivative 11,140 synthesized
+     - 4a75350
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.
