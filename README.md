@@ -105,12 +105,14 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 
 * Sign-off of the block at 3 iterations: that size was taken through placement only.
 * The lock check where no locked copy stands beside the checkout, as in CI's clone: it is then not
-  applicable. A clean checkout beside the locked copy passes it (3 of 3 at each
-  level, the testbench's copy included).
+  applicable. A clean checkout beside the locked copy passes it (the limits files; the testbench
+  is no longer locked).
+* On release 1.5's layouts: `signoff run --release` of the block and the derivative, a clean
+  `make signoff` of the commit, and the own flat timing and view agreement checks where the rows
+  above still name release 1.4's run.
 * The mutant traces in CI: `make mutant-traces` takes about 30 minutes after a whole sign-off of
-  the tile. On this release's six survivors it left mutants 95 and 97 undecided with `scan_en`
-  held low (no difference in 8 and 14 frames); the others differ only with `scan_en` high or a
-  changing `tile_first` (runs/tile-09-power.rst).
+  the tile. Release 1.5's tile testbench catches every control mutant, so it has no survivor to
+  trace.
 * Glitch power: sign-off's activity comes from a simulation without cell delays.
 * Timing with on-chip variation beyond the 5% derate, noise, electromigration and any check of
   the chip around the block. The IR figures rest on the bump grid that the floorplan document
