@@ -145,7 +145,15 @@ south strip and 370 in the channels. Covering the whole 20 um strip within 16 um
 takes about 21 whole groups, 2.6% of the top's synthesized logic, over the 2% bound. Both are
 listed in signoff/pending.
 
-Not run on these layouts: ``signoff run --release`` of the block and the derivative, and a clean
-``make signoff`` of the commit. The place stage of the tile was rebuilt once at 2 threads by
+``signoff run signoff/ssbic_tile.toml --release`` (its own ``--out``) then passed on the same
+tile layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssbic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Not run on these layouts: ``signoff run --release`` of the block and the derivative, a clean
+``make signoff`` of the commit, and the own flat timing and view agreement checks (still running
+when this record was written). The place stage of the tile was rebuilt once at 2 threads by
 mistake while the block's sign-off ran; it was rebuilt at 8 threads and the routed DEF came out
 byte for byte the same, so the final layout and every figure above are those of the first build.

@@ -26,7 +26,7 @@ block's top (13 in the derivative's), each with inverters, a buffer, two-input g
 XNOR, AO22 as a multiplexer, AOI and OAI gates, a scan flop and tie cells (doc/floorplan.rst,
 *Spare cells*). The tile grows from 62.1 to 63.18 um, starts at 67.6% and places at 71.2%, so the
 project's utilization check passes. The tile, the four-iteration block and the derivative each
-end their whole sign-off with `SIGNOFF PASS` (runs/top-21-spare-cells.rst). The tile testbench
+end their whole sign-off with `SIGNOFF PASS`, and the tile passes `signoff run --release` (runs/top-21-spare-cells.rst). The tile testbench
 raises `scan_en` in functional mode in two new runs, and the tile's control mutants are caught
 20 of 20.
 
