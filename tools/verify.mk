@@ -16,7 +16,8 @@ EQUIV_LIBERTY = $(subst ' ','$(equiv_comma) ',$(foreach lib,$(ASAP7_LIBS_SS),'$(
 # $(call equivalence,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES,DEFINES)
 # Proves NETLIST equal to the RTL in SOURCES, read with the project's DEFINES (NAME=VALUE), in
 # functional mode, with scan_en held low and the scan outputs taken off both designs, because the
-# RTL ties them low. BLACKBOXES are compared at their pins. The checker refuses a path through a symbolic link and inputs in its own folder, so it
+# RTL ties them low. The spare cells are taken off the netlist copy: their outputs are open, and a
+# spare flop feeds only the next scan input, so they do not touch the function. BLACKBOXES are compared at their pins. The checker refuses a path through a symbolic link and inputs in its own folder, so it
 # runs in the real FOLDER with its inputs in FOLDER/in. Only exit code 0 is a proof.
 define equivalence
 	rm -rf $(4) && mkdir -p $(4)/in $(4)/out
@@ -24,6 +25,7 @@ define equivalence
 	    --remove-port scan_out -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(abspath $(3)) > $(4)/ref.log 2>&1 || \
 	    { tail -5 $(4)/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)/eqcheck/remove_ports.py $(2) $(4)/in/net.v --top $(1) --port scan_out
+	python3 $(TOOLS_DIR)/eqcheck/remove_spares.py $(4)/in/net.v
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	    $(TOOLS_DIR)/eqcheck/$(1).yaml > $(4)/job.yaml
 	cd "$$(realpath $(4))" && { timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
