@@ -5,6 +5,7 @@ module ssbic_model_check;
 
   int failures = 0;
   int checks = 0;
+  int iterations = ROWS;
   int unsigned state = 32'h1234_5678;
 
   function automatic int unsigned next_random();
@@ -81,6 +82,14 @@ module ssbic_model_check;
     bit valid[5];
     settings_t cfg[5];
     logic [319:0] out;
+
+    // Take the iteration count of the stream comparison
+    void'($value$plusargs("iterations=%d", iterations));
+    if (iterations < 2 || iterations > ROWS) begin
+      $display("MODEL FAIL iterations must be 2 to %0d, not %0d", ROWS, iterations);
+      $finish;
+    end
+    $display("model check at %0d iterations", iterations);
 
     // Check rounding ties and saturation
     expect_equal("rnd(64, 7)", rnd(64, 7), 1);
@@ -174,14 +183,14 @@ module ssbic_model_check;
             stream_cfg[w] = default_settings();
           end
         end
-        stream_model(stream_data, stream_valid, stream_cfg, ROWS, expected);
+        stream_model(stream_data, stream_valid, stream_cfg, iterations, expected);
         for (int w = 2; w < words - 2; w++) begin
           for (int j = 0; j < 5; j++) begin
             data[j] = stream_data[w - 2 + j];
             valid[j] = stream_valid[w - 2 + j];
             cfg[j] = stream_cfg[w - 2 + j];
           end
-          out = compute_word(data, valid, cfg, ROWS);
+          out = compute_word(data, valid, cfg, iterations);
           for (int lane = 0; lane < LANES; lane++)
             expect_equal($sformatf("stream trial %0d word %0d lane %0d", trial, w, lane),
                          lane_output(out, lane), expected[32 * w + lane]);
@@ -189,7 +198,7 @@ module ssbic_model_check;
       end
     end
 
-    $display("model check: %0d checks, %0d failures", checks, failures);
+    $display("model check: %0d checks at %0d iterations, %0d failures", checks, iterations, failures);
     if (failures == 0) $display("MODEL PASS");
     else $display("MODEL FAIL");
     $finish;
