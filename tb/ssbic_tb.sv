@@ -1885,14 +1885,16 @@ module ssbic_tb;
     valid_percent = 85;
     s = random_settings(1, 7);
     commit_and_read(s);
-    wait_core(1500);
+    wait_core(600);
 
     // Long gaps and short bursts
     $display("[%t] gaps: long gaps", $time);
     valid_mode = VALID_BURSTS;
-    wait_core(3000);
+    wait_core(1500);
 
     // Saturation extremes
+    // Each setting stays in force through the next commit's transfer of about 600 cycles, so a
+    // short wait after each commit is enough.
     source_mode = SOURCE_EXTREME;
     valid_mode = VALID_RANDOM;
     valid_percent = 70;
@@ -1903,11 +1905,11 @@ module ssbic_tb;
       if (i >= 4) s.gain[i % ITERATIONS] = 10'(pick(0, 1023));
       $display("[%t] gaps: extremes, level %0d", $time, $signed(s.level));
       commit_and_read(s);
-      wait_core(300);
+      wait_core(60);
       if (i == 3) source_mode = SOURCE_UNIFORM;
     end
     valid_mode = VALID_ALWAYS;
-    wait_core(400);
+    wait_core(200);
 
     // Walk every row through gains in which each group of bits 2j+1 to 2j-1 takes every value
     // but 000 at some step, on small samples so that the products seldom saturate
@@ -1919,7 +1921,7 @@ module ssbic_tb;
       commit_and_read(s);
       wait_core(pick(20, 60));
     end
-    wait_core(200);
+    wait_core(100);
   endtask
 
   task automatic test_commits();
