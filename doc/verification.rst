@@ -20,8 +20,9 @@ and frame parser.
 by hand (including a rounding tie), an impulse across a word boundary with that word's own gain,
 the zero estimate after a bypassed word, saturation of the carrier subtraction, and 8,448 output
 samples compared against a separately written whole-stream form of the formulas with random
-settings, gaps and bypass bits. It is not part of the runs. Build it with module
-``ssbic_model_check`` as the top, and it prints ``MODEL PASS``.
+settings, gaps and bypass bits. The comparison runs at the iteration count given by
+``+iterations=N`` (2 to 4, default 4). ``tb/run_bench.sh`` builds the check and runs it at two and
+at four iterations before the testbench runs, and each must print ``MODEL PASS``.
 
 How the testbench checks
 ------------------------
@@ -150,7 +151,7 @@ small four-level signal and noise, unless stated.
        ignore. Every register is read back after each reset. The two seeds share the positions.
      - R5, S2
    * - model
-     - ``ssbic_model_check``, outside the runs.
+     - ``ssbic_model_check`` at two and four iterations, before the runs.
      - formulas, rounding, saturation
 
 Running the testbench
@@ -158,10 +159,14 @@ Running the testbench
 
 ``tb/run_bench.sh`` builds the testbench once with Verilator (``--binary --timing``) from every
 ``rtl/*.sv``, the PDK's clock-gate cell model and the two testbench files, with ``rtl/`` on the
-include path, then runs every entry from the project root and prints each run's verdict, time and
-figures, and a closing line such as ``12 passed, 0 failed``. A run passes only if its last line is
-``BENCH PASS``, it exits with 0 and the simulator printed no error. Builds and logs go to
-``build/tb/iN/`` for the iteration count ``N``, so the counts can be built side by side.
+include path. It also builds the model check and runs it at two and four iterations. It then runs
+every entry from the project root and prints each run's verdict, elapsed and CPU time (user and
+system, from ``/usr/bin/time``) and figures, the totals of both times, and a closing line such as
+``14 passed, 0 failed``, which counts the two model checks with the 12 runs. A run passes only if
+its last line is ``BENCH PASS``, it exits with 0 and the simulator printed no error. Builds and
+logs go to ``build/tb/iN/`` for the iteration count ``N``, so the counts can be built side by
+side, and the model check's to ``build/tb/model/``. A pattern runs the matching entries alone,
+without the model check.
 
 .. list-table::
    :header-rows: 1
@@ -275,17 +280,74 @@ two survivors in the gain multiply of single tiles: the radix-4 digit for gain b
 of the product in row 1, column 2. The gain steps of the ``gaps`` run catch both. The derivative's whole sign-off also runs the 12 runs on its netlists in gate
 simulation (runs/top-17-derivative.rst).
 
-The 12 runs take 18 to 27 s together at two iterations and 26 to 38 s at four on the shared
-15-core machine, depending on its load. The gain steps add about 2 s at four iterations.
+The ``gaps`` run was shortened in release 1.5 to lower the testbench's CPU time. It waits less
+after its commits: 600 instead of 1,500 cycles of single-cycle gaps, 1,500 instead of 3,000 of
+bursts, 60 instead of 300 cycles after each of the eight extreme commits, 200 instead of 400 of
+full traffic and 100 instead of 200 at the end. Every commit, setting and gain step stays, and
+each extreme setting is still in force for about 600 cycles, through the next commit's transfer.
+The run now checks 14,262 output words instead of 18,874. With it, ``signoff run`` with ``--only
+design,bench,coverage,mutants`` on both configurations gives 423 of 423 lines and 172 of 172
+branches, and 30 of 30 mutants over all modules and 20 of 20 in control logic, at both counts, as
+in release 1.4. At two iterations the ``gaps`` run still catches the two gain-multiply mutants.
+
+CPU time
+~~~~~~~~
+
+The CPU time of a run varies widely on the shared machine, even with the same build and a low
+load (the same ``gaps`` build took 2.33 to 5.54 s at four iterations), so the table gives
+instruction counts too, which do not depend on the load. They were counted with ``valgrind
+--tool=callgrind`` on ``tb/run_bench.sh``'s builds before and after the change. The times are the
+medians of three runs of each build, taken in turn, with a load average of 1 to 3 on the 15
+cores.
+
+.. list-table:: The 12 runs before and after the shorter ``gaps`` run
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - ``I = 4`` before
+     - ``I = 4`` after
+     - ``I = 2`` before
+     - ``I = 2`` after
+   * - ``gaps``, instructions (billions)
+     - 9.39
+     - 7.19
+     - 5.07
+     - 3.93
+   * - all 12 runs, instructions (billions)
+     - 123.8
+     - 121.6
+     - 75.2
+     - 74.1
+   * - ``gaps``, CPU time (s)
+     - 3.82
+     - 2.82
+     - 1.81
+     - 1.18
+   * - all 12 runs, CPU time (s)
+     - 50.4
+     - 46.5
+     - 26.0
+     - 23.6
+
+The ``gaps`` run executes 23% fewer instructions at both counts, which is 1.8% of the 12 runs'
+instructions at four iterations and 1.5% at two. The three ``resets`` runs execute 41% of them
+(50.3 and 30.3 billion). The builds before the change took 33.6 s at four iterations and 18.2 s
+at two on the idle machine earlier the same day, and sign-off's bench check, on a machine with a load average near
+17, reported 40.9 s at four iterations with the shorter run (``signoff run signoff/ssbic.toml
+--only design,bench,coverage,mutants``, with its note that over 40 s slows gate simulation and
+mutants) and 22.0 s at two.
 
 Each new check was seen to fail once on a deliberately wrong copy of the testbench at two
 iterations: a model in which ``BYPASS`` bit 2 also zeroes row 0's estimate (the three ``commits``
 runs fail on data), and a copy that expects ``BYPASS`` bits 3:2 to read 0 and never counts a word
 with settings in the absent rows (the ``commits`` runs fail on the read-back and on the count).
-The model check also passes at two iterations, in a copy of ``ssbic_model_check`` with its count
-set to 2 (8,476 comparisons), and fails when only its whole-stream form is set to 2.
+The model check passes at two and at four iterations (8,476 comparisons each). A copy of the
+check that calls the model's ``compute_word`` at four iterations whatever its count fails at two,
+with 5,859 comparisons wrong.
 ``tb/run_bench.sh`` was seen to fail a stand-in that printed ``BENCH PASS`` and exited with 134,
-and one that printed a simulator error before ``BENCH PASS``.
+and one that printed a simulator error before ``BENCH PASS``. With that wrong copy of the model
+check in its build it closes ``13 passed, 1 failed`` and exits with 1.
 
 Not covered
 -----------
@@ -300,14 +362,18 @@ Not covered
 * Three iterations in sign-off. The 12 runs pass at ``ITERATIONS=3`` with ``tb/run_bench.sh``,
   but no design file builds that count.
 
-The testbench is frozen from release 1.4 on, so these weaknesses, found in release 1.3, stay:
+The testbench was frozen for release 1.4 and is open again from release 1.5: runs and checks may
+be added, and none is removed or weakened. Of the weaknesses that release 1.3 left, the model
+check now runs at two iterations as well as four, and the ``gaps`` run is shorter (*Two
+iterations*). These stay:
 
-* ``tb/ssbic_model_check.sv`` compares the model with its whole-stream form at four iterations
-  only. It passed at two in a copy with its count changed, which is not part of any run.
 * At two iterations the ``commits`` run cannot place a commit that changes only the absent rows 2
   and 3, so its lines on those rows carry no information there.
-* The gain steps of the ``gaps`` run bring the testbench's CPU time to about 38 s under load,
-  close to the 40 s that sign-off allows all runs together.
+* The 12 runs are not well under the 40 s of CPU that sign-off allows them together at four
+  iterations. They took 33.6 s on the idle machine, and 37 to 51 s when it was shared, and
+  sign-off's bench check noted 40.9 s. The ``gaps`` run now executes 5.9% of their instructions
+  and the three ``resets`` runs 41%, so a shorter ``gaps`` run alone cannot bring the total well
+  under the limit (*CPU time*).
 * The raw delay's pointer and select register have no reset, so no run starts them at a known
   value. The runs from random starts in gate simulation, and the tile testbench's ``resets`` run
   from a random start, are what show that they settle after one edge.
@@ -334,12 +400,103 @@ ports, cycle by cycle* (``tb/ssbic_tile_model.sv``). It checks every output in e
 or not, which the block testbench cannot, because the block reads a tile's outputs only in the
 cycles that carry its words. It is the tile level's own bench (``designs/ssbic_tile.json``), so
 sign-off runs it for the tile's bench, gate-level, coverage, mutant and power checks, and a
-release judges the tile on it. Its five runs take about 2 s together: ``workload`` (unbypassed
-traffic with gain changes, which gives the tile's power figure), two ``spans`` runs (bypass spans
-of one word and more, back-to-back spans, random neighbour inputs, resets in mid-traffic) and two
-``resets`` runs (resets of 1 to 30 cycles meeting span edges), with ``tile_first`` low and high.
-Not checked: ``scan_out``, which the layout's netlist drives from a chain's last flop, and
-``scan_en`` high, which the scan shift check covers on the netlists.
+release judges the tile on it. Its seven runs take about 2 s of CPU together: ``workload``
+(unbypassed traffic with gain changes, which gives the tile's power figure), two ``spans`` runs
+(bypass spans of one word and more, back-to-back spans, random neighbour inputs, resets in
+mid-traffic), two ``resets`` runs (resets of 1 to 30 cycles meeting span edges) and two
+``scan_en`` runs (below), each pair with ``tile_first`` low and high. Not checked: ``scan_out``,
+which the layout's netlist drives from a chain's last flop.
+
+Scan enable in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two ``scan_en`` runs (seeds 6 and 7, ``tile_first`` low and high) take the resets and spans of
+the ``resets`` runs and also raise ``scan_en`` from edge 200 on, at 2.5% of the edges, for 1 to 40
+edges, among live traffic. The cycle model follows the specification's rule for ``scan_en``
+(*Tile ports, cycle by cycle* and *Raw delay*): at an edge with ``scan_en`` high every stage and
+both west exchange registers load whatever the flags say, and every raw-delay entry loads. The
+entry that the delay reads therefore holds the word of the last edge with ``scan_en`` high when
+that edge is later than the entry's own turn 12 edges before. The port table leaves ``raw_out``
+and ``clean_out`` open until ``scan_en`` has been low for 13 edges (review row P2), but the raw
+delay's rule fixes them, so the runs check every port in every cycle, inside that window too.
+
+Each run fails if ``scan_en`` was never raised, or if some stage from 1 to 12 never reached a
+clearing edge while it held a load that ``scan_en`` forced against its flags. That case is the one
+in which a stage that loads too often shows at the ports, because the reset clears the flags and
+the next word's estimate reads the held register.
+
+.. list-table:: ``scan_en`` runs in sign-off's bench check
+   :header-rows: 1
+
+   * - figure
+     - seed 6, ``tile_first`` 0
+     - seed 7, ``tile_first`` 1
+   * - pulses (longest), edges with ``scan_en`` high
+     - 862 (40), 7,011
+     - 835 (40), 6,664
+   * - reads of the raw delay inside the window
+     - 14,491
+     - 13,928
+   * - stage loads forced against the flags
+     - 22,465
+     - 21,574
+   * - clearing edges meeting a held forced load, per stage
+     - 40 to 52
+     - 35 to 47
+
+In the layout's netlist the chains are stitched, so ``scan_en`` high shifts every flop from its
+chain instead of loading the stage. The runs take a ``scan_out`` that is not zero as the sign of
+stitched chains (the RTL and the synthesized netlist drive zero). From then on the model forgets
+every register at an edge with ``scan_en`` high, and the ports are checked again once a reset and
+the pipeline have made them known, which checks that the tile recovers after a shift in
+functional mode. Sign-off's gate simulation (``signoff run signoff/ssbic_tile.toml --only
+gatesim``, on release 1.4's tile netlists) passed 14 of 14: the synthesized netlist as the RTL,
+and the final netlist with its ports checked after 22,648 to 33,336 of the 40,000 edges.
+
+The check was seen to fail on bad inputs: a model that ignores ``scan_en`` in the load rule
+(``west_real_out`` at edge 367), a model whose raw delay ignores it (``raw_out`` at edge 238),
+the final netlist with a model that does not forget (``raw_out`` at edge 237), and RTL copies in
+which any one of the 12 stages, or either west exchange register, loads at every edge (both
+``scan_en`` runs fail for each of the 14). The five earlier runs print the same lines as before,
+because no random number is drawn for ``scan_en`` outside these runs.
+
+.. list-table:: The six control survivors of release 1.4, with ``signoff run
+   signoff/ssbic_tile.toml --only bench,coverage,mutants`` at the default draw
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - mutant
+     - change
+     - verdict
+   * - 92
+     - stage 12 loads at every edge
+     - caught, ``clean_out`` at edge 920
+   * - 95
+     - a stage's load ignores the flags
+     - caught, ``west_sum_out`` at edge 568
+   * - 97
+     - flag 11 stuck at 0 in the load rule
+     - caught, ``clean_out`` at edge 567
+   * - 99
+     - flag 8 stuck at 0 in the load rule
+     - caught, ``east_sum_out`` at edge 376
+   * - 108
+     - flag 2 stuck at 0 in the load rule
+     - caught, ``east_real_out`` at edge 265
+   * - 109
+     - the west power-sum register's gate enable stuck at 1
+     - caught, ``west_sum_out`` at edge 376
+
+The check's table names the ``scan_en`` run with ``tile_first`` high for all six. With them the
+tile's mutants are caught 30 of 30 over all modules (three others proved equivalent) and 20 of 20
+in control logic, coverage passes, and the seven runs took 8.7 s of simulation in the bench check
+on the loaded machine.
+
+The traces of runs record tile-09 found 99, 108 and 109 to differ with ``scan_en`` low only when
+``tile_first`` changes. No run changes it. The specification ties ``tile_first`` in the top (high
+at column 0 only, *Lane exchange*) and gives the west registers' load rule for a tile with it low
+or high, so no allowed stimulus changes it, across a reset or otherwise. The three mutants also
+differ with ``scan_en`` high, which is how the ``scan_en`` runs catch them.
 
 The block testbench was the tile's bench before (runs records tile-06 and tile-08). In three
 mutant draws (seeds 1, 2 and 3) it caught no mutant that the tile testbench missed, so the
