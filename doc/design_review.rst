@@ -239,7 +239,7 @@ outcomes are those of release 1.4 (doc/release.rst).
        ``scan_en`` has been low for 13 edges.
      - the scan shift simulation through every chain on the netlists, which fails if a gate
        does not open; the testbenches hold ``scan_en`` low
-     - closed in release 1.5: the tile testbench's ``scan_en`` runs raise ``scan_en`` in functional mode and check every port once it has been low for 13 edges, with the model following the specification's rule (runs/top-21-spare-cells.rst); the scan shift simulation passed in release 1.4
+     - closed in release 1.5: the tile testbench's ``scan_en`` runs raise ``scan_en`` in functional mode and check every port in every cycle, the 13 edges after it falls included, with the model following the specification's rule (runs/top-21-spare-cells.rst); the scan shift simulation passed in release 1.4
    * - P3
      - Mutants of the new control that keep a rotation of period 12 leave every port unchanged,
        and the testbench cannot change in this release.
