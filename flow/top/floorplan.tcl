@@ -21,8 +21,22 @@ set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYE
 source [file join $here tiles.tcl]
 source [file join $here pins.tcl]
 
+# Cut rows round the tiles and place taps
+# Every row piece in a channel keeps at least one tap, so cells there stay within reach of one.
+set tap_cell TAPCELL_ASAP7_75t_R
+tapcell -distance $::env(TOP_TAP_DISTANCE) -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $::env(TOP_HALO_X) -halo_width_y $::env(TOP_HALO_Y)
+
+# Build the power grid
+source [file join $here pdn.tcl]
+
+# Swap the flops for scan flops
+source [file join $here .. scripts scan_swap.tcl]
+scan_swap -enable scan_en
+
 # Hold each row's history wrap register in the middle channel beside its row
 # Without a fence the placer pulls it to column 0, and the wire from column 3 alone crosses the row.
+# The fence is made after the scan swap, which rebuilds every flop and would drop it from its group.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 dict with geometry {
@@ -43,21 +57,9 @@ for {set row 0} {$row < [dict get $geometry iterations]} {incr row} {
             incr count
         }
     }
+    if {!$count} { error "top floorplan: no wrap register cells in row $row" }
     puts "top wrap register of row $row: $count cells in the middle channel"
 }
-
-# Cut rows round the tiles and place taps
-# Every row piece in a channel keeps at least one tap, so cells there stay within reach of one.
-set tap_cell TAPCELL_ASAP7_75t_R
-tapcell -distance $::env(TOP_TAP_DISTANCE) -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $::env(TOP_HALO_X) -halo_width_y $::env(TOP_HALO_Y)
-
-# Build the power grid
-source [file join $here pdn.tcl]
-
-# Swap the flops for scan flops
-source [file join $here .. scripts scan_swap.tcl]
-scan_swap -enable scan_en
 
 write_db $::env(TOP_BUILD)/floorplan.odb
 report_top_stage floorplan
