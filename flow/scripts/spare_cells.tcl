@@ -11,6 +11,16 @@ set spare_group_rows {
      OAI21x1_ASAP7_75t_L SDFHx1_ASAP7_75t_R}
 }
 
+# A compact group, for a partition whose logic is spread thin
+# One cell of each function at the smallest drive: one XOR2 (an XNOR2 is the XOR2 and the
+# inverter), no AOI22 or OAI22 (AO22 and the two 21 gates serve), and the same flop. A group is
+# 1.27 um2, 58% of the full group, so that the same spare area gives 1.7 times as many groups.
+set spare_compact_rows {
+    {TIELOx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
+     AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2xp5_ASAP7_75t_L AOI21xp5_ASAP7_75t_L}
+    {TIELOx1_ASAP7_75t_L AO22x1_ASAP7_75t_L OAI21xp5_ASAP7_75t_L SDFHx1_ASAP7_75t_R}
+}
+
 # Find the row pieces that hold an x span at a y
 proc spare_row_at {rows y x0 x1} {
     foreach row $rows {

@@ -19,8 +19,11 @@ TOP_SPARE_HEIGHT = north
 TOP_LEAST_HEIGHT = 0
 
 # Spare cells
-# Groups along the south strip, at a pitch of about 26 um (Floorplan, Spare cells)
-TOP_SPARE_STRIP = 11
+# Compact groups, 19 along the south strip at a pitch of 14.8 um, and two in the middle channel
+# beside each row, where its wrap registers are fenced (Floorplan, Spare cells)
+TOP_SPARE_MIX = compact
+TOP_SPARE_STRIP = 19
+TOP_SPARE_ROW = 2
 
 # Scan
 TOP_CORE_CHAINS = 8

@@ -8,23 +8,32 @@ read_db $::env(TOP_BUILD)/floorplan.odb
 read_top_constraints
 
 # Put the groups where the top's own logic is
-# The input, output, monitor, register and ring node logic fills the south strip, so a row of
-# groups runs along its middle. The history wrap's registers stand in the middle channel beside
-# each row of tiles, so one group stands there at mid-row.
+# The top's logic is spread thin over the south strip and the channels, so it takes the compact
+# group (TOP_SPARE_MIX), which gives more groups for the same area. The input, output, monitor,
+# register and ring node logic fills the south strip below the tiles, so a row of
+# TOP_SPARE_STRIP groups runs along the strip's middle, spread over the array's width. The
+# floorplan fences each row's history wrap registers into the middle channel beside the row, so
+# TOP_SPARE_ROW groups stand in that channel, spread along each row.
+switch $::env(TOP_SPARE_MIX) {
+    full {}
+    compact { set ::spare_group_rows $::spare_compact_rows }
+    default { error "top spares: TOP_SPARE_MIX is $::env(TOP_SPARE_MIX), not full or compact" }
+}
 set geometry [top_geometry]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_box [$block getCoreArea]
 set count $::env(TOP_SPARE_STRIP)
-set left [expr {double([$core_box xMin]) / $dbu}]
-set pitch [expr {(double([$core_box xMax]) / $dbu - $left) / $count}]
+set per_row $::env(TOP_SPARE_ROW)
 set centres {}
 dict with geometry {
+    set pitch [expr {(3 * $pitch_x + $tile_width) / $count}]
     for {set group 0} {$group < $count} {incr group} {
-        lappend centres [list [expr {$left + ($group + 0.5) * $pitch}] [expr {(double([$core_box yMin]) / $dbu + $strip) / 2}]]
+        lappend centres [list [expr {$side + ($group + 0.5) * $pitch}] [expr {([lindex $core 1] + $strip) / 2}]]
     }
     for {set row 0} {$row < $iterations} {incr row} {
-        lappend centres [list [expr {$side + 2 * $pitch_x - $channel_x / 2}] [expr {$strip + $row * $pitch_y + $tile_height / 2}]]
+        for {set group 0} {$group < $per_row} {incr group} {
+            lappend centres [list [expr {$side + 2 * $pitch_x - $channel_x / 2}] \
+                [expr {$strip + $row * $pitch_y + ($group + 0.5) * $tile_height / $per_row}]]
+        }
     }
 }
 lassign [spare_groups spare_ $centres [$block findNet clk] [$block findNet scan_en]] groups cells area
