@@ -3,20 +3,20 @@ ssbic,bench_cycles,13419
 ssbic,bench_samples_per_cycle,32
 ssbic,bench_traffic_end_ns,10206.1
 ssbic,bench_traffic_start_ns,692
-ssbic,cell_area_um2,2801.3
+ssbic,cell_area_um2,2896.38
 ssbic,core_area_um2,87892
 ssbic,die_area_um2,89177.6
 ssbic,excepted_endpoints,1076
 ssbic,exceptions,12
-ssbic,hold_slack_ns,0.014432
+ssbic,hold_slack_ns,0.011295
 ssbic,max_delays_ns,0.709
 ssbic,period_ns,0.709
-ssbic,power_mw,302.459
-ssbic,setup_slack_ns,0.005425
+ssbic,power_mw,302.99
+ssbic,setup_slack_ns,0.013395
 ssbic,synth_cells,11810
 ssbic,throughput_gsps,45.134
-ssbic,timed_endpoints,26022
-ssbic,wire_length_um,425640
+ssbic,timed_endpoints,26046
+ssbic,wire_length_um,427111
 ssbic_i2,bench_cycles,13419
 ssbic_i2,bench_samples_per_cycle,32
 ssbic_i2,bench_traffic_end_ns,10184.8
