@@ -21,20 +21,20 @@ ssbic_i2,bench_cycles,13419
 ssbic_i2,bench_samples_per_cycle,32
 ssbic_i2,bench_traffic_end_ns,10184.8
 ssbic_i2,bench_traffic_start_ns,670.7
-ssbic_i2,cell_area_um2,2485.41
+ssbic_i2,cell_area_um2,2346.49
 ssbic_i2,core_area_um2,71146.9
 ssbic_i2,die_area_um2,72308.3
 ssbic_i2,excepted_endpoints,828
 ssbic_i2,exceptions,12
-ssbic_i2,hold_slack_ns,0.01586
+ssbic_i2,hold_slack_ns,0.013947
 ssbic_i2,max_delays_ns,0.709
 ssbic_i2,period_ns,0.709
-ssbic_i2,power_mw,157.913
-ssbic_i2,setup_slack_ns,0.013204
+ssbic_i2,power_mw,157
+ssbic_i2,setup_slack_ns,0.011892
 ssbic_i2,synth_cells,11140
 ssbic_i2,throughput_gsps,45.134
-ssbic_i2,timed_endpoints,17914
-ssbic_i2,wire_length_um,246119
+ssbic_i2,timed_endpoints,17938
+ssbic_i2,wire_length_um,246447
 ssbic_tile,cell_area_um2,2878.16
 ssbic_tile,core_area_um2,3856.41
 ssbic_tile,die_area_um2,3991.71
