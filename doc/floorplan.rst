@@ -96,7 +96,11 @@ repeaters of the wraps go.
 
 Each row's history wrap register is held in the middle channel beside its row by a placement
 region. Without it, the placer puts the register beside column 0, and the wire from column 3
-alone crosses the whole row.
+alone crosses the whole row. The region is made after the scan swap, which rebuilds every flop
+under its own name. Up to the first layouts of release 1.5 it was made before the swap, so it
+held none of the 360 registers, and placement spread them over the channel west of column 1 and
+the channels between the rows; with it held, the block's slowest path at the slow corner gained
+8 ps (runs/top-22-spare-spacing.rst).
 
 Pins
 ----
@@ -220,7 +224,15 @@ rail, and every output is left open. The spare flop takes the clock and ``scan_e
 other flop, and its data input is tied low. It is therefore a scan flop of its partition's
 chains, stitched by location with the rest, so full scan holds (*Clocking, scan and layout* in
 the specification), and a new register needs only its data input and its output rewired. A
-group is 2.13 um2.
+group is 2.17 um2.
+
+The top's logic is spread thin over a 281 um strip and four channels, so the top takes a compact
+group of 13 cells on two rows, 2.4 um wide: one each of ``INVx1``, ``BUFx2``, ``NAND2xp5``,
+``NOR2xp33``, ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``AO22x1``, ``AOI21xp5``, ``OAI21xp5`` and
+``SDFHx1``, and a ``TIELOx1`` for each row. It has every function of the full group at the
+smallest drive; an XNOR2 is the XOR2 and the inverter, and AO22 with the 21 gates stands in for
+the 22 gates. A compact group is 1.27 um2, 58% of a full one, so the same spare area gives 1.7
+times as many groups.
 
 .. list-table:: Spare cells by partition
    :header-rows: 1
@@ -239,28 +251,32 @@ group is 2.13 um2.
      - a 4 x 4 grid over the core, at a pitch of 15.53 um
    * - top, 4 iterations
      - 1,735.4 um2
-     - 15
-     - 32.6 um2
-     - 1.88%
-     - 11 along the middle of the south strip at a pitch of 26.5 um, and one in the middle
-       channel beside each row, at mid-row
+     - 27 compact
+     - 34.2 um2
+     - 1.97%
+     - 19 along the middle of the south strip over the array's width, at a pitch of 14.78 um,
+       and two in the middle channel beside each row, at a quarter and three quarters of its
+       height
    * - top, 2 iterations
      - 1,635.9 um2
-     - 13
-     - 28.2 um2
-     - 1.72%
-     - as at 4 iterations, with two rows
+     - 25 compact
+     - 31.7 um2
+     - 1.94%
+     - 19 along the strip as at 4 iterations, and three in the middle channel beside each row
 
 Spacing is counted along x and y, from a cell's centre to the centre of the nearest group, as a
 metal fix is routed. In the tile, the grid puts a group within one pitch, 15.5 um, of every point
 of the core, so every cell has one within 16 um. In the top, the south strip holds the input,
-output, monitor, configuration and ring node logic, and the history wrap's registers stand in the
-middle channel beside each row. The strip is 20 um tall and a group stands at its middle, so a
-cell of the strip can lie up to 13.2 um from a group along x and 9 um along y. The top therefore
-keeps a group within 16 um along x and y only of cells that lie near the strip's middle, and its
-own check reports how many of the top's logic cells lie farther (*Open items* in the README).
-Registers of the top that placement puts in the channels, such as the return path's, are farther
-still.
+output, monitor, configuration and ring node logic, and each row's history wrap registers are
+fenced into the middle channel beside the row. The strip's cells lie up to 9.3 um from its
+middle along y, so a row of groups along it reaches every cell within 16 um only at a pitch of
+13.3 um or less, 22 groups over the array's width; the 19 that the bound leaves reach up to
+16.7 um. A fenced channel, 9.4 um wide and 63.2 um tall, needs three groups to reach all of it.
+Every cell of the top within 16 um would take 34 compact groups in the block (43.1 um2, 2.5% of
+its synthesized logic) and 28 in the derivative (35.5 um2, 2.2%), over the 2% bound. The block
+therefore has 199 of its 8,550 logic cells beyond 16 um, the farthest 31.9 um, most of them wrap
+registers and the gates beside them at the ends of the fences; the derivative has 5 of 8,186, the farthest 16.3 um (*Open
+items* in the README, runs/top-22-spare-spacing.rst).
 
 A spare insertion stage (``make tile-spares``, ``make top-spares``) runs after the floorplan and
 before placement, so that the placer works round the groups. The groups are fixed and marked
@@ -268,7 +284,7 @@ do-not-touch with their tie nets, so that design repair, timing repair, the timi
 threshold recovery leave them unchanged. The spare flops are not marked, because the chain stitch
 and the clock tree connect them, and threshold recovery never changes a flop.
 
-The cost is small. The spare flops add 16 of 3,257 clock sinks in the tile and 15 in the top, so
+The cost is small. The spare flops add 16 of 3,257 clock sinks in the tile and 27 in the top, so
 they add about 0.5% to the tile's register clock pin power and take one leaf of the tree at most,
 within the tree's skew. The tied logic cells draw only leakage, and their inputs never switch.
 

@@ -247,7 +247,8 @@ Spare cells
 -----------
 
 The tile and the top carry groups of spare cells in their base layers (floorplan document,
-*Spare cells*), listed in ``NAME_spares.tsv`` of the hand-off views. A function fix that the base
+*Spare cells*), listed in ``NAME_spares.tsv`` of the hand-off views. The tile's groups hold 19
+cells; the top's are compact, 13 cells at the smallest drive, one of each function. A function fix that the base
 layers must not see is made in metal as follows:
 
 #. Find the group nearest to the logic to change in the table, and take cells of the kinds that

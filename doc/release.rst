@@ -11,12 +11,17 @@ ends its whole sign-off with ``SIGNOFF PASS``.
 
 What changed:
 
-* Spare cells: 16 groups of 19 cells in the tile (34.8 um2, 1.49% of its synthesized logic), 15
-  in the block's top and 13 in the derivative's (1.88% and 1.72%), each group two rows of
-  inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI and OAI gates, a scan flop
-  and two tie cells (floorplan, *Spare cells*). A flow stage of each level places them fixed and
-  do-not-touch before placement. Their inputs are tied through tie cells, the spare flops are on
-  the clock and the scan chains, and each level's views gain a spare table.
+* Spare cells: 16 groups of 19 cells in the tile (34.8 um2, 1.49% of its synthesized logic),
+  each group two rows of inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, AOI and
+  OAI gates, a scan flop and two tie cells; the tops take compact groups of 13 cells, one of each
+  function at the smallest drive, 27 in the block's top and 25 in the derivative's (1.97% and
+  1.94%), along the south strip and in the middle channel beside each row (floorplan, *Spare
+  cells*). A flow stage of each level places them fixed and do-not-touch before placement. Their
+  inputs are tied through tie cells, the spare flops are on the clock and the scan chains, and
+  each level's views gain a spare table.
+* Each row's history wrap registers stand in the middle channel, as the floorplan intends: the
+  fence that holds them is made after the scan swap, which had dropped every register from it
+  since the swap was added. The block's slowest path at the slow corner gained 8 ps.
 * The tile is 63.18 um square (outline goal 63.25 um). It starts at 67.6% with its spares and
   places at 71.2%, so the own utilization check passes and its row left ``signoff/pending``. The
   block is 293.328 x 304.020 um and the derivative 293.328 x 246.510 um.
@@ -25,7 +30,9 @@ What changed:
   mutants are caught 20 of 20, and the six rows of release 1.4's survivors left
   ``signoff/pending``. The testbench is no longer frozen.
 * The own floorplan check gains ``spares``. It passes in the tile and fails at both tops, where
-  about 18% of the top's logic cells lie more than 16 um from a group (``signoff/pending``).
+  199 of the block top's 8,550 logic cells and 5 of the derivative's 8,186 lie more than 16 um
+  from a group; reaching them all takes more than the 2% bound on spare area
+  (``signoff/pending``, runs/top-22-spare-spacing.rst).
 * The planted layout faults of the own checks run again: their script had not found the common
   check procedures since it moved under ``tests/cases``.
 

@@ -410,6 +410,18 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - tile 2,878.2, top 2,801.3, derivative 2,485.4
      - tile 15,691, top 11,810, derivative 11,140 synthesized
      - 4a75350
+   * - top-22-spare-spacing
+     - top, derivative
+     - compact spare groups along the strip and in the middle channel, the wrap fence held; both block levels signed off
+     - sign-off
+     - top 13.395, derivative 11.892
+     -
+     - top 11.295, derivative 13.947
+     -
+     -
+     - top 2,896.4, derivative 2,346.5
+     - top 11,810, derivative 11,140 synthesized
+     - f5d4bf9
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

@@ -21,46 +21,50 @@ notes for placing the block on a chip are in [doc/integration.rst](doc/integrati
 
 **Every level is signed off on its new layout.** Release 1.5 puts spare cells into the base
 layers of the tile and the top, so that a later fix of the function can be made in metal alone,
-and sizes the tile for 68% utilization with them: 16 groups of 19 cells in the tile and 15 in the
-block's top (13 in the derivative's), each with inverters, a buffer, two-input gates, XOR and
-XNOR, AO22 as a multiplexer, AOI and OAI gates, a scan flop and tie cells (doc/floorplan.rst,
-*Spare cells*). The tile grows from 62.1 to 63.18 um, starts at 67.6% and places at 71.2%, so the
-project's utilization check passes. The tile, the four-iteration block and the derivative each
-end their whole sign-off with `SIGNOFF PASS`, and the tile passes `signoff run --release` (runs/top-21-spare-cells.rst). The tile testbench
+and sizes the tile for 68% utilization with them: 16 groups of 19 cells in the tile, each with
+inverters, a buffer, two-input gates, XOR and XNOR, AO22 as a multiplexer, AOI and OAI gates, a
+scan flop and tie cells, and compact groups of 13 cells, one of each function, in the tops: 27 in
+the block's and 25 in the derivative's (doc/floorplan.rst, *Spare cells*). The tile grows from
+62.1 to 63.18 um, starts at 67.6% and places at 71.2%, so the project's utilization check passes.
+Each row's history wrap registers now stand in the middle channel, as the floorplan intends: the
+fence that holds them had been dropped by the scan swap. The tile, the four-iteration block and
+the derivative each end their whole sign-off with `SIGNOFF PASS` (runs/top-21-spare-cells.rst,
+runs/top-22-spare-spacing.rst), and the tile passes `signoff run --release`. The tile testbench
 raises `scan_en` in functional mode in two new runs, and the tile's control mutants are caught
 20 of 20.
 
-Open: the project's spares check fails at both tops, because about 18% of the top's logic cells
-lie more than 16 um from a group; reaching them all would take more spare area than the 2% bound
-allows (signoff/pending). Not run for release 1.5: `signoff run --release` of the block and the
-derivative, and a clean `make signoff` of the release commit, so release 1.4 (a7059e4) stays the
-last release signed off from a clean checkout. [doc/release.rst](doc/release.rst) gives each
-release's contents, commit and verdicts. The records are in [runs/](runs/) and their table is
-[runs/README.rst](runs/README.rst).
+Open: the project's spares check fails at both tops. 199 of the block top's 8,550 logic cells
+(the farthest 31.9 um) and 5 of the derivative's 8,186 (16.3 um) lie more than 16 um from a
+group, the best of three placements of the groups; reaching them all would take 2.5% and 2.2% of
+the top's synthesized logic, over the 2% bound (signoff/pending). Not run for release 1.5:
+`signoff run --release` of the block and the derivative, and a clean `make signoff` of the
+release commit, so release 1.4 (a7059e4) stays the last release signed off from a clean
+checkout. [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts.
+The records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.5 ps, block +5.4 ps | runs/top-21-spare-cells, 4a75350 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +7.6 ps, block +14.4 ps | runs/top-21-spare-cells, 4a75350 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.1 ps, hold +5.8 ps, tile-input hold +25.6 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 1.9 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-21-spare-cells, 4a75350 |
-| SLVT share per partition | at most 28% | tile 8.9%, top 2.2% | runs/top-21-spare-cells, 4a75350 (own check) |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.5 ps (runs/top-21-spare-cells, 4a75350), block +13.4 ps | runs/top-22-spare-spacing, f5d4bf9 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +7.6 ps (runs/top-21-spare-cells, 4a75350), block +11.3 ps | runs/top-22-spare-spacing, f5d4bf9 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.1 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 1.4 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-22-spare-spacing, f5d4bf9 |
+| SLVT share per partition | at most 28% | tile 8.9% (runs/top-21-spare-cells, 4a75350), top 2.3% | runs/top-22-spare-spacing, f5d4bf9 (own check) |
 | tile utilization at start | 68% | 67.6% at the floorplan with spare cells, 71.2% placed (own check: 66% to 72% placed) | runs/top-21-spare-cells, 4a75350 (own check) |
-| spare cells | 1% to 2% of each partition's synthesized logic, a group within 16 um of every logic cell | tile 16 groups, 34.8 um2 (1.49%), every cell within 15.5 um; top 15 groups, 32.6 um2 (1.88%), 1,525 of 8,538 logic cells beyond 16 um: open, in signoff/pending | runs/top-21-spare-cells, 4a75350 (own check) |
+| spare cells | 1% to 2% of each partition's synthesized logic, a group within 16 um of every logic cell | tile 16 groups, 34.8 um2 (1.49%), every cell within 15.5 um (runs/top-21-spare-cells, 4a75350); top 27 compact groups, 34.2 um2 (1.97%), 199 of 8,550 logic cells beyond 16 um, the farthest 31.9 um: open, in signoff/pending | runs/top-22-spare-spacing, f5d4bf9 (own check) |
 | tile outline (goal) | at most 4,000 um2 (63.25 um square, 68% start with spare cells) | 3,992 um2 (63.18 um square) | runs/top-21-spare-cells, 4a75350 |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 90,700 um2, channels at most 10 um | 1.036, 89,178 um2 (293.3 x 304.0 um), channels 9.40 and 9.01 um | runs/top-21-spare-cells, 4a75350 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 90,700 um2, channels at most 10 um | 1.036, 89,178 um2 (293.3 x 304.0 um), channels 9.40 and 9.01 um | runs/top-22-spare-spacing, f5d4bf9 |
 | aspect at 2 and 3 iterations | at most 1.2 | 1.184 routed (`ssbic_i2`), 1.190 at placement | runs/top-17-derivative, 28bce56 |
-| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned, the spare flops too; tile 10 chains of 325 to 326 (all shift), top 10 chains of at most 313 | runs/top-21-spare-cells, 4a75350 (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 15.8 ps alone and at most 15.8 ps in every instance, port registers within 9.5 ps, block 37.2 ps | runs/top-21-spare-cells, 4a75350 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.5 ps in every tile instance (182.0 to 197.7 ps for the tile alone), block 429.6 ps at most | runs/top-21-spare-cells, 4a75350 (own check) |
-| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top; release goal 1.90% in the top | tile 0.508% (VDD; VSS 0.338%), top 1.693% (VDD; VSS 1.673%) | runs/top-21-spare-cells, 4a75350 |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned, the spare flops too; tile 10 chains of 325 to 326 (all shift), top 10 chains of at most 314 | runs/top-22-spare-spacing, f5d4bf9 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 15.8 ps alone and at most 15.8 ps in every instance, port registers within 9.5 ps, block 44.2 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.5 ps in every tile instance (182.0 to 197.7 ps for the tile alone), block 429.9 ps at most | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top; release goal 1.90% in the top | tile 0.508% (VDD; VSS 0.338%; runs/top-21-spare-cells, 4a75350), top 1.692% (VDD; VSS 1.673%) | runs/top-22-spare-spacing, f5d4bf9 |
 | tile power at TT, its workload (goal) | at most 18.32 mW | 17.59 mW; release 1.4: 17.64 mW | runs/top-21-spare-cells, 4a75350 |
-| block power at TT, workload (goal) | at most 312.2 mW | 302.5 mW; release 1.4: 303.2 mW | runs/top-21-spare-cells, 4a75350 |
+| block power at TT, workload (goal) | at most 312.2 mW | 303.0 mW; release 1.4: 303.2 mW | runs/top-22-spare-spacing, f5d4bf9 |
 | delay-matching flops | under 1,500 bits a tile | 1,382 | runs/top-21-spare-cells, 4a75350 (own check) |
-| size | about 300,000 placed cells | 16 x 18,943 + 21,320 = 324,408 | runs/top-21-spare-cells, 4a75350 |
+| size | about 300,000 placed cells | 16 x 18,943 + 21,170 = 324,258 | runs/top-22-spare-spacing, f5d4bf9 |
 
 The top holds 11,810 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
@@ -69,20 +73,20 @@ to reach the estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps | runs/top-21-spare-cells, 4a75350 |
-| hold at SS, TT and FF | 8 ps uncertainty | +15.9 ps | runs/top-21-spare-cells, 4a75350 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +2.1 ps, hold +5.8 ps, tile-input hold +17.2 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 2.0 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-21-spare-cells, 4a75350 |
-| top's own synthesized cells | at most 48,000 | 11,140 | runs/top-21-spare-cells, 4a75350 |
-| SLVT share of the top | at most 28% | 1.8% (own check not rerun; from the final stage's report) | runs/top-21-spare-cells, 4a75350 |
-| outline (goal), aspect and channels | 72,700 um2, aspect at most 1.2, channels at most 10 um | 72,308 um2 (293.328 x 246.510 um), 1.190, 9.40 and 9.01 um | runs/top-21-spare-cells, 4a75350 |
-| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 281) | runs/top-21-spare-cells, 4a75350 (own check) |
-| clock skew | 60 ps in a tile, 120 ps across the block | at most 14.1 ps in every tile instance, block 36.3 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 175.0 to 189.2 ps in every tile, block 364.9 ps | runs/top-20-release-1-4, a7059e4 (own check) |
-| static IR drop in the top, at its own bump grid | 2%; release goal 1.90% | 1.693% (VDD; VSS 1.672%) | runs/top-21-spare-cells, 4a75350 |
-| power at TT, workload (goal) | at most 161.3 mW | 157.9 mW; release 1.4: 157.8 mW | runs/top-21-spare-cells, 4a75350 |
-| size | near 160,000 placed cells | 8 x 18,943 + 17,943 = 169,487 | runs/top-21-spare-cells, 4a75350 |
+| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +11.9 ps | runs/top-22-spare-spacing, f5d4bf9 |
+| hold at SS, TT and FF | 8 ps uncertainty | +13.9 ps | runs/top-22-spare-spacing, f5d4bf9 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +22.6 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 1.3 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-22-spare-spacing, f5d4bf9 |
+| top's own synthesized cells | at most 48,000 | 11,140 | runs/top-22-spare-spacing, f5d4bf9 |
+| SLVT share of the top | at most 28% | 3.0% | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| outline (goal), aspect and channels | 72,700 um2, aspect at most 1.2, channels at most 10 um | 72,308 um2 (293.328 x 246.510 um), 1.190, 9.40 and 9.01 um | runs/top-22-spare-spacing, f5d4bf9 |
+| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 282) | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| clock skew | 60 ps in a tile, 120 ps across the block | at most 15.8 ps in every tile instance, block 35.0 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.5 ps in every tile, block 362.8 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| static IR drop in the top, at its own bump grid | 2%; release goal 1.90% | 1.691% (VDD; VSS 1.672%) | runs/top-22-spare-spacing, f5d4bf9 |
+| power at TT, workload (goal) | at most 161.3 mW | 157.0 mW; release 1.4: 157.8 mW | runs/top-22-spare-spacing, f5d4bf9 |
+| size | near 160,000 placed cells | 8 x 18,943 + 17,157 = 168,701 | runs/top-22-spare-spacing, f5d4bf9 |
 
 ## Hand-off views
 
@@ -107,9 +111,8 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 * The lock check where no locked copy stands beside the checkout, as in CI's clone: it is then not
   applicable. A clean checkout beside the locked copy passes it (the limits files; the testbench
   is no longer locked).
-* On release 1.5's layouts: `signoff run --release` of the block and the derivative, a clean
-  `make signoff` of the commit, and the own flat timing and view agreement checks where the rows
-  above still name release 1.4's run.
+* On release 1.5's layouts: `signoff run --release` of the block and the derivative, and a
+  clean `make signoff` of the commit.
 * The mutant traces in CI: `make mutant-traces` takes about 30 minutes after a whole sign-off of
   the tile. Release 1.5's tile testbench catches every control mutant, so it has no survivor to
   trace.
