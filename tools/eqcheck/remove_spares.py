@@ -29,6 +29,15 @@ def main():
         return ""
 
     text, count = re.subn(r"\n\s*(\w+_ASAP7_75t_\w+)\s+(spare_\w+)\s*\(.*?\);", remove, text, flags=re.S)
+    # Two spare flops may follow each other in a chain, so each output is joined to the first
+    # scan input upstream that no spare flop drives.
+    for output in joins:
+        seen = {output}
+        while joins[output] in joins:
+            if joins[output] in seen:
+                sys.exit(f"remove_spares: the spare flops on {output} close a loop")
+            seen.add(joins[output])
+            joins[output] = joins[joins[output]]
     for output, scan_in in joins.items():
         text = re.sub(r"\n\s*wire\s+" + re.escape(output) + r"\s*;", "", text)
         text = re.sub(r"(?<![\w\\])" + re.escape(output) + r"(?![\w\[])", scan_in, text)
