@@ -36,8 +36,9 @@ What changed:
 * The planted layout faults of the own checks run again: their script had not found the common
   check procedures since it moved under ``tests/cases``.
 
-Records: runs/top-21-spare-cells.rst. The tile passes ``signoff run --release``. Not run for this release: ``signoff run --release`` of the
-block and the derivative, and a clean ``make signoff`` of the release commit.
+Records: runs/top-21-spare-cells.rst, runs/top-22-spare-spacing.rst. Each level passes
+``signoff run --release`` on its final layout. Not run for this release: a clean ``make signoff``
+of the release commit.
 
 Release 1.4
 -----------

@@ -185,3 +185,33 @@ from x = 3.432 um, as in release 1.4, so the 1.08 um that the tile grew all lies
 strap, at x = 57.432 um: the east edge is now 5.75 um from it (4.67 um before). The worst node is
 an input buffer at x = 62.397 um, at that edge. The figure is half the tile's 1% limit; moving the
 straps was not tried.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on the same layouts in the working checkout, one level at a
+time, each with an ``--out`` of its own; the record check compared every figure with the rows
+that the whole runs above wrote.
+
+.. code-block:: text
+
+   signoff run signoff/ssbic.toml --release --out build/signoff/ssbic-release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ssbic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/ssbic_i2.toml --release --out build/signoff/ssbic_i2-release
+   SIGNOFF PASS ssbic_i2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's ``--release`` run of runs/top-21-spare-cells.rst stands, since its layout is unchanged.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit e3b1dd1, with an empty environment, took 1,837 s and
+failed two of its 22 parts: the equivalence of the block and of the derivative was REJECTED
+(exit 3, "scan_link_161_1_spare_4_12_SDFHx1 has no source"). The compact groups put two spare
+flops next to each other in one chain, and the netlist copy's bypass joined the second one's
+output to the first one's output net, which it had already removed. The bypass now follows each
+link upstream to the first scan input that no spare flop drives (commit c1c1be2). Rerun by hand
+on that CI run's final netlists with its job files, both prove EQUIVALENT (exit 0); the other 20
+parts passed, the own spares checks failing as listed.
