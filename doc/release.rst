@@ -37,8 +37,8 @@ What changed:
   check procedures since it moved under ``tests/cases``.
 
 Records: runs/top-21-spare-cells.rst, runs/top-22-spare-spacing.rst. Each level passes
-``signoff run --release`` on its final layout. Not run for this release: a clean ``make signoff``
-of the release commit.
+``signoff run --release`` on its final layout, and a clean ``make signoff`` of commit c1c1be2
+rebuilt the three levels byte for byte and signed each off.
 
 Release 1.4
 -----------

@@ -215,3 +215,29 @@ output to the first one's output net, which it had already removed. The bypass n
 link upstream to the first scan input that no spare flop drives (commit c1c1be2). Rerun by hand
 on that CI run's final netlists with its job files, both prove EQUIVALENT (exit 0); the other 20
 parts passed, the own spares checks failing as listed.
+
+Clean sign-off
+--------------
+
+``make signoff`` in a clean clone of commit c1c1be2 beside the locked limits, in an empty build
+folder, with 8 threads a layout step: 9,298 s (19:56:28 to 22:31:26), exit 0. Later commits
+change only documents and records. Its tile run used the tile testbench as committed, with the
+``scan_en`` runs' every-cycle port checks of commit 603d9d7, which came after the tile's whole
+run of runs/top-21-spare-cells.rst. It built the tile, the block and the derivative from RTL to GDS, signed off the tile
+and then each block level, and ran the own checks of all three levels. The final DEFs are byte
+for byte those of the working build that the runs above read (SHA-256 tile 71a7b7a540bff4e5...,
+block 48dbdec0056b5638..., derivative f4118ac8328dde95...).
+
+.. code-block:: text
+
+   SIGNOFF PASS ssbic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssbic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssbic_i2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: ssbic_tile, 0 failed
+   own-checks: ssbic, 0 failed          (spares fails as listed in signoff/pending)
+   own-checks: ssbic_i2, 0 failed       (spares fails as listed in signoff/pending)
+   own-checks: 0 of 3 levels failed
+
+The own checks of the clean run gave the figures of the working build above: flat setup +9.2 ps,
+hold +8.0 ps, tile-input hold 18.1 ps (block) and 22.6 ps (derivative), model agreement largest
+1.4 and 1.3 ps.

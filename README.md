@@ -37,9 +37,9 @@ raises `scan_en` in functional mode in two new runs, and the tile's control muta
 Open: the project's spares check fails at both tops. 199 of the block top's 8,550 logic cells
 (the farthest 31.9 um) and 5 of the derivative's 8,186 (16.3 um) lie more than 16 um from a
 group, the best of three placements of the groups; reaching them all would take 2.5% and 2.2% of
-the top's synthesized logic, over the 2% bound (signoff/pending). Not run for release 1.5: a
-clean `make signoff` of the release commit, so release 1.4 (a7059e4) stays the last release
-signed off from a clean checkout. [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts.
+the top's synthesized logic, over the 2% bound (signoff/pending). A clean `make signoff` of
+commit c1c1be2 in an empty build folder rebuilt all three levels byte for byte and signed each
+off (`SIGNOFF PASS`, own checks 0 of 3 levels failed; runs/top-22-spare-spacing.rst). [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts.
 The records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
 
 ## Targets and results
@@ -111,7 +111,6 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 * The lock check where no locked copy stands beside the checkout, as in CI's clone: it is then not
   applicable. A clean checkout beside the locked copy passes it (the limits files; the testbench
   is no longer locked).
-* On release 1.5's layouts: a clean `make signoff` of the commit.
 * The mutant traces in CI: `make mutant-traces` takes about 30 minutes after a whole sign-off of
   the tile. Release 1.5's tile testbench catches every control mutant, so it has no survivor to
   trace.
