@@ -63,6 +63,11 @@ went beside a whole ``make signoff`` of the same commit on the same 15 cores, so
 longer than they would alone. The same run on release 1.3 (commit 37a4761) passed 22 of 22 in
 1,173 s.
 
+The same run on release 1.5 (commit ea0d407, a fresh clone with an empty environment) passed 22
+of 22 in 1,431 s, with ``function-ssbic`` at 1,150 s, the three flows at 524 to 571 s and each
+equivalence part under 35 s. On commit e3b1dd1 it had failed the two tops' equivalence parts,
+which commit c1c1be2 mended (runs/top-22-spare-spacing.rst).
+
 The same run on release 1.2 (commit 3871309, a fresh clone with an empty HOME), before the
 derivative, passed 15 of 15 in 657 s: ``function-ssbic_tile`` 92 s, ``function-ssbic`` 655 s,
 ``flow-ssbic_tile`` 159 s, ``flow-ssbic`` 261 s, ``early-ssbic_tile`` 127 s and ``early-ssbic``
