@@ -275,8 +275,8 @@ middle along y, so a row of groups along it reaches every cell within 16 um only
 Every cell of the top within 16 um would take 34 compact groups in the block (43.1 um2, 2.5% of
 its synthesized logic) and 28 in the derivative (35.5 um2, 2.2%), over the 2% bound. The block
 therefore has 199 of its 8,550 logic cells beyond 16 um, the farthest 31.9 um, most of them wrap
-registers and the gates beside them at the ends of the fences; the derivative has 5 of 8,186, the farthest 16.3 um (*Open
-items* in the README, runs/top-22-spare-spacing.rst).
+registers and the gates beside them at the ends of the fences; the derivative has 5 of 8,186,
+the farthest 16.3 um (*Open items* in the README, runs/top-22-spare-spacing.rst).
 
 A spare insertion stage (``make tile-spares``, ``make top-spares``) runs after the floorplan and
 before placement, so that the placer works round the groups. The groups are fixed and marked
