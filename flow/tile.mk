@@ -73,6 +73,7 @@ $(TILE_BUILD)/synth.v: $(TILE_STAMPS)/synth.sum
 	$(call synthesize,$(TILE_LOGS)/synth.log) || { tail -20 $(TILE_LOGS)/synth.log; exit 1; }
 	@mv $@.part $@
 	@grep -E '^(cells|registers|area|worst slack)' $(TILE_BUILD)/synth/results.txt
+	$(call stamp_done,$<)
 
 # Layout stages
 # $(call tile_stage,NAME,INPUT DATABASE,SCRIPTS)
@@ -90,6 +91,7 @@ $(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).sum
 	    { tail -30 $(TILE_LOGS)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@grep -h '^tile ' $(TILE_LOGS)/$(1).log || true
+	$$(call stamp_done,$$<)
 endef
 
 $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth.v,flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/scripts/scan_swap.tcl))
@@ -115,6 +117,7 @@ $(TILE_STAMPS)/extraction_route.sum: FORCE | $(TILE_BUILD)/route.odb
 
 $(TILE_BUILD)/route.spef: $(TILE_STAMPS)/extraction_route.sum
 	$(call extraction,$(TILE_BUILD),$(ASAP7_LEFS),route)
+	$(call stamp_done,$<)
 
 $(TILE_STAMPS)/eco.sum: | $(TILE_BUILD)/route.spef
 
@@ -123,6 +126,7 @@ $(TILE_STAMPS)/extraction.sum: FORCE | $(TILE_BUILD)/final.odb
 
 $(TILE_BUILD)/final.spef: $(TILE_STAMPS)/extraction.sum
 	$(call extraction,$(TILE_BUILD),$(ASAP7_LEFS),final)
+	$(call stamp_done,$<)
 
 # Timing of the routed and the final layout
 # Each corner and mode is timed in a session of its own, in parallel, as sign-off times them.
@@ -153,6 +157,7 @@ $(TILE_STAMPS)/timing_route.sum: FORCE | $(TILE_BUILD)/route.spef
 
 $(TILE_LOGS)/timing_route.log: $(TILE_STAMPS)/timing_route.sum
 	$(call stage_timing,tile,$(TILE_BUILD),route,$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
+	$(call stamp_done,$<)
 
 $(TILE_STAMPS)/eco.sum: | $(TILE_LOGS)/timing_route.log
 
@@ -161,6 +166,7 @@ $(TILE_STAMPS)/timing_final.sum: FORCE | $(TILE_BUILD)/final.spef
 
 $(TILE_LOGS)/timing_final.log: $(TILE_STAMPS)/timing_final.sum
 	$(call stage_timing,tile,$(TILE_BUILD),final,$(ASAP7_LEFS),$(TILE_SDC),$(ASAP7_LIBS_SS),$(ASAP7_LIBS_TT),$(ASAP7_LIBS_FF))
+	$(call stamp_done,$<)
 
 # GDS
 # The stream merge reads the cells' LEFs relative to the DEF, so the technology file is made for
@@ -178,21 +184,25 @@ $(TILE_BUILD)/final.gds: $(TILE_STAMPS)/gds.sum
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_LOGS)/gds.log 2>&1 || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
 	@mv $(TILE_BUILD)/final.part.gds $@
 	@grep -E "ERROR|All LEF cells" $(TILE_LOGS)/gds.log || true
+	$(call stamp_done,$<)
 
 # Views
-# Each corner's timing view is written in a session that loads that corner alone.
-$(TILE_STAMPS)/views.sum: FORCE | $(TILE_BUILD)/final.spef
+# Each corner's timing view is written in a session that loads that corner alone. The abstract and
+# each corner have a stamp of their own.
+$(addprefix $(TILE_STAMPS)/,abstract.sum views_slow.sum views_typical.sum views_fast.sum): FORCE | $(TILE_BUILD)/final.spef
 	$(call stamp,$@,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/tile/abstract.tcl $(TILE_COMMON),$(TILE_LAYOUT_WORDS))
 
-$(TILE_BUILD)/ssbic_tile.lef: $(TILE_STAMPS)/views.sum
+$(TILE_BUILD)/ssbic_tile.lef: $(TILE_STAMPS)/abstract.sum
 	@env $(TILE_LAYOUT_ENV) $(call layout,flow/tile/abstract.tcl,$(TILE_LOGS)/abstract.log) || \
 	    { tail -20 $(TILE_LOGS)/abstract.log; exit 1; }
 	@grep -h '^tile ' $(TILE_LOGS)/abstract.log
+	$(call stamp_done,$<)
 
-$(TILE_BUILD)/ssbic_tile_%.lib: $(TILE_STAMPS)/views.sum
+$(TILE_BUILD)/ssbic_tile_%.lib: $(TILE_STAMPS)/views_%.sum
 	@env $(TILE_LAYOUT_ENV) TILE_CORNERS=$* $(call layout,flow/tile/views.tcl,$(TILE_LOGS)/views_$*.log) || \
 	    { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
 	@grep -h '^tile ' $(TILE_LOGS)/views_$*.log
+	$(call stamp_done,$<)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

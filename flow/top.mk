@@ -87,6 +87,7 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sum
 	$(call synthesize,$(TOP_LOGS)/synth.log) || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
 	@mv $@.part $@
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/synth/results.txt
+	$(call stamp_done,$<)
 
 # Layout stages
 # $(call top_stage,NAME,INPUT DATABASE,SCRIPTS)
@@ -104,6 +105,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	    { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@grep -h '^top ' $(TOP_LOGS)/$(1).log || true
+	$$(call stamp_done,$$<)
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl))
@@ -121,6 +123,7 @@ $(TOP_STAMPS)/extraction_route.sum: FORCE | $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/route.spef: $(TOP_STAMPS)/extraction_route.sum
 	$(call extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),route)
+	$(call stamp_done,$<)
 
 $(TOP_STAMPS)/eco.sum: | $(TOP_BUILD)/route.spef
 
@@ -129,6 +132,7 @@ $(TOP_STAMPS)/extraction.sum: FORCE | $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.spef: $(TOP_STAMPS)/extraction.sum
 	$(call extraction,$(TOP_BUILD),$(ASAP7_LEFS) $(TOP_TILE_LEF),final)
+	$(call stamp_done,$<)
 
 # Timing of the routed and the final layout, with the tiles by their views of each corner
 TOP_TILE_LIB_TYPICAL ?= $(wildcard $(BUILD)/ssbic_tile/ssbic_tile_typical.lib)
@@ -141,6 +145,7 @@ $(TOP_STAMPS)/timing_route.sum: FORCE | $(TOP_BUILD)/route.spef
 
 $(TOP_LOGS)/timing_route.log: $(TOP_STAMPS)/timing_route.sum
 	$(call top_timing,route)
+	$(call stamp_done,$<)
 
 $(TOP_STAMPS)/eco.sum: | $(TOP_LOGS)/timing_route.log
 
@@ -149,6 +154,7 @@ $(TOP_STAMPS)/timing_final.sum: FORCE | $(TOP_BUILD)/final.spef
 
 $(TOP_LOGS)/timing_final.log: $(TOP_STAMPS)/timing_final.sum
 	$(call top_timing,final)
+	$(call stamp_done,$<)
 
 # GDS, merged with the tile's
 # The stream merge reads the LEFs relative to the DEF, so the technology file is made for the
@@ -167,6 +173,7 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sum
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 	@mv $(TOP_BUILD)/final.part.gds $@
 	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/gds.log || true
+	$(call stamp_done,$<)
 
 # The tile's views come from the tile flow
 .PHONY: top-tile-views

@@ -54,6 +54,7 @@ $(VIEWS_STAMPS)/$(subst /,-,$(patsubst $(VIEWS)/%,%,$(1))).sum: FORCE | $(3)
 $(1): $(VIEWS_STAMPS)/$(subst /,-,$(patsubst $(VIEWS)/%,%,$(1))).sum
 	@mkdir -p $$(dir $$@)
 	cp $(2) $$@
+	$$(call stamp_done,$$<)
 endef
 
 # Copy GDS, netlist and parasitics of both levels, and the tile's abstract and timing views
@@ -76,6 +77,7 @@ $(VIEWS_STAMPS)/$(TILE)-spares.sum: FORCE | $(TILE_BUILD)/final.odb
 $(TILE_VIEWS)/$(TILE)_spares.tsv: $(VIEWS_STAMPS)/$(TILE)-spares.sum
 	@mkdir -p $(TILE_VIEWS)
 	python3 scripts/spare_table.py $(TILE_BUILD)/final.def $@
+	$(call stamp_done,$<)
 
 $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum: FORCE | $(TOP_BUILD)/final.odb
 	$(call stamp,$@,$(TOP_BUILD)/final.def scripts/spare_table.py,)
@@ -83,29 +85,33 @@ $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum: FORCE | $(TOP_BUILD)/final.odb
 $(TOP_VIEWS)/$(TOP)_spares.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum
 	@mkdir -p $(TOP_VIEWS)
 	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@
+	$(call stamp_done,$<)
 
 # Block abstract and timing views
 # Each corner's view is written in a session that loads that corner alone, with the tile timed by
-# its own view of the same corner.
-$(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum: FORCE | $(TOP_BUILD)/final.spef $(TILE_LIBS_BUILT)
+# its own view of the same corner. The abstract and each corner have a stamp of their own.
+$(addprefix $(VIEWS_STAMPS)/$(TOP_LEVEL)-,abstract.sum $(foreach corner,$(VIEW_CORNERS),views-$(corner).sum)): \
+    FORCE | $(TOP_BUILD)/final.spef $(TILE_LIBS_BUILT)
 	$(call stamp,$@,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/top/views.tcl flow/top/abstract.tcl \
 	    $(TOP_COMMON) $(TILE_LIBS_BUILT),$(TOP_LAYOUT_WORDS) $(TOP_VIEWS_LIBS_TYPICAL))
 
-$(TOP_VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum
+$(TOP_VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/$(TOP_LEVEL)-abstract.sum
 	@mkdir -p $(TOP_VIEWS) $(VIEWS_LOGS)
 	@echo "abstract of $(TOP_LEVEL): log in $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log"
 	@rm -f $@
 	@env $(TOP_VIEWS_ENV) $(call layout,flow/top/abstract.tcl,$(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log) || \
 	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log; exit 1; }
 	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP_LEVEL)_abstract.log
+	$(call stamp_done,$<)
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum
+$(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views-%.sum
 	@mkdir -p $(TOP_VIEWS) $(VIEWS_LOGS)
 	@echo "$* timing view of $(TOP_LEVEL): log in $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log"
 	@rm -f $@
 	@env $(TOP_VIEWS_ENV) TOP_CORNER=$* $(call layout,flow/top/views.tcl,$(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log) || \
 	    { rm -f $@; tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log; exit 1; }
 	@grep -h '^top views' $(VIEWS_LOGS)/$(TOP_LEVEL)_$*.log
+	$(call stamp_done,$<)
 
 # Constraints of each mode
 # They are written out by the layout tool from a session on the final database with the mode set,
@@ -113,12 +119,12 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(VIEWS_STAMPS)/$(TOP_LEVEL)-views.sum
 # register that they count from resolved and scan_en held for the mode, so it reads in any timer
 # without the sign-off command's SDC procedures or the flow's Tcl variables.
 # $(call view_constraints,NAME,BUILD,VIEWS,SDC,OPEN,ENVIRONMENT) writes NAME_MODE.sdc into VIEWS, whose
-# folder name, the level's, names its stamp and logs.
+# folder name, the level's, names its stamps and logs. Each mode has a stamp of its own.
 define view_constraints
-$(VIEWS_STAMPS)/$(notdir $(3))-constraints.sum: FORCE | $(2)/final.spef
+$(foreach mode,$(VIEW_MODES),$(VIEWS_STAMPS)/$(notdir $(3))-constraints-$(mode).sum): FORCE | $(2)/final.spef
 	$$(call stamp,$$@,$(2)/final.odb $(2)/final.spef $(4) $(5) flow/scripts/mode_constraints.tcl,$$(LAYOUT_VERSION))
 
-$(3)/$(1)_%.sdc: $(VIEWS_STAMPS)/$(notdir $(3))-constraints.sum
+$(3)/$(1)_%.sdc: $(VIEWS_STAMPS)/$(notdir $(3))-constraints-%.sum
 	@mkdir -p $(3) $(VIEWS_LOGS)
 	@echo "$$* constraints of $(notdir $(3)): log in $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log"
 	@rm -f $$@
@@ -126,6 +132,7 @@ $(3)/$(1)_%.sdc: $(VIEWS_STAMPS)/$(notdir $(3))-constraints.sum
 	    VIEWS_MODE=$$* VIEWS_OUTPUT=$$@ $$(call layout,flow/scripts/mode_constraints.tcl,$(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log) || \
 	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log; exit 1; }
 	@grep -h '^constraints' $(VIEWS_LOGS)/$(notdir $(3))_$$*_sdc.log
+	$$(call stamp_done,$$<)
 endef
 
 $(eval $(call view_constraints,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(TILE_SDC),flow/tile/open.tcl,TILE_LAYOUT_ENV))
@@ -144,6 +151,7 @@ $(3)/$(1)_pins.csv: $(VIEWS_STAMPS)/$(notdir $(3))-pins.sum
 	    $$(call layout,flow/scripts/pin_order.tcl,$(VIEWS_LOGS)/$(notdir $(3))_pins.log) || \
 	    { rm -f $$@; tail -20 $(VIEWS_LOGS)/$(notdir $(3))_pins.log; exit 1; }
 	@grep -h '^pin order' $(VIEWS_LOGS)/$(notdir $(3))_pins.log
+	$$(call stamp_done,$$<)
 endef
 
 $(eval $(call view_pins,$(TILE),$(TILE_BUILD),$(TILE_VIEWS),$(TILE_PIN_BUSES),$(TILE_PIN_ORDERED)))
