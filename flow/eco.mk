@@ -26,6 +26,7 @@ $(ECO_SOURCE)/applied: $(BUILD)/eco1/stamps/source.sum
 	    find $(ECO_SOURCE).part -name "*.orig" -delete; touch $(ECO_SOURCE).part/applied; \
 	    rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).part $(ECO_SOURCE) && \
 	    echo "eco-source: $(ECO_PATCH) applied to a copy of rtl/ and tb/ in $(ECO_SOURCE)"'
+	$(call stamp_done,$<)
 
 # ECO stage of a patched level
 # Expanded by flow/top.mk for a level whose settings name TOP_ECO_BASE. The base level is made to
@@ -64,4 +65,5 @@ $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final.sum
 	    { tail -30 $(TOP_LOGS)/final.log; exit 1; }
 	@test -f $$@ || { echo "the ECO wrote no database"; exit 1; }
 	@grep -h '^top ' $(TOP_LOGS)/final.log || true
+	$$(call stamp_done,$$<)
 endef
