@@ -8,11 +8,12 @@ HELP_TARGETS += signoff signoff-tile signoff-top own-checks
 
 # Build every level to GDS, sign off the tile before the blocks, which need its verdict, and run
 # the project's own checks on the final layouts
+# The levels at metal revision 1 come after their base levels, whose final databases they start from.
 signoff: signoff-tile
-	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
+	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
 	@$(MAKE) --no-print-directory own-checks
 	@echo "signoff: verdicts in $(SIGNOFF_LOGS)"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(BLOCK_LEVELS)))
+	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(BLOCK_LEVELS) $(ECO_LEVELS)))
 
 signoff-tile: tile
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -22,7 +23,7 @@ signoff-tile: tile
 signoff-top: signoff-tile
 	@$(MAKE) --no-print-directory signoff-level
 
-signoff-level: top-gds top-timing
+signoff-level: top-synth top-gds top-timing $(if $(TOP_ECO_BASE),eco-source)
 	@mkdir -p $(SIGNOFF_LOGS)
 	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | grep -v '^ *note:'
 
@@ -32,10 +33,10 @@ signoff-level: top-gds top-timing
 own-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks-tile || failed=$$((failed + 1)); \
-	for level in $(BLOCK_LEVELS); do \
+	for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do \
 	    $(MAKE) --no-print-directory own-checks-level TOP_LEVEL=$$level || failed=$$((failed + 1)); \
 	done; \
-	echo "own-checks: $$failed of $(words tile $(BLOCK_LEVELS)) levels failed"; test $$failed -eq 0
+	echo "own-checks: $$failed of $(words tile $(BLOCK_LEVELS) $(ECO_LEVELS)) levels failed"; test $$failed -eq 0
 
 # The flat timing and clock tree checks read the final SPEF, which the GDS does not need.
 # The paths are expanded a second time, because this file is read before the levels' settings.
@@ -53,11 +54,12 @@ own-checks-tile: $$(TILE_BUILD)/final.spef
 	    --folder $(OWN_CHECKS)/ssbic_tile/scan_shift; \
 	echo "own-checks: ssbic_tile, $$failed failed"; test $$failed -eq 0
 
-own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
+own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef $$(if $$(TOP_ECO_BASE),eco-source)
 	@mkdir -p $(OWN_CHECKS)/$(TOP_LEVEL); failed=0; \
 	run() { echo "own-checks: $$*"; python3 .ci/own_check.py --level $(TOP_LEVEL) "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
-	    CHECK_SETTINGS=flow/top/config.mk openroad -no_init -exit scripts/check_floorplan.tcl; \
+	    CHECK_SETTINGS=flow/top/config.mk CHECK_SPARES_USED=$(if $(TOP_ECO_BASE),1,0) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
 	run env CHECK_LEVEL=ssbic CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \
 	    CHECK_TILE_SPEF=$(TILE_BUILD)/final.spef CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
@@ -68,7 +70,7 @@ own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	    CHECK_FOLDER=$(OWN_CHECKS)/$(TOP_LEVEL)/flat_timing sta -no_init -exit scripts/flat_timing.tcl; \
 	run env SIM='$(CHECK_SIM)' python3 scripts/scan_shift_sim.py $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v --top ssbic \
 	    --folder $(OWN_CHECKS)/$(TOP_LEVEL)/scan_shift; \
-	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py rtl/ssbic*.sv --iterations $(ITERATIONS) \
+	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py $(TOP_RTL) --iterations $(ITERATIONS) \
 	    --folder $(OWN_CHECKS)/$(TOP_LEVEL)/xcheck; \
 	run env SIM='$(CHECK_SIM)' python3 scripts/xcheck.py --netlist $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v \
 	    --iterations $(ITERATIONS) --folder $(OWN_CHECKS)/$(TOP_LEVEL)/xcheck; \

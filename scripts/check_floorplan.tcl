@@ -650,10 +650,14 @@ check_run scan_chains {
 # input is driven by a tie cell of the group, and every cell of the level's own logic has a group
 # centre within 16 um along x and y. Buffers and inverters are left out of the distance, because
 # the layout adds them for wires and the clock tree and a change of function does not touch them.
+# After a metal-only change (CHECK_SPARES_USED=1), a spare gate whose output drives a net is counted
+# as used and its pins are not checked; the groups keep their places.
 check_run spares {
     set groups {}
     set problems {}
     set spare_area 0.0
+    set used 0
+    set allow_used [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) eq "1"}]
     foreach inst [$block getInsts] {
         set name [plain_name [$inst getName]]
         if {![regexp {^spare_(\d+)_\d+_(\w+)$} $name -> group kind]} continue
@@ -662,6 +666,16 @@ check_run spares {
         set box [$inst getBBox]
         dict lappend groups $group [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {[$inst getPlacementStatus] ne "FIRM"} { lappend problems "$name is not fixed" }
+        if {$allow_used && $kind ne "SDFHx1" && ![string match TIELO* $kind]} {
+            set drives 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set drives 1 }
+            }
+            if {$drives} {
+                incr used
+                continue
+            }
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
@@ -720,6 +734,7 @@ check_run spares {
     }
     set figure [format "%d groups of %d cells, %.1f um2; %d of %d logic cells beyond 16 um, farthest %.1f um" \
         [dict size $groups] [llength $mix] $spare_area $beyond $counted $farthest]
+    if {$allow_used} { append figure "; $used spare gates used" }
     if {[llength $problems]} {
         set figure "[llength $problems] problems: [join [lrange $problems 0 3] {; }]; $figure"
     }
