@@ -36,9 +36,10 @@ HELP_TARGETS += views
 .PHONY: views views-tile views-level
 
 # Views of the tile and of every block level
-# A derivative's views keep the module's name, ssbic, in a folder named by the level.
+# A derivative's views keep the module's name, ssbic, in a folder named by the level, and so do those
+# of the levels at metal revision 1.
 views: views-tile
-	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory views-level TOP_LEVEL=$$level || exit 1; done
+	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory views-level TOP_LEVEL=$$level || exit 1; done
 
 views-tile: $(addprefix $(TILE_VIEWS)/,$(call view_files,$(TILE)))
 
