@@ -37,6 +37,8 @@ ECO_SCRIPTS := flow/scripts/eco_revision1.py flow/top/eco_route.tcl flow/scripts
 
 define top_eco_stage
 TOP_ECO_BASE_BUILD := $(BUILD)/$(TOP_ECO_BASE)
+
+eco-picture: $(TOP_BUILD)/final.gds
 TOP_LAYOUT_ENV += TOP_ECO_BASE_BUILD=$(BUILD)/$(TOP_ECO_BASE)
 
 .PHONY: eco-base
@@ -67,3 +69,15 @@ $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final.sum
 	@grep -h '^top ' $(TOP_LOGS)/final.log || true
 	$$(call stamp_done,$$<)
 endef
+
+# Patch region picture for the documents, from the patched level's merged GDS
+HELP_TARGETS += eco-picture
+.PHONY: eco-picture
+eco-picture:
+	@test -n "$(TOP_ECO_BASE)" || { echo "eco-picture: give TOP_LEVEL as one of $(ECO_LEVELS)"; exit 1; }
+	@mkdir -p doc/images $(TOP_LOGS)
+	@PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_GDS=$(TOP_BUILD)/final.gds PICTURE_PLAN=$(TOP_BUILD)/eco/plan.txt \
+	    PICTURE_FILE=$(abspath doc/images/$(TOP_LEVEL)_patch.png) \
+	    $(PYTHON_EXE) flow/scripts/eco_picture.py > $(TOP_LOGS)/eco_picture.log 2>&1 || \
+	    { tail -20 $(TOP_LOGS)/eco_picture.log; exit 1; }
+	@grep -h '^picture' $(TOP_LOGS)/eco_picture.log
