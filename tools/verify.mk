@@ -16,9 +16,12 @@ EQUIV_LIBERTY = $(subst ' ','$(equiv_comma) ',$(foreach lib,$(ASAP7_LIBS_SS),'$(
 # $(call equivalence,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES,DEFINES)
 # Proves NETLIST equal to the RTL in SOURCES, read with the project's DEFINES (NAME=VALUE), in
 # functional mode, with scan_en held low and the scan outputs taken off both designs, because the
-# RTL ties them low. The spare cells are taken off the netlist copy: their outputs are open, and a
-# spare flop feeds only the next scan input, so they do not touch the function. BLACKBOXES are compared at their pins. The checker refuses a path through a symbolic link and inputs in its own folder, so it
-# runs in the real FOLDER with its inputs in FOLDER/in. Only exit code 0 is a proof.
+# RTL ties them low. The spare cells that are still spare are taken off the netlist copy: those
+# whose inputs are all tied and whose outputs are open, and the spare flops whose data input is tied
+# and which feed only the next scan input, so they do not touch the function. Spare cells that a
+# metal-only change has connected stay in. BLACKBOXES are compared at their pins. The checker
+# refuses a path through a symbolic link and inputs in its own folder, so it runs in the real FOLDER
+# with its inputs in FOLDER/in. Only exit code 0 is a proof.
 define equivalence
 	rm -rf $(4) && mkdir -p $(4)/in $(4)/out
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(ASAP7_LIBS_SS)) $(addprefix --blackbox ,$(5)) $(addprefix -D ,$(6)) \
