@@ -80,13 +80,37 @@ $(TILE_VIEWS)/$(TILE)_spares.tsv: $(VIEWS_STAMPS)/$(TILE)-spares.sum
 	python3 scripts/spare_table.py $(TILE_BUILD)/final.def $@
 	$(call stamp_done,$<)
 
+# A level at metal revision 1 lists the spare cells that the change used and those left, against
+# its base level's layout.
+TOP_SPARE_BASE = $(if $(TOP_ECO_BASE),$(BUILD)/$(TOP_ECO_BASE)/final.def)
+
 $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum: FORCE | $(TOP_BUILD)/final.odb
-	$(call stamp,$@,$(TOP_BUILD)/final.def scripts/spare_table.py,)
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_SPARE_BASE) scripts/spare_table.py,)
 
 $(TOP_VIEWS)/$(TOP)_spares.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum
 	@mkdir -p $(TOP_VIEWS)
-	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@
+	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@ $(addprefix --base ,$(TOP_SPARE_BASE))
 	$(call stamp_done,$<)
+
+# Changed masks of a level at metal revision 1, layer by layer from its base level's GDS and its own
+# The merge draws the DEF's fence regions on 31/0, a layer of no mask.
+ifneq ($(TOP_ECO_BASE),)
+views-level: $(TOP_VIEWS)/$(TOP)_masks.tsv
+
+.PHONY: eco-base-gds
+eco-base-gds:
+	@$(MAKE) --no-print-directory top-gds TOP_LEVEL=$(TOP_ECO_BASE)
+
+$(VIEWS_STAMPS)/$(TOP_LEVEL)-masks.sum: FORCE | $(TOP_BUILD)/final.gds eco-base-gds
+	$(call stamp,$@,$(BUILD)/$(TOP_ECO_BASE)/final.gds $(TOP_BUILD)/final.gds scripts/mask_changes.py,)
+
+$(TOP_VIEWS)/$(TOP)_masks.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-masks.sum
+	@mkdir -p $(TOP_VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/mask_changes.py $(BUILD)/$(TOP_ECO_BASE)/final.gds $(TOP_BUILD)/final.gds $(TOP) $@ \
+	    --regions 31/0 > $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log; exit 1; }
+	@tail -1 $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log
+	$(call stamp_done,$<)
+endif
 
 # Block abstract and timing views
 # Each corner's view is written in a session that loads that corner alone, with the tile timed by

@@ -25,6 +25,9 @@ top_netlist=${TOP_NETLIST:-build/ssbic/final.v}
 tile_spef=${TILE_SPEF:-build/ssbic_tile/final.spef}
 top_spef=${TOP_SPEF:-build/ssbic/final.spef}
 tile_lib=${TILE_LIB:-build/ssbic_tile/ssbic_tile_@speed@.lib}
+tile_gds=${TILE_GDS:-build/ssbic_tile/final.gds}
+top_final_layout=${TOP_FINAL_LAYOUT:-build/ssbic/final.def}
+kit=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 tile_lib=${tile_lib//@speed@/\{speed\}}
 rtl=${RTL:-$(ls rtl/ssbic*.sv 2>/dev/null | tr '\n' ' ')}
 
@@ -210,7 +213,107 @@ xcheck() {
         -- "$python" "$scripts/xcheck.py" "$folder"/rtl/*.sv --folder "$folder/xcheck_fault"
 }
 
-checks=${*:-floorplan slvt delay_bits clock_tree flat_timing flat_parasitics scan_shift xcheck}
+masks() {
+    # Copies of the tile's GDS with one shape added in its top cell: on M3, on a layer that the kit
+    # does not have, and on the active layer below M1
+    "$python" - "$tile_gds" "$folder" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+centre = top.bbox().center()
+for name, layer in (("mask_m3", 30), ("mask_unknown", 123), ("mask_active", 11)):
+    shapes = top.shapes(layout.layer(layer, 0))
+    shape = shapes.insert(db.Box(centre.x, centre.y, centre.x + 2000, centre.y + 72))
+    layout.write(f"{sys.argv[2]}/{name}.gds")
+    shapes.erase(shape)
+    print(f"{name}.gds: one box on {layer}/0 in {top.name}")
+EOF
+    local check="$python $scripts/mask_changes.py --kit $kit"
+    try masks_missing mask_changes $check "$tile_gds" "$tile_gds" ssbic_tile "$folder/masks_same.tsv" \
+        -- $check "$tile_gds" "$folder/mask_missing.gds" ssbic_tile "$folder/masks_missing.tsv"
+    try masks_unknown mask_changes $check "$tile_gds" "$folder/mask_m3.gds" ssbic_tile "$folder/masks_m3.tsv" \
+        -- $check "$tile_gds" "$folder/mask_unknown.gds" ssbic_tile "$folder/masks_unknown.tsv"
+    try masks_base mask_changes $check "$tile_gds" "$folder/mask_m3.gds" ssbic_tile "$folder/masks_m3.tsv" \
+        -- $check "$tile_gds" "$folder/mask_active.gds" ssbic_tile "$folder/masks_active.tsv"
+
+    # The good inputs give no change, then the M3 mask alone
+    if ! grep -q "^PASS mask_changes: 0 of [0-9]* masks changed" "$folder/masks_missing.good.log" ||
+       ! grep -q "^PASS mask_changes: 1 of [0-9]* masks changed (M3)," "$folder/masks_unknown.good.log"; then
+        echo "FAIL fault masks: the good inputs did not give no change, then M3 alone"
+        failures=$((failures + 1))
+    fi
+}
+
+spare_table() {
+    # One spare NAND2 of the top in use in a DEF copy (input A on a live net, output on a new net),
+    # and its input A left on no net in another
+    "$python" - "$top_final_layout" "$folder" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+spare = re.search(r"^\s*- (spare_\d+_\d+_NAND2\w*) ", text, re.M).group(1)
+tie = re.search(r"^\s*- (\S+) [^;]*\( " + spare + r" A \)", text, re.M)
+nets = text.index("\nNETS ")
+live = re.search(r"^\s*- (?!spare_)(\S+) \( (?!spare_|PIN)\S+ \w+ \) \( (?!spare_)\S+ A \)", text[nets:], re.M)
+if not tie or not live:
+    sys.exit("no tie net or live net for the spare")
+end = text.index(";", tie.start())
+opened = text[:tie.start()] + text[tie.start():end].replace(f" ( {spare} A )", "") + text[end:]
+open(f"{sys.argv[2]}/spare_open.def", "w").write(opened)
+net = re.compile(r"^(\s*- " + re.escape(live.group(1)) + r" )", re.M)
+used = net.sub(lambda match: match.group(1) + f"( {spare} A ) ", opened, count=1)
+used = used.replace("\nEND NETS", f"\n    - planted_out ( {spare} Y ) + USE SIGNAL ;\nEND NETS", 1)
+open(f"{sys.argv[2]}/spare_used.def", "w").write(used)
+print(f"{spare}: A moved from {tie.group(1)} to {live.group(1)} and Y on planted_out, or A left open")
+EOF
+    try spare_table spare_table "$python" "$scripts/spare_table.py" "$folder/spare_used.def" "$folder/spare_used.tsv" \
+            --base "$top_final_layout" \
+        -- "$python" "$scripts/spare_table.py" "$folder/spare_open.def" "$folder/spare_open.tsv" --base "$top_final_layout"
+}
+
+spare_copy() {
+    # One spare NAND2 of the top in use in a netlist copy, which the equivalence copy must keep
+    local copy_script spare good planted
+    copy_script=$(ls "$root"/tools/*/remove_spares.py 2>/dev/null | head -1)
+    if [ -z "$copy_script" ]; then
+        echo "FAIL fault spare_copy: no remove_spares.py under tools/"
+        failures=$((failures + 1))
+        return
+    fi
+    spare=$("$python" - "$top_netlist" "$folder/spare_used.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+cell = re.search(r"\n\s*NAND2\w+\s+(spare_\w+)\s*\((.*?)\);", text, re.S)
+live = re.search(r"\n\s*NAND2\w+\s+(?!spare_)\S+\s*\(\s*\.A\(\s*([^)\s]+)\s*\)", text)
+if not cell or not live:
+    sys.exit("no spare NAND2 or live net in the netlist")
+body = re.sub(r"\.A\([^)]*\)", f".A({live.group(1)})", cell.group(2), count=1) + ",\n    .Y(planted_out)"
+text = text[:cell.start(2)] + body + text[cell.end(2):]
+text = re.sub(r"(\n\s*wire\s)", r"\n wire planted_out;\1", text, count=1)
+open(sys.argv[2], "w").write(text)
+print(cell.group(1))
+EOF
+    ) || { echo "FAIL fault spare_copy: could not plant it"; failures=$((failures + 1)); return; }
+    cp "$top_netlist" "$folder/spare_base.v"
+    echo "Fault spare_copy: good input"
+    "$python" "$copy_script" "$folder/spare_base.v" > "$folder/spare_copy.good.log" 2>&1
+    good=$?
+    echo "  $(tail -1 "$folder/spare_copy.good.log")"
+    echo "Fault spare_copy: $spare in use"
+    "$python" "$copy_script" "$folder/spare_used.v" > "$folder/spare_copy.fault.log" 2>&1
+    planted=$?
+    echo "  $(tail -1 "$folder/spare_copy.fault.log")"
+    if [ $good -eq 0 ] && [ $planted -eq 0 ] && ! grep -qE "^\s*\w+\s+spare_\w+\s*\(" "$folder/spare_base.v" &&
+       grep -qE "^\s*NAND2\w+\s+$spare\s*\(" "$folder/spare_used.v" && grep -q "\.Y(planted_out)" "$folder/spare_used.v"; then
+        echo "PASS fault spare_copy: the copy keeps $spare and takes every spare off the base"
+    else
+        echo "FAIL fault spare_copy: the copy did not keep $spare or left a spare in the base, see $folder/spare_copy.*.log"
+        failures=$((failures + 1))
+    fi
+}
+
+checks=${*:-floorplan slvt delay_bits clock_tree flat_timing flat_parasitics scan_shift xcheck masks spare_table spare_copy}
 for name in $checks; do
     $name
 done
