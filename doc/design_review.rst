@@ -265,3 +265,88 @@ outcomes are those of release 1.4 (doc/release.rst).
      - The figure is updated and the count takes the pointer and select register.
      - the delay-matching count at synthesis, seen to fail once on a longer line
      - closed in release 1.4: the delay-matching count takes the pointer and select register, 1,382 bits (runs/top-20-release-1-4.rst)
+
+Review of metal revision 1
+--------------------------
+
+The plan for release 1.6, which makes a functional change of the top in the metal and via layers
+alone on release 1.5's routed databases (specification, *Metal revision 1*), was read against the
+requirements and the released design's interface, RTL, spare-cell scripts and sign-off files, for
+ordinary operation, limits, mode changes and budgets. The plan carries every fix. An outcome is
+open until its test or run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 22 17 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome at release 1.6
+   * - E1
+     - Synthesizing the changed RTL again and mapping each changed cone onto spare cells does not
+       fit. The lost count's cone (saturating increment, compare and clear) takes about 30 cells
+       and bit 0 of the byte that the ring node loads (the read multiplexer of 31 sources and its
+       address decode) 40 or more, while the three compact groups within reach of the ring node
+       hold three XOR2 and three AO22 between them, and no group holds an adder or a wide
+       multiplexer.
+     - high
+     - The patch is the smallest logic difference on the base netlist, in the kinds that the
+       groups hold: one term on the lost count's existing synchronous clear, and a decode of
+       0x21, gated by the read replace and ORed into bit 0 of the loaded byte. The RTL change is
+       written to mean exactly that difference, and equivalence checking proves the patched
+       netlist against the patched RTL synthesized again.
+     - the ECO stage's record (runs/top-23-metal-revision-1.rst): the spare cells used, by name
+       and group, with their distances, and no cell added, moved, resized or removed (the
+       ``[frozen]`` figures); equivalence at ``ssbic_eco1`` and ``ssbic_i2_eco1``
+     - open
+   * - E2
+     - The lock check requires every sign-off configuration to include the locked limits file of
+       its own name. A patched level whose configuration included its base level's limits
+       (``ssbic.limits.toml``) fails it, and with it every sign-off run of that level and the
+       lock part of CI.
+     - high
+     - Each patched level has a locked limits file of its own, ``ssbic_eco1.limits.toml`` and
+       ``ssbic_i2_eco1.limits.toml``, which includes its base level's limits unchanged, and its
+       configuration includes that file.
+     - ``signoff lock``, and the whole sign-off of ``ssbic_eco1`` and ``ssbic_i2_eco1``
+     - open
+   * - E3
+     - The equivalence copy of a netlist deletes every instance named as a spare and bypasses
+       every spare flop. In a patched netlist it would delete the patch's cells and leave their
+       output nets undriven, so equivalence checking rejects the netlist.
+     - medium
+     - The copy takes off only spare cells whose inputs are all still on a tie net, and bypasses
+       only spare flops whose data input is still tied. The copies of the base netlists do not
+       change.
+     - CI's equivalence of both patched netlists and of the three base netlists, and the planted
+       used spare in tests/cases/faults, which the copy must keep
+     - open
+   * - E4
+     - A write to ``COMMIT`` does not change what firmware reads at 0x20 at once, because
+       ``MON_LOST`` is the ring side's copy and changes only when a snapshot is taken. A snapshot
+       sent before word ``N`` and held back by read frames still carries 255 after the commit,
+       the restarted count arrives with a window that ends after the commit (up to 743 us later
+       at ``W`` = 20), and none arrives while the monitor is disabled.
+     - medium
+     - The register map and the monitor section state when the restarted count is seen: at the
+       latest in the snapshot of the first window that ends at or after ``N``, after at most one
+       snapshot with the old count, and not while the monitor is disabled.
+     - the patched testbench's runs of a commit while an earlier snapshot is held by read frames,
+       a commit at saturation and a commit that disables the monitor, every read checked against
+       the model (runs: see doc/verification.rst)
+     - open
+   * - E5
+     - The ``COMMIT`` that restarts the count is a full commit. After a ring reset alone the
+       programmer registers hold the defaults while the core keeps firmware's settings, so a
+       commit written only to restart the count loads the defaults at word ``N`` and changes the
+       level, the gains, the bypass and the monitor's enable.
+     - medium
+     - The specification and the interface state that restarting the count is a full commit, and
+       that firmware writes the settings in force before it.
+     - the patched testbench's run of a ring reset alone, then the settings written again and
+       ``COMMIT``, with every output word and read checked against the model (runs: see
+       doc/verification.rst)
+     - open

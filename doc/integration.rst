@@ -391,3 +391,69 @@ four-iteration block, and so are the notes above. What differs is in the table.
 ``make views`` writes its views into ``build/views/ssbic_i2/``. They keep the module's name, so
 the files are ``ssbic.gds``, ``ssbic.lef`` and so on, as in the table above, and its LEF macro and
 Liberty cell are ``ssbic``: a chip uses one of the two blocks, not both.
+
+Metal revision 1
+----------------
+
+Release 1.6 is release 1.5's base layers with metal revision 1, on both block levels. It restarts
+the monitor's lost-window count with every applied commit and adds the read-only register
+``REVISION`` at 0x21 (specification, *Metal revision 1*). The change is made in the top's metal
+and via layers alone, with spare cells, so the outline, the pins and their order, the power grid
+and the base layers are those of release 1.5, and the tile does not change. The patched levels are
+built from release 1.5's routed databases and have sign-off configurations of their own,
+``ssbic_eco1`` and ``ssbic_i2_eco1``.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read 0x21 with a read frame of one byte. Both revisions read ``ID`` at 0x00 as 0x5C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 0x21 reads
+     - metal revision
+     - release
+     - lost-window count
+   * - 0x00
+     - 0
+     - 1.5
+     - clears on a core reset only
+   * - 0x01
+     - 1
+     - 1.6
+     - clears on a core reset and with every applied commit
+
+In revision 0 the count can only be cleared by a core reset, which stops the traffic, so check
+``REVISION`` before you rely on the restart.
+
+Restarting the lost-window count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``COMMIT`` restarts the count, and it is a full commit. After a ring reset alone the programmer
+registers hold their defaults while the core keeps your last settings, so a bare ``COMMIT`` would
+load the defaults into the core. Restart the count as follows:
+
+#. Write the settings in force: ``LEVEL``, ``GAIN0`` to ``GAIN3``, ``BYPASS``, ``MON_WINDOW`` and
+   ``MON_CTRL``, from firmware's own copy.
+#. Write ``COMMIT``, in the same frame or in a later one.
+#. Read ``STATUS`` until ``COMMIT_BUSY`` is clear. ``COMMIT_WORD`` then holds ``N``.
+#. Read ``MON_COUNT`` and ``MON_LOST`` in one read frame (start 0x1F, two bytes), so that both
+   come from one snapshot, and note ``MON_COUNT``.
+#. Repeat that read until ``MON_COUNT`` has advanced by two. Its ``MON_LOST`` counts the windows
+   lost since the commit.
+
+The second advance is needed because one snapshot that the core sent before the commit can still be
+taken after your first read, for example when your own read frames held it back, and it carries the
+old count. The wait is about two windows of ``2^W`` valid words, 1.49 ms at ``W`` = 20 with every
+word valid. Keep the monitor enabled while you wait, because no window ends while it is disabled.
+
+Changed masks
+~~~~~~~~~~~~~
+
+The masks that metal revision 1 changes are listed for each level from its base and its patched
+GDS files by ``scripts/mask_changes.py``. The script compares the two files layer by layer, lists
+every mask with whether it changed, and fails when a file or the top cell is missing, when a layer
+is not in the kit's layer table or when a base layer changed.
+
+.. TODO: name the make target and fill in the changed masks of ssbic_eco1 and ssbic_i2_eco1

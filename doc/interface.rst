@@ -281,7 +281,14 @@ addresses read 0 and ignore writes, and writes to read-only registers are ignore
    * - 0x20
      - ``MON_LOST``
      - RO
-     - windows lost since the core reset, saturating at 255, as carried by the last snapshot
+     - windows lost since the core reset, saturating at 255, as carried by the last snapshot.
+       From metal revision 1, the count restarts with every commit that the core applies
+       (*Monitor*)
+   * - 0x21
+     - ``REVISION``
+     - RO
+     - metal revision, 0x01 (from metal revision 1). In revision 0 the address is unlisted and
+       reads 0x00
 
 Unused bits read 0. The write of a register's bytes takes effect in the programmer register when
 its frame is applied.
@@ -300,9 +307,10 @@ Commit
 A write to ``COMMIT`` copies the programmer registers into a holding register, which stays fixed
 until the core has applied it, and sends the commit to the core. The core loads all its settings
 from the holding register in one cycle and records the index ``N`` of the first word that they
-apply to (specification, *Settings by word*). The ring side then copies ``N`` into
-``COMMIT_WORD`` and clears ``COMMIT_BUSY``. In a frame that writes other registers and
-``COMMIT``, the commit sees the values of the whole frame.
+apply to (specification, *Settings by word*). From metal revision 1 it restarts the lost-window
+count at the same edge (*Monitor*). The ring side then copies ``N`` into ``COMMIT_WORD`` and
+clears ``COMMIT_BUSY``. In a frame that writes other registers and ``COMMIT``, the commit sees
+the values of the whole frame.
 
 Where requests meet:
 
@@ -334,6 +342,36 @@ sets ``STATUS.SNAPSHOT`` and increments ``MON_COUNT``.
 
 The round trip of the snapshot handshake is about 45 words, so a window of 128 words or more is
 never lost while no read frame holds the ring side.
+
+Lost-window count from metal revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From metal revision 1, the lost-window count restarts with every commit that the core applies.
+The core clears it at the clock edge at which it applies the commit, which is the edge at which it
+records ``N`` for ``COMMIT_WORD`` and loads the settings, the monitor's included. A window lost in
+the cycle of that edge is not counted. The count still saturates at 255 and clears on a core
+reset. In metal revision 0 only a core reset clears it, and a commit leaves it as it is.
+
+The core settles each window three cycles after the edge at which it counts the window's last
+word, by sending its snapshot or, while the previous snapshot is still held, by counting the window
+as lost. A window that ends at word ``N - 3`` or later is therefore settled after the commit's
+edge, and it is counted in, or carries, the restarted count. Earlier windows belong to the old
+count.
+
+``MON_LOST`` is the ring side's copy of the count and changes only when the ring side takes a
+snapshot. The restarted count is therefore seen at the latest in the first snapshot sent for a
+window that ends at or after word ``N``. The core holds each snapshot until the ring side has taken
+it, so at most one snapshot with the old count can still be taken after the commit. It is one that
+the core sent at or before the commit's edge, and read frames for this node can hold it back for
+longer. No window ends while the monitor is disabled. After a commit that disables the monitor, and
+once the snapshots of windows that end before word ``N`` have been taken, ``MON_LOST`` keeps its
+value until the monitor is enabled again and a window ends.
+
+Restarting the count is a full commit. ``COMMIT`` applies the programmer registers as they stand,
+and after a ring reset alone they hold their defaults while the core keeps the settings committed
+before. Firmware must therefore write the settings in force (level, gains, bypass, window and
+enable) before it writes ``COMMIT``. Settings written unchanged leave the output as it was, and
+the window keeps running because neither ``W`` nor the enable changes.
 
 Crossings
 ---------
