@@ -502,3 +502,323 @@ The block testbench was the tile's bench before (runs records tile-06 and tile-0
 mutant draws (seeds 1, 2 and 3) it caught no mutant that the tile testbench missed, so the
 tile's configuration no longer runs it; it remains the block's bench, with all sixteen tiles in
 place.
+
+Metal revision 1
+----------------
+
+Release 1.6 changes the function of the top in metal only (interface document, *Lost-window count
+from metal revision 1*): the lost-window count restarts at the edge of every commit that the core
+applies, and ``REVISION`` at 0x21 reads 0x01. The testbench of release 1.5 stays frozen in
+``tb/`` and still passes on release 1.5's RTL. The model and testbench edits of revision 1 are the
+bench hunks of ``eco/revision1.patch``, beside its RTL hunks, and ``make eco-source`` applies the
+patch to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``. The design files of the patched
+levels (``designs/ssbic_eco1.json`` and ``designs/ssbic_i2_eco1.json``) take the RTL, the model
+and the testbench from that copy and keep the 12 runs of release 1.5. You run the patched
+testbench with ``build/eco1/source/tb/run_bench.sh``, with ``ITERATIONS=2`` for the derivative.
+
+The frozen testbench fails on the patched RTL. Its ``workload`` run and both ``monitor`` runs stop
+on ``MON_COUNT`` moving by more windows than ``MON_LOST`` rose, because a commit between two reads
+now clears the count. The patched testbench fails on release 1.5's RTL in turn (below).
+
+Model and checks
+~~~~~~~~~~~~~~~~
+
+The model's register map reads 0x01 at 0x21 and ignores writes there, as at every read-only
+address, so each byte read at 0x21 is compared at once, like ``ID``. The checker places the end of
+a window at the slot of its last word, as before, and holds ``MON_LOST`` to these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - rule
+   * - edge of a window
+     - The core sends the snapshot of a window that ends at slot ``e``, or counts the window as
+       lost, at the edge of slot ``e + 4``.
+   * - clear
+     - The count clears at the edge of every applied commit (slot ``N``) and in a core reset. A
+       snapshot sent, or a window lost, at the edge of slot ``N`` itself belongs to the old count.
+   * - one read
+     - ``MON_LOST`` is at most the number of windows that may have been lost (a read frame for this
+       node in progress, or a reset near) after the last clear before the snapshot's edge.
+   * - two reads, no clear between their snapshots
+     - As in release 1.5: ``MON_LOST`` does not fall, and ``MON_COUNT`` moves by the windows that
+       ended less the rise of ``MON_LOST``.
+   * - two reads with a clear between
+     - The windows that ended between the two snapshots are those taken (``MON_COUNT``), those in
+       the later ``MON_LOST``, and those lost before the clear. The last number must lie between
+       zero and the windows that may have been lost there.
+
+A commit that must meet the edge of a window is aimed with the samples. The testbench follows the
+window from a commit that restarted it, holds ``in_valid`` low one word before the window's end,
+and lets the last word in at the slot that it predicts for ``N - 4`` (or ``N - 30``). It predicts
+``N`` from the ring edge that takes the last byte of the commit frame, with a delay in ring edges
+and an offset in core edges that fit every commit read before in the run, and it counts a case
+only once ``COMMIT_WORD`` and the window's end confirm it.
+
+Runs of revision 1
+~~~~~~~~~~~~~~~~~~
+
+The run list is unchanged. The new cases are in the ``monitor`` and ``ring`` runs, whose two seeds
+share them, and in a testbench of the snapshot sender. Each ``monitor`` run fails if its own cases
+did not occur, and prints how often they did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - run
+     - cases of revision 1
+     - review rows
+   * - ``workload``
+     - A commit about every 1,200 cycles among monitor reads at ``W = 7``, so that 8 pairs of reads
+       are checked across a clear.
+     -
+   * - ``monitor``, seed 1
+     - A commit among back-to-back reads in mid-window (``W`` and the enable unchanged), with
+       windows lost before and after it, then quiet windows and a commit on a quiet ring. A commit
+       while a read frame, sent at once behind the commit frame, holds the snapshot of a window
+       that ends 30 cycles before ``N``, whose older count is read after ``N`` (2 such reads, with
+       ``MON_LOST`` 2 and 1). A commit that disables the monitor after windows were lost, then one
+       that enables it again.
+     - E4
+   * - ``monitor``, seed 2
+     - Two commits whose ``N`` is the edge that sends the snapshot of the window ending at
+       ``N - 4``, after windows were lost. A ring reset alone, then the settings in force
+       written again and ``COMMIT``. A core reset alone, then the same. A ring reset alone, then
+       ``COMMIT`` alone, which loads the defaults into the core.
+     - E4, E5
+   * - ``ring``
+     - ``REVISION`` alone, in 0x1F to 0x22, and after the ring resets (both seeds). 0x1A to 0x21 and
+       0xFC to 0x03 (seed 1). 0x21 to 0x28 and the addresses one bit away from 0x21 (seed 2).
+       Writes to 0x21 and to 0x1F to 0x22, and a read and a write frame for other nodes at 0x21,
+       which must pass unchanged.
+     -
+   * - ``snapshot_tb``, seeds 1 and 2
+     - Commits in the same cycle as a snapshot send and as a lost window, a commit at 255,
+       saturation, core resets alone (below).
+     - E4
+
+Two cases cannot be reached at the top. A commit in the same cycle as a lost window needs the
+previous snapshot still held at the edge of ``N``, so the ring side must stay busy, without an idle
+ring cycle, from about 100 cycles before ``N`` (a window of 128 words less the crossing). A commit
+reaches the core about 52 cycles after the last byte of its frame, and the ring side takes a held
+snapshot during that write frame. A queued commit and a ring reset leave the same gap. A commit at
+255 needs 255 lost windows, about 40,000 cycles of back-to-back reads at ``W = 7``. The snapshot
+sender's testbench covers both.
+
+Snapshot sender testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/ssbic_snapshot_tb.sv`` drives ``ssbic_snapshot_sync`` alone and plays the ring side on the
+core clock. A cycle model of the request toggle, the snapshot registers and the count checks every
+output in every cycle once the joint reset has set the request. A run alternates mixed traffic
+with phases that fill the count. In mixed traffic, windows end 1 to 40 cycles apart, the ring side
+takes each snapshot 2 to 8 cycles after it sees it and now and then stays busy for up to 600
+cycles, and commits come alone, with a send or with a loss, between core resets alone and joint
+resets. In a fill phase the ring side stays busy until the count has stayed at 255 for a while,
+then takes the held snapshot, which carries 255, and a commit follows at 255. It is an
+``[[extra_bench]]`` of both patched configurations (two runs of 30,000 cycles, the second from a
+random start), so it counts for coverage and mutants but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seed 1
+     - seed 2, random start
+   * - windows, sent, lost
+     - 4,401, 730, 3,671
+     - 3,296, 541, 2,755
+   * - commits, with a send, with a loss, at 255
+     - 83, 24, 31, 5
+     - 75, 16, 37, 5
+   * - windows lost at 255, snapshots sent with 255
+     - 55, 1
+     - 227, 1
+   * - CPU time
+     - 0.04 s
+     - 0.04 s
+
+Each run fails if one of these cases did not occur. The testbench failed on three wrong copies of
+the sender: without the clear on a commit, with the count saturating at 254, and with the clear
+taking precedence over a snapshot sent in the same cycle. Both runs failed on ``snapshot_lost``
+each time.
+
+On release 1.5's RTL, which is revision 0, the patched testbench fails five of its 12 runs, each
+on a check of revision 1. Both ``ring`` runs fail on every byte read at 0x21 (0x00 where 0x01 is
+expected). The ``workload`` run and both ``monitor`` runs fail on ``MON_LOST``, which keeps counting
+over the commits, for example:
+
+.. code-block:: text
+
+   ERROR monitor: monitor read of frame 36: MON_LOST 6, but only 0 windows since slot 6758 can have been lost
+   ERROR monitor: MON_COUNT moved by 3 from window 38 to 41 with MON_LOST 6 after a clear at slot 6758, so -6 windows were lost before it, of 2 possible
+
+The other seven runs and the model check pass there, since revision 1 changes nothing else.
+
+CPU time of revision 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three ``resets`` runs keep every point of release 1.5 and are shorter in four ways:
+
+* The core reset trials commit with a frame that writes ``COMMIT`` alone. The new settings of the
+  next trial are written while the core is in reset, which uses the idle ring and changes only the
+  programmer registers, because the commit being tested is already in its holding register.
+* After a core reset ``COMMIT_WORD`` and ``STATUS`` are read in back-to-back frames, and the
+  ``COMMIT_WORD`` frame takes the place of the wait of six ring cycles before ``STATUS``.
+* The 7-cycle steps that fall in the single-cycle range around the commit word are run once, in
+  that range. The commit written in a core reset runs in seed 1 and the queued commit in seed 2.
+* A snapshot trial aims at the next window, not the one after, and enables the monitor with a
+  short frame only when the core does not run it already.
+
+Every run also polls ``STATUS`` with a second frame always on the ring, and writes the two settings
+frames of a commit one idle cycle apart, so that a commit and its reads take fewer ring cycles.
+The ``monitor`` runs take 8 pairs of back-to-back reads each instead of 16, and shorter quiet
+waits. The ``workload`` run, whose loop ends at the first commit after 12,000 cycles of traffic,
+therefore makes 10 commits instead of 11, and ``FIGURE cycles``, the window for power, is 12,221
+instead of 13,419.
+
+The cycles are those that sign-off's bench check counted in each run. The CPU times are medians of
+three runs of sign-off's own builds, taken in turn, with a load average of 13 to 17 on the 15
+cores, so they vary by up to half between repeats.
+
+.. list-table:: The 12 runs at four iterations, release 1.5 testbench and revision 1
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - cycles, 1.5
+     - cycles, revision 1
+     - CPU (s), 1.5
+     - CPU (s), revision 1
+   * - ``workload, seed 1``
+     - 14,551
+     - 13,324
+     - 3.60
+     - 2.75
+   * - ``resets, seed 1``
+     - 27,287
+     - 19,248
+     - 5.41
+     - 4.52
+   * - ``resets, seed 2``
+     - 27,875
+     - 19,751
+     - 6.52
+     - 4.31
+   * - ``resets, seed 3``
+     - 26,459
+     - 16,882
+     - 6.49
+     - 4.07
+   * - ``gaps, seed 1``
+     - 14,326
+     - 13,832
+     - 2.70
+     - 2.55
+   * - ``commits, seed 1``
+     - 15,454
+     - 15,200
+     - 2.64
+     - 3.29
+   * - ``commits, seed 2``
+     - 15,689
+     - 15,040
+     - 3.45
+     - 2.72
+   * - ``commits, seed 3``
+     - 15,585
+     - 15,006
+     - 3.73
+     - 3.51
+   * - ``monitor, seed 1``
+     - 15,101
+     - 18,797
+     - 3.28
+     - 3.45
+   * - ``monitor, seed 2``
+     - 15,097
+     - 19,653
+     - 3.12
+     - 3.63
+   * - ``ring, seed 1``
+     - 15,412
+     - 16,371
+     - 2.97
+     - 3.41
+   * - ``ring, seed 2``
+     - 16,155
+     - 17,269
+     - 2.64
+     - 2.62
+   * - all 12 runs
+     - 218,991
+     - 200,373
+     - 46.55
+     - 40.83
+
+The three ``resets`` runs take 31% fewer cycles (55,881 instead of 81,621) and the 12 runs 8.5%
+fewer, with the ``monitor`` and ``ring`` runs 7,500 cycles longer for the new cases. Sign-off's
+bench check noted 42 s for the runs of ``ssbic_eco1`` against 47 s for release 1.5 on
+``ssbic``, both on the loaded machine. The runs of ``ssbic_i2_eco1`` took 23.7 s of CPU. The 12 runs are therefore
+below 40 s on the loaded machine, but not well below it. On the idle machine release 1.5's runs
+took 33.6 s, so revision 1's should take about 31 s.
+
+Sign-off of revision 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check
+     - ``ssbic_eco1``
+     - ``ssbic_i2_eco1``
+     - ``ssbic`` (release 1.5)
+   * - design
+     - PASS, 14 of 14
+     - PASS, 14 of 14
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 16 of 16
+     - PASS, 16 of 16
+     - PASS, 16 of 16
+   * - lines
+     - 425 of 425
+     - 425 of 425
+     - not run
+   * - branches
+     - 174 of 174
+     - 174 of 174
+     - not run
+   * - mutants, all
+     - 30 of 30 (2 equivalent)
+     - 30 of 30 (1 equivalent)
+     - not run
+   * - mutants, control
+     - 20 of 20
+     - 20 of 20
+     - not run
+
+The figures come from ``signoff run signoff/ssbic_eco1.toml --only
+design,bench,coverage,mutants -j 2``, the same for ``ssbic_i2_eco1``, and ``signoff run
+signoff/ssbic.toml --only design,bench -j 2``, each with its own ``--out``. The first two gave
+``SIGNOFF PARTIAL`` with every check that ran passed, and the third shows that the frozen
+testbench still passes on release 1.5's RTL. Coverage and mutants count the snapshot sender's
+testbench as well, and the notes of both checks say that the block testbench alone reaches the same
+figures. No mutant survived. Most were caught by the ``commits`` run of seed 2 at four iterations
+and by the ``workload`` run at two. The default draw put no mutant on the lines that revision 1
+changed. Those lines are shown by the failing copies above instead.
+
+Weaknesses of the revision 1 bench:
+
+* Sign-off's bench check still notes that the runs take over 40 s on the loaded machine (42 s).
+* A commit in the same cycle as a lost window, and a commit at 255, are checked only by the
+  snapshot sender's testbench, which does not count at a release.
+* Each snapshot sender run sends the snapshot that carries 255 only once.
+* The aimed commits rest on the predicted ``N``. Only the confirmed cases are counted, and each
+  ``monitor`` run fails without its own.
+* The power window of the ``workload`` run is 9% shorter than release 1.5's.
+* Gate simulation of the patched netlists with this testbench was not run here.
