@@ -31,6 +31,14 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# Snapshot sender alone, checked in every cycle against a cycle model. Its runs lose thousands of
+# windows, so the count saturates at 255 and commits meet sends and losses in the same cycle.
+[[extra_bench]]
+top = "ssbic_snapshot_tb"
+files = ["build/eco1/source/tb/ssbic_snapshot_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+5"]
+
 [files]
 synth = "build/ssbic_i2_eco1/synth.v"
 def = "build/ssbic_i2_eco1/final.def"
