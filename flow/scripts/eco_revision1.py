@@ -249,6 +249,8 @@ class Spares:
         if not pool:
             return None
         pool.sort(key=lambda s: abs(s[2] - at[0]) + abs(s[3] - at[1]))
+        if (abs(pool[0][2] - at[0]) + abs(pool[0][3] - at[1])) / self.units > REACH_UM:
+            return None
         inst, master, x, y, group = pool.pop(0)
         distance = (abs(x - at[0]) + abs(y - at[1])) / self.units
         self.used.append((inst, master, group, distance, purpose))
@@ -292,7 +294,8 @@ class Edits:
         """One spare gate of FUNCTION on INPUTS (pin: net or None to leave tied); returns its output net."""
         taken = self.spares.take(function, at, purpose)
         if taken is None:
-            sys.exit(f'eco: no free spare {function} for {purpose}')
+            sys.exit(f'eco: no free spare {function} within {REACH_UM:.0f} um for {purpose}, after '
+                     f'{len(self.spares.used)} spare cells planned: the groups in reach cannot hold the change')
         inst, master = taken
         out = self.net(purpose)
         pins = self.netlist.lib[master][1]
@@ -359,13 +362,16 @@ def find(by_signature, signature, mask, name):
 
 
 def main():
+    global REACH_UM
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--record', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--reach', type=float, default=40.0, help='farthest spare cell taken, in um')
     args = parser.parse_args()
+    REACH_UM = args.reach
 
     comps, nets, units = read_def(args.def_file)
     lib = read_liberty(args.liberty)
