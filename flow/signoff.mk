@@ -6,26 +6,41 @@ OWN_CHECKS := $(BUILD)/checks
 HELP_TARGETS += signoff signoff-tile signoff-top own-checks
 .PHONY: signoff signoff-tile signoff-top signoff-level own-checks own-checks-tile own-checks-level
 
-# Build every level to GDS, sign off the tile before the blocks, which need its verdict, and run
-# the project's own checks on the final layouts
+# Build every level to GDS, then sign off the tile before the blocks, which need its verdict, one
+# level at a time, while the project's own checks run on the final layouts beside them
 # The levels at metal revision 1 come after their base levels, whose final databases they start from.
-signoff: signoff-tile
+# SIGNOFF_FLAGS=--release holds every level to the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_ALL_LOGS = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,ssbic_tile $(BLOCK_LEVELS) $(ECO_LEVELS)))
+
+signoff:
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-runs own-checks; status=$$?; \
+	echo "signoff: verdicts in $(SIGNOFF_LOGS)"; grep -h '^SIGNOFF' $(SIGNOFF_ALL_LOGS); exit $$status
+
+.PHONY: signoff-build signoff-runs
+signoff-build: tile
+	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do \
+	    $(MAKE) --no-print-directory top-synth top-gds top-timing TOP_LEVEL=$$level || exit 1; \
+	done
+
+signoff-runs: signoff-tile
 	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
-	@$(MAKE) --no-print-directory own-checks
-	@echo "signoff: verdicts in $(SIGNOFF_LOGS)"
-	@grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/ssbic_tile.log $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(BLOCK_LEVELS) $(ECO_LEVELS)))
 
 signoff-tile: tile
 	@mkdir -p $(SIGNOFF_LOGS)
-	set -o pipefail; signoff run signoff/ssbic_tile.toml 2>&1 | tee $(SIGNOFF_LOGS)/ssbic_tile.log | grep -v '^ *note:'
+	set -o pipefail; signoff run signoff/ssbic_tile.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/ssbic_tile.log | \
+	    grep -v '^ *note:'
 
 # One block level, TOP_LEVEL, after the tile
 signoff-top: signoff-tile
 	@$(MAKE) --no-print-directory signoff-level
 
-signoff-level: top-synth top-gds top-timing $(if $(TOP_ECO_BASE),eco-source)
+signoff-level: top-synth top-gds top-timing
 	@mkdir -p $(SIGNOFF_LOGS)
-	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | grep -v '^ *note:'
+	$(if $(TOP_ECO_BASE),@$(MAKE) --no-print-directory eco-source)
+	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | \
+	    grep -v '^ *note:'
 
 # Run the project's own checks on the final layouts, and count their failures
 # The tile's come first, then those of each block level with its tiles. A failure passes only where
