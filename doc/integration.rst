@@ -456,4 +456,33 @@ GDS files by ``scripts/mask_changes.py``. The script compares the two files laye
 every mask with whether it changed, and fails when a file or the top cell is missing, when a layer
 is not in the kit's layer table or when a base layer changed.
 
-.. TODO: name the make target and fill in the changed masks of ssbic_eco1 and ssbic_i2_eco1
+``make views`` writes the list as ``ssbic_masks.tsv`` in each patched level's views
+(``build/views/ssbic_eco1/`` and ``build/views/ssbic_i2_eco1/``), beside the spare table
+``ssbic_spares.tsv``, which lists the spare cells that the change uses, with the nets on their
+pins, and those left. The merge writes the DEF's fence regions on 31/0, which is no mask, so the
+script is told to pass over it (``--regions 31/0``).
+
+Both levels change the same 12 masks, and no base layer:
+
+.. list-table:: Masks of metal revision 1 against release 1.5 (run in runs/top-23-metal-revision-1.rst)
+   :header-rows: 1
+
+   * - masks
+     - ``ssbic_eco1``
+     - ``ssbic_i2_eco1``
+   * - base layers (wells, fins, gates, gate cut, active, selects, LIG, LISD, V0, SDT, threshold
+       masks)
+     - unchanged
+     - unchanged
+   * - M1
+     - unchanged
+     - unchanged
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed
+     - changed
+   * - V7, M8, V8, M9 (the grid)
+     - unchanged
+     - unchanged
+
+A chip that takes release 1.6 keeps release 1.5's base masks and the grid's, and takes the twelve
+masks from V1 to M7 of its own level anew.
