@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's base layers with metal revision 1, at the block ``ssbic`` and the
+derivative ``ssbic_i2``. The base layers (every layer below M1) are taken as fixed, as they would
+be once their masks are made, and the function of the top changes in the metal and via layers
+alone. The tile, its layout and its sign-off are release 1.5's. Release 1.5's configurations of
+the three levels keep signing off the base; the patched levels sign off as ``ssbic_eco1`` and
+``ssbic_i2_eco1``, each with the limits of its base level.
+
+What changed:
+
+* ``MON_LOST`` restarts with each commit that the core applies, and ``REVISION`` at 0x21 reads
+  0x01 (specification, *Metal revision 1*; interface, *Registers* and *Monitor*). Release 1.5
+  reads 0 at 0x21, which is metal revision 0. Restarting the count is a full commit.
+* The change's RTL and bench edits are ``eco/revision1.patch``; make applies it to a copy of
+  ``rtl/`` and ``tb/`` in the build folder, so the frozen sources still build release 1.5. The
+  RTL edit is written as the smallest difference on the base netlist: a term on the lost count's
+  synchronous clear and a decode of 0x21 or-ed into bit 0 of the byte that the ring node loads.
+* An ECO stage of each patched level finds the change's nets by function on the base layout,
+  connects the nearest free spare cells (13 of 351 at the block, 12 of 325 at the derivative)
+  and routes only the changed nets (30 and 28) with every other net held. No cell is added,
+  removed, moved or resized; M8, M9 and the vias from M7 up keep every shape. The masks from V1
+  to M7 change, 12 at each level; no base layer changes (integration notes, *Changed masks*).
+* The project's equivalence copy takes off only spare cells that are still spare, so the used
+  ones stay in; the base copies are as before. Both patched netlists are proved equal to the
+  patched RTL.
+* The patched bench checks ``REVISION`` in read frames and writes, and the restarted count
+  around commits, resets and held snapshots, against the model; a bench of the snapshot sender
+  alone reaches saturation and commits in the cycle of a lost window (verification,
+  *Metal revision 1*).
+* A stage's content stamp is recorded only when the stage has finished, so an interrupted stage
+  is redone (runs/build-stamps.rst).
+
+Records: runs/top-23-metal-revision-1.rst, runs/build-stamps.rst. Sign-off verdicts of each level are in runs/top-23-metal-revision-1.rst.
+
 Release 1.5
 -----------
 

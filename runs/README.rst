@@ -422,6 +422,30 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - top 2,896.4, derivative 2,346.5
      - top 11,810, derivative 11,140 synthesized
      - f5d4bf9
+   * - build-stamps
+     - tile, derivative
+     - a stage's content stamp recorded only once the stage has finished; a killed route redone
+     - route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - a09369b
+   * - top-23-metal-revision-1
+     - top, derivative at metal revision 1
+     - the change made on spare cells in metal alone, only the changed nets routed; both patched levels signed off
+     - sign-off
+     - top 13.218, derivative 11.956
+     -
+     - top 11.778, derivative 13.947
+     -
+     - 0
+     - top 2,896.4, derivative 2,346.5
+     - top 11,816, derivative 11,031 synthesized
+     - 3e2bac8
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

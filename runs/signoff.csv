@@ -17,6 +17,24 @@ ssbic,synth_cells,11810
 ssbic,throughput_gsps,45.134
 ssbic,timed_endpoints,26046
 ssbic,wire_length_um,427111
+ssbic_eco1,bench_cycles,12221
+ssbic_eco1,bench_samples_per_cycle,32
+ssbic_eco1,bench_traffic_end_ns,9336.1
+ssbic_eco1,bench_traffic_start_ns,671.4
+ssbic_eco1,cell_area_um2,2896.38
+ssbic_eco1,core_area_um2,87892
+ssbic_eco1,die_area_um2,89177.6
+ssbic_eco1,excepted_endpoints,1076
+ssbic_eco1,exceptions,12
+ssbic_eco1,hold_slack_ns,0.011778
+ssbic_eco1,max_delays_ns,0.709
+ssbic_eco1,period_ns,0.709
+ssbic_eco1,power_mw,302.944
+ssbic_eco1,setup_slack_ns,0.013218
+ssbic_eco1,synth_cells,11816
+ssbic_eco1,throughput_gsps,45.134
+ssbic_eco1,timed_endpoints,26046
+ssbic_eco1,wire_length_um,427401
 ssbic_i2,bench_cycles,13419
 ssbic_i2,bench_samples_per_cycle,32
 ssbic_i2,bench_traffic_end_ns,10184.8
@@ -35,6 +53,24 @@ ssbic_i2,synth_cells,11140
 ssbic_i2,throughput_gsps,45.134
 ssbic_i2,timed_endpoints,17938
 ssbic_i2,wire_length_um,246447
+ssbic_i2_eco1,bench_cycles,12221
+ssbic_i2_eco1,bench_samples_per_cycle,32
+ssbic_i2_eco1,bench_traffic_end_ns,9314.8
+ssbic_i2_eco1,bench_traffic_start_ns,650.2
+ssbic_i2_eco1,cell_area_um2,2346.49
+ssbic_i2_eco1,core_area_um2,71146.9
+ssbic_i2_eco1,die_area_um2,72308.3
+ssbic_i2_eco1,excepted_endpoints,828
+ssbic_i2_eco1,exceptions,12
+ssbic_i2_eco1,hold_slack_ns,0.013947
+ssbic_i2_eco1,max_delays_ns,0.709
+ssbic_i2_eco1,period_ns,0.709
+ssbic_i2_eco1,power_mw,156.953
+ssbic_i2_eco1,setup_slack_ns,0.011956
+ssbic_i2_eco1,synth_cells,11031
+ssbic_i2_eco1,throughput_gsps,45.134
+ssbic_i2_eco1,timed_endpoints,17938
+ssbic_i2_eco1,wire_length_um,246651
 ssbic_tile,cell_area_um2,2878.16
 ssbic_tile,core_area_um2,3856.41
 ssbic_tile,die_area_um2,3991.71

@@ -1,0 +1,156 @@
+Metal revision 1: a functional change in metal on release 1.5's blocks
+=====================================================================
+
+Release 1.6 changes the function of the top in the metal and via layers alone, on the routed
+databases of release 1.5's block ``ssbic`` and derivative ``ssbic_i2``, with the spare cells of
+their base layers. The tile does not change. The change (doc/specification.rst, *Metal revision
+1*): the lost-window count restarts with each commit that the core applies, and ``REVISION`` at
+0x21 reads 0x01. The patched levels are ``ssbic_eco1`` and ``ssbic_i2_eco1``; their RTL and bench
+edits are ``eco/revision1.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` in the
+build folder, so that the frozen sources still build release 1.5 byte for byte.
+
+Patch
+-----
+
+Resynthesising the patched RTL and mapping the changed cones onto spares does not fit a compact
+group (no adder, no wide multiplexer), so the RTL edit is written as the smallest difference on
+the base netlist, in the kinds that the groups hold:
+
+* the lost count's synchronous clear takes the commit's apply as a second term
+  (``if (!rst_n || commit_applied)``), where ``commit_applied`` is the existing apply of the
+  commit receiver;
+* the ring node's read decodes address 0x21, gated by the read replace, and sets bit 0 of the
+  byte that it loads (the register map reads 0 there).
+
+The ECO stage (``flow/eco.mk``, ``make top-final TOP_LEVEL=ssbic_eco1``) works on the base
+level's final DEF and database:
+
+1. ``flow/scripts/eco_revision1.py`` finds the nets by function, not by name. It simulates the
+   netlist bit-parallel over 2,048 random register states, biased so that reads replace often and
+   address 0x1E to 0x23, and matches each net's signature against the wanted functions: the read
+   address bits and the widest decoded run of high bits, the read replace, the commit's apply and
+   the synchronized core reset in both polarities. Every pin of the lost count's own next-state
+   logic that takes the reset (traced through its buffers and inverters) is moved to the reset
+   and-ed with the inverse of the apply, in the same polarity; the script stops if such a gate
+   also feeds other logic. The decode is an AND of eight literals built from the nearest free
+   spare gates of either polarity (NOR2, AND2, AO22 as AND2, NAND2, AOI21 as NAND2, OR2, and INV
+   where polarities do not pair), or-ed into the next state of ``forward_data[0]``. The plan is
+   simulated against the wanted functions before it is written.
+2. ``flow/top/eco_route.tcl`` makes the connections on the base database (cutting the spare
+   inputs' tie connections), takes the changed nets' wires off, and writes the edited DEF. In
+   the same session every other net becomes a special net whose wires are fixed shapes, and the
+   changed nets are routed globally and in detail, M2 to M7 as in the flow. The router moves
+   neighbouring wires when it may; held this way it cannot.
+3. ``flow/scripts/eco_splice.py`` copies the routed entries of the changed nets into the edited
+   DEF, checking that each has the same connections, and ``flow/top/eco_final.tcl`` reads the
+   result and writes the final database, netlist and DEF.
+
+The first plan took the apply from a buffered copy of the apply tree, which arrives at 971 ps;
+the lost count's flops then missed setup by 195 ps at the layout's own report. The apply is now
+taken where the logic drives it (an OR2, at 690 ps). Loading that OR2 with the two gates' pins
+and an 8 um wire cost 23 ps on the apply's own critical paths (``u_commit_sync.level[5]`` went
+to -5.6 ps), so a spare buffer beside the driver now takes the wire: the layout's worst setup
+slack is then the base's, 7.8 ps.
+
+Spare cells used
+----------------
+
+.. list-table:: ``ssbic_eco1`` (distance from the change's centre, along x and y)
+   :header-rows: 1
+
+   * - spare cell
+     - group
+     - distance (um)
+     - serves
+   * - ``spare_8_2_BUFx2``
+     - 8
+     - 8.1
+     - apply, beside its driver
+   * - ``spare_9_5_AND2x2``
+     - 9
+     - 8.2
+     - clear inactive (reset and no apply), 9 pins of the count's logic
+   * - ``spare_9_3_NAND2xp5``
+     - 9
+     - 8.6
+     - clear active, the count's enable
+   * - ``spare_9_4_NOR2xp33``, ``spare_9_10_AO22x1``, ``spare_9_8_AOI21xp5``,
+       ``spare_9_6_OR2x2``, ``spare_9_1_INVx1``
+     - 9
+     - 6.8 to 8.1
+     - decode of 0x21
+   * - ``spare_8_8_AOI21xp5``, ``spare_8_6_OR2x2``
+     - 8
+     - 20.2, 21.0
+     - decode of 0x21, and the OR into bit 0
+   * - ``spare_10_10_AO22x1``, ``spare_10_3_NAND2xp5``, ``spare_10_1_INVx1``
+     - 10
+     - 20.8 to 21.3
+     - decode of 0x21
+
+.. list-table:: ``ssbic_i2_eco1``
+   :header-rows: 1
+
+   * - spare cell
+     - group
+     - distance (um)
+     - serves
+   * - ``spare_10_2_BUFx2``
+     - 10
+     - 8.8
+     - apply, beside its driver
+   * - ``spare_9_5_AND2x2``, ``spare_9_3_NAND2xp5``
+     - 9
+     - 6.9, 6.5
+     - clear inactive (8 pins), clear active (the enable)
+   * - ``spare_9_10_AO22x1``, ``spare_9_8_AOI21xp5``, ``spare_9_4_NOR2xp33``,
+       ``spare_9_6_OR2x2``, ``spare_9_1_INVx1``
+     - 9
+     - 11.8 to 13.8
+     - decode of 0x21
+   * - ``spare_8_8_AOI21xp5``, ``spare_8_5_AND2x2``, ``spare_8_3_NAND2xp5``, ``spare_8_6_OR2x2``
+     - 8
+     - 14.5 to 16.0
+     - decode of 0x21, and the OR into bit 0
+
+The block uses 13 of its 351 spare cells (three groups), the derivative 12 of 325; the spare
+tables in the views list each with the nets now on its pins, and those left by function. No group
+holds two cells of one function, so the decode spreads over three groups 15 um apart, and most of
+its nets run 11 to 29 um (doc/images/ssbic_eco1_patch.png, doc/images/ssbic_i2_eco1_patch.png).
+The ring clock's 10 ns leave these wires no timing concern.
+
+Nets rerouted
+-------------
+
+The block's change connects 47 pins and changes 30 nets: 13 new nets of the spare outputs, the 12
+existing nets that gained or lost a pin (the reset nets ``net35564`` and ``_09573_``, the apply
+``_12098_``, the read replace, seven address and decode nets and the old next state of
+``forward_data[0]``), and the five tie nets of the three groups, which lost the used inputs. The
+derivative's connects 44 pins and changes 28 nets. The detailed router ended with 0 violations on
+each, routing the changed nets around 437,498 (block) and 341,250 (derivative) held shapes. The
+reset net ``net35564`` also feeds a tile's reset pin, so its new route runs 70 um (60 um before).
+
+Frozen
+------
+
+PLACEHOLDER frozen table
+
+Changed masks
+-------------
+
+``scripts/mask_changes.py`` compares the base and patched GDS layer by layer (views
+``ssbic_masks.tsv``). Both levels change the same 12 masks, M2 to M7 and V1 to V6, and no base
+layer, V7, M8, V8 or M9. M1 is unchanged: the patched file has 26 more M1 shapes, which coincide
+with shapes of the base (the XOR is empty).
+
+PLACEHOLDER masks table
+
+Sign-off
+--------
+
+PLACEHOLDER
+
+Against release 1.5
+-------------------
+
+PLACEHOLDER

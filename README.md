@@ -17,30 +17,40 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derive
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
 notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.5
+## Release 1.6
 
-**Every level is signed off on its new layout.** Release 1.5 puts spare cells into the base
-layers of the tile and the top, so that a later fix of the function can be made in metal alone,
-and sizes the tile for 68% utilization with them: 16 groups of 19 cells in the tile, each with
-inverters, a buffer, two-input gates, XOR and XNOR, AO22 as a multiplexer, AOI and OAI gates, a
-scan flop and tie cells, and compact groups of 13 cells, one of each function, in the tops: 27 in
-the block's and 25 in the derivative's (doc/floorplan.rst, *Spare cells*). The tile grows from
-62.1 to 63.18 um, starts at 67.6% and places at 71.2%, so the project's utilization check passes.
-Each row's history wrap registers now stand in the middle channel, as the floorplan intends: the
-fence that holds them had been dropped by the scan swap. The tile, the four-iteration block and
-the derivative each end their whole sign-off with `SIGNOFF PASS` (runs/top-21-spare-cells.rst,
-runs/top-22-spare-spacing.rst), and each level passes `signoff run --release` on the same
-layouts. The tile testbench
-raises `scan_en` in functional mode in two new runs, and the tile's control mutants are caught
-20 of 20.
+**Release 1.6 is release 1.5's base layers with metal revision 1, at both block levels.** The
+function of the top changes in the metal and via layers alone, on release 1.5's routed
+databases, with the spare cells of their base layers: the lost-window count (`MON_LOST`)
+restarts with each commit that the core applies, and `REVISION` at 0x21 reads 0x01
+(doc/specification.rst, *Metal revision 1*). The tile does not change. The frozen RTL,
+testbench and scripts still build release 1.5 byte for byte; the change's RTL and bench edits
+are [eco/revision1.patch](eco/revision1.patch), which make applies to a copy in the build
+folder, and an ECO stage of each level connects the nearest free spare cells and routes only the
+changed nets (runs/top-23-metal-revision-1.rst). The patched levels are `ssbic_eco1` (13 of 351
+spare cells used, 30 nets rerouted) and `ssbic_i2_eco1` (12 of 325, 28 nets), with no cell
+added, removed, moved or resized, and the same 12 masks changed at both: V1 to M7.
 
-Open: the project's spares check fails at both tops. 199 of the block top's 8,550 logic cells
-(the farthest 31.9 um) and 5 of the derivative's 8,186 (16.3 um) lie more than 16 um from a
-group, the best of three placements of the groups; reaching them all would take 2.5% and 2.2% of
-the top's synthesized logic, over the 2% bound (signoff/pending). A clean `make signoff` of
-commit c1c1be2 in an empty build folder rebuilt all three levels byte for byte and signed each
-off (`SIGNOFF PASS`, own checks 0 of 3 levels failed; runs/top-22-spare-spacing.rst). [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts.
-The records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
+![Patch region of the block: used spare cells in red, rerouted nets by layer](doc/images/ssbic_eco1_patch.png)
+
+Closed: both patched levels pass equivalence against the patched RTL resynthesised, the
+`[frozen]` check (ports, pins, pin order, outline, placement, base layers, clock tree, and every
+shape of V7, M8, V8 and M9), timing at SS, TT and FF in both modes with the figures of release
+1.5 (block setup +13.2 ps, hold +11.8 ps; derivative +12.0 and +13.9 ps), power 302.9 and
+157.0 mW, and the drop of release 1.5 (1.692% and 1.691%). The patched bench passes at both
+sizes with 425 of 425 lines, 174 of 174 branches and every mutant caught, and the gate
+simulations of both patched netlists pass. The tile and both base levels are unchanged, byte
+for byte, and keep release 1.5's sign-off.
+
+Open: the project's spares check fails at both tops as in release 1.5 (199 and 5 logic cells
+beyond 16 um of a group, over the 2% bound to reach them; signoff/pending), now at the patched
+levels too, whose cells and groups stand where they stood. The patched bench's 12 runs take
+about 31 s of CPU on an idle machine and 42 s under load, against sign-off's 40 s (a note, not
+a failure). A commit in the cycle of a lost window and a commit at saturation are reached only
+by the snapshot sender's own bench, which does not count at a release. The whole sign-off runs of both patched levels are in runs/top-23-metal-revision-1.rst.
+
+[doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts. The
+records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
