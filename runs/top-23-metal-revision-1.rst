@@ -133,7 +133,31 @@ reset net ``net35564`` also feeds a tile's reset pin, so its new route runs 70 u
 Frozen
 ------
 
-PLACEHOLDER frozen table
+Sign-off's ``frozen`` check compares each patched layout with its base level's final DEF: ports,
+pins, pin order, outline, placement, base layers (the same cells in the same places, fill too)
+and the clock tree (its cells, places and sinks) are kept, and so is every shape of V7, M8, V8
+and M9.
+
+.. list-table:: ``[frozen]`` figures (whole runs of ``ssbic_eco1`` and ``ssbic_i2_eco1`` on the layouts of 3e2bac8)
+   :header-rows: 1
+
+   * - figure
+     - ``ssbic_eco1``
+     - ``ssbic_i2_eco1``
+     - goal
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     - 30
+     - 28
+     - at most 40
+   * - kept items (ports, pins, pin order, outline, placement, base layers, clock tree, V7, M8,
+       V8, M9)
+     - 11 of 11
+     - 11 of 11
+     -
 
 Changed masks
 -------------
@@ -143,7 +167,33 @@ Changed masks
 layer, V7, M8, V8 or M9. M1 is unchanged: the patched file has 26 more M1 shapes, which coincide
 with shapes of the base (the XOR is empty).
 
-PLACEHOLDER masks table
+.. list-table:: Masks that change (``ssbic_masks.tsv``; XOR of the drawn layer in um2 and polygons)
+   :header-rows: 1
+
+   * - mask
+     - ``ssbic_eco1``
+     - ``ssbic_i2_eco1``
+   * - M2, V1
+     - 0.92 um2 (114), 0.033 (103)
+     - 1.15 (154), 0.030 (94)
+   * - V2, M3
+     - 0.051 (158), 1.21 (125)
+     - 0.070 (216), 1.45 (172)
+   * - V3, M4
+     - 0.043 (99), 4.75 (82)
+     - 0.068 (157), 4.58 (109)
+   * - V4, M5
+     - 0.041 (71), 1.01 (46)
+     - 0.042 (73), 1.25 (43)
+   * - V5, M6
+     - 0.016 (21), 1.98 (13)
+     - 0.015 (19), 1.51 (7)
+   * - V6, M7
+     - 0.006 (6), 0.050 (3)
+     - 0.004 (4), 0.139 (2)
+
+The script was seen to fail on a missing file, on a GDS with a shape on an unknown layer and on
+one with a base-layer shape added (tests/cases/faults, ``masks``).
 
 Sign-off
 --------
