@@ -5,7 +5,6 @@
 
 ECO_PATCH := eco/revision1.patch
 ECO_SOURCE := $(BUILD)/eco1/source
-ECO_LEVELS := ssbic_eco1 ssbic_i2_eco1
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/ssbic*.sv)))
 
 HELP_TARGETS += eco-source
