@@ -198,9 +198,110 @@ one with a base-layer shape added (tests/cases/faults, ``masks``).
 Sign-off
 --------
 
-PLACEHOLDER
+Equivalence: the project's copy of each patched netlist (with the spare cells still spare taken
+off: 334 at the block, 310 at the derivative, and the 17 and 15 cells in use, tie cells included,
+kept) was proved EQUIVALENT to the patched RTL; sign-off's own ``equiv`` proves the full netlists
+against the patched RTL resynthesised, and ``rtl`` against the RTL.
+
+Runs, one whole sign-off at a time, each with its own folder:
+
+1. Whole runs of ``ssbic_eco1`` and ``ssbic_i2_eco1`` with ``--record``, before the patched bench
+   existed: every check passed but those that run the bench, which was still release 1.5's and
+   failed on the new function as it must (workload: ``MON_COUNT moved by 9 ... with MON_LOST 0
+   to 0``; monitor: ``MON_LOST falls from 11 to 0``), and with them coverage, mutants, gate
+   simulation, power and drop. DRC took 2,635 s of the block's run.
+2. With the patched bench, ``--only design,bench,coverage,mutants,gatesim,power,ir,goals
+   --record`` of each level: every check passed (coverage 425 of 425 lines and 174 of 174
+   branches, mutants 30 of 30 and 20 of 20 in control logic, gate simulation 24 of 24 on the
+   resynthesised and the final netlists, power 302.94 and 156.95 mW, drop 1.692% and 1.691%).
+   ``goals`` failed there only for the figures that the other groups give, and
+   ``--only bench,slack,frozen,goals --record`` then recorded throughput and slack with every goal
+   met.
+3. The clean ``make signoff SIGNOFF_FLAGS=--release`` below signs off every level with the release
+   bars.
+
+RELEASE16_CLEAN
 
 Against release 1.5
 -------------------
 
-PLACEHOLDER
+.. list-table:: Figures of the patched levels against release 1.5's (sign-off runs above; own checks on the same layouts)
+   :header-rows: 1
+
+   * - figure
+     - ``ssbic``
+     - ``ssbic_eco1``
+     - ``ssbic_i2``
+     - ``ssbic_i2_eco1``
+   * - setup at SS, func (ps)
+     - 13.40
+     - 13.22
+     - 11.89
+     - 11.96
+   * - setup at SS, shift (ps)
+     - 256.0
+     - 255.4
+     - 366.2
+     - 366.4
+   * - hold at FF, both modes (ps)
+     - 11.29
+     - 11.78
+     - 13.95
+     - 13.95
+   * - clock skew, latency (sign-off, ps)
+     - 34.2, 370.7
+     - 34.2, 371.5
+     - 16.3, 308.7
+     - 16.3, 308.7
+   * - wire length (um), vias
+     - 427,111, 212,876
+     - 427,401, 213,096
+     - 246,447, 168,560
+     - 246,651, 168,715
+   * - power at TT, workload (mW)
+     - 302.99
+     - 302.94
+     - 157.00
+     - 156.95
+   * - static drop, worst rail
+     - 1.692%
+     - 1.692%
+     - 1.691%
+     - 1.691%
+   * - throughput (GSa/s)
+     - 45.134
+     - 45.134
+     - 45.134
+     - 45.134
+   * - SLVT share of the top, own check
+     - 2.3%
+     - 2.3%
+     - 3.0%
+     - 3.0%
+   * - block insertion, skew (own check, ps)
+     - 429.9, 44.2
+     - 429.9, 44.2
+     - 362.8, 35.0
+     - OWN_I2_TREE
+   * - flat timing: setup, hold, tile-input hold (ps)
+     - 9.2, 8.0, 18.1
+     - OWN_FLAT
+     - 9.2, 8.0, 22.6
+     - OWN_I2_FLAT
+   * - views against flat, largest difference (ps)
+     - 1.4
+     - OWN_VIEWS
+     - 1.3
+     - OWN_I2_VIEWS
+
+What moved, and why: the block's setup at SS fell 0.18 ps and its hold at FF rose 0.48 ps. The
+worst hold path is the base's (``g_row[0].u_wrap.real_out[3]`` to ``real_out[16]``'s scan
+input); the worst setup path is now ``u_commit_sync.level[1]`` to ``u_carrier.raw[248]``, which
+was just behind the base's worst (a monitor path, 13.40 ps). Both launch from clocks that pass
+the net of ``clkbuf_1_1_0_clk_tree_registers_out``, which rerouted nets now run beside: its load
+rose from 34.00 to 35.39 fF at FF, and the clock there arrives 0.5 ps later, which helps the hold
+of paths that launch under it and costs the setup of those that are captured elsewhere. The clock tree's cells and
+wires are as they were. The derivative's figures move by 0.1 ps at most. Power falls 0.05 mW
+because the patched workload run is 12,221 cycles where the frozen one was 13,419 (ten commits
+where there were eleven), not because of the change. Outlines, chains, throughput and the
+tile are unchanged.

@@ -98,11 +98,33 @@ to reach the estimate.
 | power at TT, workload (goal) | at most 161.3 mW | 157.0 mW; release 1.4: 157.8 mW | runs/top-22-spare-spacing, f5d4bf9 |
 | size | near 160,000 placed cells | 8 x 18,943 + 17,157 = 168,701 | runs/top-22-spare-spacing, f5d4bf9 |
 
+### Metal revision 1 (`ssbic_eco1`, `ssbic_i2_eco1`)
+
+Each patched level has the limits of its base level. Figures from runs/top-23-metal-revision-1.rst
+on the layouts of 3e2bac8; the base levels' figures are those above.
+
+| target | limit | `ssbic_eco1` | `ssbic_i2_eco1` |
+| --- | --- | --- | --- |
+| change size (goals) | no cell added, removed, moved or resized; at most 40 nets rerouted | 0, 0, 0, 0; 30 nets | 0, 0, 0, 0; 28 nets |
+| frozen | ports, pins, pin order, outline, placement, base layers, clock tree, V7 to M9 | all kept | all kept |
+| masks changed | metal and via layers only | 12: V1 to M7; no base layer | 12: V1 to M7; no base layer |
+| equivalence | patched netlist against the patched RTL | EQUIVALENT (sign-off's equiv and the project's copy) | EQUIVALENT |
+| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps (release 1.5: +13.4) | +12.0 ps (+11.9) |
+| hold at SS, TT and FF | 8 ps uncertainty | +11.8 ps (+11.3) | +13.9 ps (+13.9) |
+| flat timing, SS TT FF, both modes (own check) | no negative slack | OWN_FLAT_README | OWN_I2_FLAT_README |
+| power at TT, workload (goal) | 312.2 and 161.3 mW | 302.9 mW | 157.0 mW |
+| static drop, worst rail (release goal) | 1.90% | 1.692% | 1.691% |
+| throughput | 45.1 GSa/s | 45.13 GSa/s | 45.13 GSa/s |
+| skew, insertion (own check) | 120 ps, 650 ps | 44.2 ps, 429.9 ps | OWN_I2_TREE_README |
+| SLVT share of the top (own check) | at most 28% | 2.3% | 3.0% |
+| spare cells used | from the base's groups | 13 of 351 | 12 of 325 |
+
 ## Hand-off views
 
 `make views` builds the views of every level from their final databases into
-`build/views/ssbic_tile/`, `build/views/ssbic/` and `build/views/ssbic_i2/`, after whatever is out
-of date. The derivative's files keep the module's name, `ssbic`. What each view
+`build/views/ssbic_tile/`, `build/views/ssbic/`, `build/views/ssbic_i2/`,
+`build/views/ssbic_eco1/` and `build/views/ssbic_i2_eco1/`, after whatever is out of date. The
+derivative's and the patched levels' files keep the module's name, `ssbic`. What each view
 models and leaves out is in [doc/integration.rst](doc/integration.rst).
 
 | view | files (`NAME` is `ssbic` or `ssbic_tile`) |
@@ -114,6 +136,8 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 | SDC | `NAME_func.sdc`, `NAME_shift.sdc` |
 | pin order | `NAME_pins.csv`, every pin with its edge, layer, position and lane |
 | Liberty at SS, TT and FF | `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib` |
+| spare cells | `NAME_spares.tsv`; at a patched level, the spares used with the nets on their pins, and those left |
+| changed masks (patched levels) | `ssbic_masks.tsv`, every layer of the base and patched GDS with whether it changed |
 
 ## Not run
 
@@ -137,8 +161,9 @@ off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run` in an empty build folder): sign-off of lock, design, bench, mutants and coverage at every level, every flow at full size through routing and the ECO, early sign-off, equivalence of every final netlist, and the project's own floorplan and SLVT checks |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of the tile and then of each block level, and the project's own checks |
+| `make ci` | the test command (CI runs it through `.ci/run` in an empty build folder): sign-off of lock, design, bench, mutants and coverage at every level, every flow at full size through routing and the ECO, the ECO stage of both levels at metal revision 1, early sign-off, equivalence of every final netlist (the patched ones against the patched RTL), and the project's own floorplan and SLVT checks |
+| `make signoff` | every level from RTL to GDS and the ECO levels from their bases, then the whole sign-off of the tile and of each block level, one at a time, beside the project's own checks; `SIGNOFF_FLAGS=--release` holds each to the release bars |
+| `make eco-source`, `make eco-picture TOP_LEVEL=ssbic_eco1` | the patched copy of the sources; the picture of a patch region |
 | `make views` | the hand-off views of every level |
 | `make tile`, `make top-gds` | one level's flow (`TOP_LEVEL=ssbic_i2` for the derivative) |
 | `make own-checks` | the project's own checks on the final layouts |
@@ -148,4 +173,4 @@ off.
 | `tb/run_bench.sh` | the 12 block testbench runs on the RTL (`ITERATIONS=2` for the derivative) |
 
 In a working checkout, put `build/` on a link to a folder under `/var/cache`; a stage is redone
-only when the content of its inputs changes.
+only when the content of its inputs changes, or when its last run did not finish.
