@@ -285,12 +285,12 @@ Against release 1.5
      - OWN_I2_TREE
    * - flat timing: setup, hold, tile-input hold (ps)
      - 9.2, 8.0, 18.1
-     - OWN_FLAT
+     - 9.2, 8.0, 18.2
      - 9.2, 8.0, 22.6
      - OWN_I2_FLAT
    * - views against flat, largest difference (ps)
      - 1.4
-     - OWN_VIEWS
+     - 1.4
      - 1.3
      - OWN_I2_VIEWS
 

@@ -111,7 +111,7 @@ on the layouts of 3e2bac8; the base levels' figures are those above.
 | equivalence | patched netlist against the patched RTL | EQUIVALENT (sign-off's equiv and the project's copy) | EQUIVALENT |
 | core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps (release 1.5: +13.4) | +12.0 ps (+11.9) |
 | hold at SS, TT and FF | 8 ps uncertainty | +11.8 ps (+11.3) | +13.9 ps (+13.9) |
-| flat timing, SS TT FF, both modes (own check) | no negative slack | OWN_FLAT_README | OWN_I2_FLAT_README |
+| flat timing, SS TT FF, both modes (own check) | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.2 ps; views within 1.4 ps of flat | OWN_I2_FLAT_README |
 | power at TT, workload (goal) | 312.2 and 161.3 mW | 302.9 mW | 157.0 mW |
 | static drop, worst rail (release goal) | 1.90% | 1.692% | 1.691% |
 | throughput | 45.1 GSa/s | 45.13 GSa/s | 45.13 GSa/s |
