@@ -1,7 +1,7 @@
 Continuous integration
 ======================
 
-CI checks every landing of ``ssbic_tile``, ``ssbic`` and the derivative ``ssbic_i2`` at full size.
+CI checks every landing of ``ssbic_tile``, ``ssbic``, the derivative ``ssbic_i2`` and both levels at metal revision 1 at full size.
 ``.ci/run`` sets up a plain environment, checks the tools, links ``build/`` to an empty folder of its own under ``/var/tmp``
 and runs ``make ci``. No stage of an earlier run is reused, so a landing shows that the committed
 files rebuild every result. The folder is removed after a pass and kept after a failure, for its
@@ -62,6 +62,19 @@ The times of a ``*`` row are those of the tile, ``ssbic`` and ``ssbic_i2`` in th
 went beside a whole ``make signoff`` of the same commit on the same 15 cores, so its parts took
 longer than they would alone. The same run on release 1.3 (commit 37a4761) passed 22 of 22 in
 1,173 s.
+
+Release 1.6 adds three parts for each level at metal revision 1: ``function-ssbic_eco1`` and
+``function-ssbic_i2_eco1`` (sign-off of lock, design, bench, mutants and coverage with the
+patched bench, after make has applied the patch to a copy of the sources), ``flow-*_eco1`` (the
+patched RTL's synthesis and the ECO stage on the base level's final database, with its final
+timing) and ``equiv-*_eco1`` (the patched netlist against the patched RTL, with the spare cells in
+use kept). From a fresh clone of commit 8fbdcdd with an empty environment, ``.ci/run`` passed 28
+of 28 in 2,366 s, beside a clean ``make signoff`` of the release on the same 15 cores:
+``function-ssbic_eco1`` 1,769 s and ``function-ssbic_i2_eco1`` 1,466 s, ``flow-ssbic_eco1`` 358 s
+and ``flow-ssbic_i2_eco1`` 267 s, ``equiv-ssbic_eco1`` 45 s and ``equiv-ssbic_i2_eco1`` 63 s; the
+22 base parts as before, ``function-ssbic`` the longest at 1,680 s. A run of commit 4190845 had
+passed only the 22 base parts: its part list was read before the levels at metal revision 1 were
+named, which commit 8fbdcdd mended.
 
 The same run on release 1.5 (commit ea0d407, a fresh clone with an empty environment) passed 22
 of 22 in 1,431 s, with ``function-ssbic`` at 1,150 s, the three flows at 524 to 571 s and each
