@@ -220,6 +220,12 @@ Runs, one whole sign-off at a time, each with its own folder:
 3. The clean ``make signoff SIGNOFF_FLAGS=--release`` below signs off every level with the release
    bars.
 
+Own checks on the working build's patched layouts (``make own-checks-level`` of each patched
+level): 0 failed at each, the spares check failing as signoff/pending lists it (199 and 5 cells
+beyond 16 um, as at the base levels, with 13 and 12 spare gates counted as used). Flat timing,
+tile-input hold, the views' agreement with flat timing, the clock tree, scan shift and the
+four-state check after reset pass with the figures in the table below.
+
 RELEASE16_CLEAN
 
 Against release 1.5
@@ -282,17 +288,17 @@ Against release 1.5
      - 429.9, 44.2
      - 429.9, 44.2
      - 362.8, 35.0
-     - OWN_I2_TREE
+     - 362.8, 35.0
    * - flat timing: setup, hold, tile-input hold (ps)
      - 9.2, 8.0, 18.1
      - 9.2, 8.0, 18.2
      - 9.2, 8.0, 22.6
-     - OWN_I2_FLAT
+     - 9.2, 8.0, 22.6
    * - views against flat, largest difference (ps)
      - 1.4
      - 1.4
      - 1.3
-     - OWN_I2_VIEWS
+     - 1.3
 
 What moved, and why: the block's setup at SS fell 0.18 ps and its hold at FF rose 0.48 ps. The
 worst hold path is the base's (``g_row[0].u_wrap.real_out[3]`` to ``real_out[16]``'s scan

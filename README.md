@@ -111,11 +111,11 @@ on the layouts of 3e2bac8; the base levels' figures are those above.
 | equivalence | patched netlist against the patched RTL | EQUIVALENT (sign-off's equiv and the project's copy) | EQUIVALENT |
 | core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps (release 1.5: +13.4) | +12.0 ps (+11.9) |
 | hold at SS, TT and FF | 8 ps uncertainty | +11.8 ps (+11.3) | +13.9 ps (+13.9) |
-| flat timing, SS TT FF, both modes (own check) | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.2 ps; views within 1.4 ps of flat | OWN_I2_FLAT_README |
+| flat timing, SS TT FF, both modes (own check) | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.2 ps; views within 1.4 ps of flat | setup +9.2 ps, hold +8.0 ps, tile-input hold +22.6 ps; views within 1.3 ps of flat |
 | power at TT, workload (goal) | 312.2 and 161.3 mW | 302.9 mW | 157.0 mW |
 | static drop, worst rail (release goal) | 1.90% | 1.692% | 1.691% |
 | throughput | 45.1 GSa/s | 45.13 GSa/s | 45.13 GSa/s |
-| skew, insertion (own check) | 120 ps, 650 ps | 44.2 ps, 429.9 ps | OWN_I2_TREE_README |
+| skew, insertion (own check) | 120 ps, 650 ps | 44.2 ps, 429.9 ps | 35.0 ps, 362.8 ps |
 | SLVT share of the top (own check) | at most 28% | 2.3% | 3.0% |
 | spare cells used | from the base's groups | 13 of 351 | 12 of 325 |
 
