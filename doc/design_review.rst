@@ -301,7 +301,9 @@ open until its test or run has been made.
      - the ECO stage's record (runs/top-23-metal-revision-1.rst): the spare cells used, by name
        and group, with their distances, and no cell added, moved, resized or removed (the
        ``[frozen]`` figures); equivalence at ``ssbic_eco1`` and ``ssbic_i2_eco1``
-     - open
+     - closed: 13 and 12 spare cells in three groups of each level, at most 21.3 um from the change
+       (runs/top-23-metal-revision-1.rst); 0 cells added, removed, moved or resized; both patched
+       netlists EQUIVALENT to the patched RTL
    * - E2
      - The lock check requires every sign-off configuration to include the locked limits file of
        its own name. A patched level whose configuration included its base level's limits
@@ -312,7 +314,8 @@ open until its test or run has been made.
        ``ssbic_i2_eco1.limits.toml``, which includes its base level's limits unchanged, and its
        configuration includes that file.
      - ``signoff lock``, and the whole sign-off of ``ssbic_eco1`` and ``ssbic_i2_eco1``
-     - open
+     - closed: the lock check passes, and ``ssbic_eco1`` and ``ssbic_i2_eco1`` end their whole
+       sign-off at the release bars with ``SIGNOFF PASS`` (runs/top-23-metal-revision-1.rst)
    * - E3
      - The equivalence copy of a netlist deletes every instance named as a spare and bypasses
        every spare flop. In a patched netlist it would delete the patch's cells and leave their
@@ -323,7 +326,8 @@ open until its test or run has been made.
        change.
      - CI's equivalence of both patched netlists and of the three base netlists, and the planted
        used spare in tests/cases/faults, which the copy must keep
-     - open
+     - closed: CI of 8fbdcdd proves both patched netlists and the three base ones; the copies of
+       the base netlists are byte for byte as before; the planted used spare is kept (``spare_copy``)
    * - E4
      - A write to ``COMMIT`` does not change what firmware reads at 0x20 at once, because
        ``MON_LOST`` is the ring side's copy and changes only when a snapshot is taken. A snapshot
@@ -337,7 +341,9 @@ open until its test or run has been made.
      - the patched testbench's runs of a commit while an earlier snapshot is held by read frames,
        a commit at saturation and a commit that disables the monitor, every read checked against
        the model (runs: see doc/verification.rst)
-     - open
+     - closed: the monitor runs with a held snapshot and a commit that disables the monitor pass,
+       every read against the model; a commit at saturation is reached only by the snapshot
+       sender's bench, which does not count at a release (doc/verification.rst)
    * - E5
      - The ``COMMIT`` that restarts the count is a full commit. After a ring reset alone the
        programmer registers hold the defaults while the core keeps firmware's settings, so a
@@ -349,4 +355,5 @@ open until its test or run has been made.
      - the patched testbench's run of a ring reset alone, then the settings written again and
        ``COMMIT``, with every output word and read checked against the model (runs: see
        doc/verification.rst)
-     - open
+     - closed: the run of a ring reset alone, then the settings written again and ``COMMIT``,
+       passes with every output word and read against the model (doc/verification.rst)

@@ -35,7 +35,10 @@ What changed:
 * A stage's content stamp is recorded only when the stage has finished, so an interrupted stage
   is redone (runs/build-stamps.rst).
 
-Records: runs/top-23-metal-revision-1.rst, runs/build-stamps.rst. Sign-off verdicts of each level are in runs/top-23-metal-revision-1.rst.
+Records: runs/top-23-metal-revision-1.rst, runs/build-stamps.rst. A clean ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 4190845 rebuilt all five levels byte for byte and signed
+each off at the release bars (``SIGNOFF PASS``), with the own checks failing at no level beyond
+``signoff/pending``.
 
 Release 1.5
 -----------

@@ -226,7 +226,26 @@ beyond 16 um, as at the base levels, with 13 and 12 spare gates counted as used)
 tile-input hold, the views' agreement with flat timing, the clock tree, scan shift and the
 four-state check after reset pass with the figures in the table below.
 
-RELEASE16_CLEAN
+Clean run of the release: ``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` of commit
+4190845 in a fresh clone beside the locked copy, with ``build/`` on an empty folder: 9,990 s,
+exit 0. Every final DEF is byte for byte the working build's: the tile's (71a7b7a5...), the
+block's (48dbdec0...) and the derivative's (f4118ac8...) as release 1.5's, and the patched
+levels' (c7633ec3... and 056f429b...). Each level signed off at the release bars, one at a time,
+with the own checks beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssbic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssbic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssbic_i2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssbic_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ssbic_i2_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 0 of 5 levels failed
+
+At both patched levels ``frozen`` passed 11 of 11, ``goals`` 8 of 8 (cells added, removed, moved
+and resized 0; nets rerouted 30 and 28; power 302.94 and 156.95 mW) and ``record`` 20 of 20.
+Later commits change only CI's part list (8fbdcdd, which does not touch ``make signoff``),
+documents and records.
 
 Against release 1.5
 -------------------
