@@ -47,7 +47,9 @@ beyond 16 um of a group, over the 2% bound to reach them; signoff/pending), now 
 levels too, whose cells and groups stand where they stood. The patched bench's 12 runs take
 about 31 s of CPU on an idle machine and 42 s under load, against sign-off's 40 s (a note, not
 a failure). A commit in the cycle of a lost window and a commit at saturation are reached only
-by the snapshot sender's own bench, which does not count at a release. A clean `make signoff SIGNOFF_FLAGS=--release` of commit 4190845 in an empty build
+by the snapshot sender's own bench, which does not count at a release.
+
+Signed off: a clean `make signoff SIGNOFF_FLAGS=--release` of commit 4190845 in an empty build
 folder beside the locked copy rebuilt all five levels byte for byte (the tile and both base
 levels as release 1.5) and signed each off at the release bars: `SIGNOFF PASS` for `ssbic_tile`,
 `ssbic`, `ssbic_i2`, `ssbic_eco1` and `ssbic_i2_eco1`, own checks 0 of 5 levels failed (spares as
