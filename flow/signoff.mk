@@ -38,7 +38,6 @@ signoff-top: signoff-tile
 
 signoff-level: top-synth top-gds top-timing
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(if $(TOP_ECO_BASE),@$(MAKE) --no-print-directory eco-source)
 	set -o pipefail; signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(TOP_LEVEL).log | \
 	    grep -v '^ *note:'
 

@@ -245,7 +245,8 @@ with the own checks beside them:
 At both patched levels ``frozen`` passed 11 of 11, ``goals`` 8 of 8 (cells added, removed, moved
 and resized 0; nets rerouted 30 and 28; power 302.94 and 156.95 mW) and ``record`` 20 of 20.
 Later commits change only CI's part list (8fbdcdd, which does not touch ``make signoff``),
-documents and records.
+documents and records, and drop a step of ``make signoff`` that applied the patch to the copy of
+the sources a second time (the patched level's synthesis already brings the copy up to date).
 
 Against release 1.5
 -------------------
