@@ -54,7 +54,7 @@ folder beside the locked copy rebuilt all five levels byte for byte (the tile an
 levels as release 1.5) and signed each off at the release bars: `SIGNOFF PASS` for `ssbic_tile`,
 `ssbic`, `ssbic_i2`, `ssbic_eco1` and `ssbic_i2_eco1`, own checks 0 of 5 levels failed (spares as
 listed), 9,990 s (runs/top-23-metal-revision-1.rst). CI of commit 8fbdcdd passed 28 of 28 parts
-from a fresh clone (runs/ci.rst). Later commits change only documents, records and one redundant step of `make signoff`.
+from a fresh clone (runs/ci.rst). Later commits change only documents and records, and drop one redundant step of `make signoff`.
 
 [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts. The
 records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
