@@ -56,6 +56,7 @@ module ssbic #(
   logic [32:0] snapshot_sum;
   logic [40:0] snapshot_squares;
   logic [7:0]  snapshot_lost;
+  logic        commit_applied;
 
   logic        write_apply;
   logic [7:0]  write_start;
@@ -133,6 +134,7 @@ module ssbic #(
     .monitor_window     (monitor_window),
     .monitor_enable     (monitor_enable),
     .monitor_restart    (monitor_restart),
+    .commit_applied     (commit_applied),
     .travel_active      (travel_active),
     .travel_count       (travel_count)
   );
@@ -242,6 +244,7 @@ module ssbic #(
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .joint_reset          (joint_reset),
+    .commit_applied       (commit_applied),
     .total_valid          (total_valid),
     .sample_total         (sample_total),
     .square_total         (square_total),

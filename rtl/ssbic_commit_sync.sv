@@ -22,6 +22,7 @@ module ssbic_commit_sync #(
   output logic [4:0]               monitor_window,
   output logic                     monitor_enable,
   output logic                     monitor_restart,
+  output logic                     commit_applied,
   output logic                     travel_active,
   output logic [5:0]               travel_count
 );
@@ -52,6 +53,9 @@ module ssbic_commit_sync #(
   assign pending = request_sync != commit_acknowledge;
   assign apply = rst_n && pending && !travel_active;
   assign finish = rst_n && travel_active && travel_count == LAST_ARRIVAL;
+
+  // Metal revision 1: the lost-window count restarts with each applied commit
+  assign commit_applied = apply;
 
   // Acknowledge when the settings have reached the last row
   // Only a joint reset clears the acknowledge, and the ring side clears its

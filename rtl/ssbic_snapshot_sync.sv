@@ -4,6 +4,7 @@ module ssbic_snapshot_sync (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        joint_reset,
+  input  logic        commit_applied,
   input  logic        total_valid,
   input  logic [32:0] sample_total,
   input  logic [40:0] square_total,
@@ -49,8 +50,10 @@ module ssbic_snapshot_sync (
   end
 
   // Count lost windows up to 255
+  // Metal revision 1: the count restarts on the clock edge at which the core applies a commit,
+  // with the monitor settings; a window lost in that cycle is not counted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || commit_applied) begin
       lost_count <= '0;
     end else if (lose && lost_count != 8'hff) begin
       lost_count <= lost_count + 8'd1;

@@ -21,6 +21,7 @@ package ssbic_model_pkg;
   localparam int DEFAULT_GAIN = 40;
   localparam int DEFAULT_WINDOW = 10;
   localparam byte_t NODE_ID_VALUE = 8'h5C;
+  localparam byte_t REVISION_VALUE = 8'h01;
 
   // Register addresses
   localparam byte_t ADDR_ID = 8'h00;
@@ -36,6 +37,7 @@ package ssbic_model_pkg;
   localparam byte_t ADDR_MON_SQUARES = 8'h19;
   localparam byte_t ADDR_MON_COUNT = 8'h1F;
   localparam byte_t ADDR_MON_LOST = 8'h20;
+  localparam byte_t ADDR_REVISION = 8'h21;
 
   typedef struct packed {
     logic [9:0] level;
@@ -287,6 +289,7 @@ package ssbic_model_pkg;
         ADDR_BYPASS: return {4'b0, registers.bypass};
         ADDR_WINDOW: return {3'b0, registers.window};
         ADDR_CTRL: return {7'b0, registers.monitor};
+        ADDR_REVISION: return REVISION_VALUE;
         default: return 8'h00;
       endcase
     endfunction

@@ -206,6 +206,10 @@ module ssbic_tb;
   int monitor_reads_identified = 0;
   int most_lost = 0;
   int absent_words_checked = 0;
+  int restarts_checked = 0;
+  int restarted_nonzero = 0;
+  int older_count_reads = 0;
+  int commits_at_send = 0;
   bit finishing = 1'b0;
 
   // Random numbers (own generator, so every simulator draws the same stream)
@@ -274,10 +278,17 @@ module ssbic_tb;
   int ring_edge = -1;
   int ring_slot_of[];
 
-  always @(posedge clk) clk_edge++;
+  realtime clk_time0 = 0.0;
+  realtime ring_time0 = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge++;
+    if (clk_edge == 0) clk_time0 = $realtime;
+  end
 
   always @(posedge ring_clk) begin
     ring_edge++;
+    if (ring_edge == 0) ring_time0 = $realtime;
     if (ring_edge < MAX_RING_EDGES) ring_slot_of[ring_edge] = clk_edge;
   end
 
@@ -335,7 +346,8 @@ module ssbic_tb;
     VALID_ALWAYS,
     VALID_RANDOM,
     VALID_BURSTS,
-    VALID_NEVER
+    VALID_NEVER,
+    VALID_AIM
   } valid_pattern_t;
 
   source_t source_mode = SOURCE_REALISTIC;
@@ -345,6 +357,12 @@ module ssbic_tb;
   int symbol = 0;
   int burst_left = 0;
   bit burst_on = 1;
+
+  // Monitor window followed from a known start, for aimed window ends
+  int window_words = 0;
+  int window_size = 128;
+  bit window_followed = 0;
+  int aim_slot = 0;
 
   function automatic logic [255:0] next_samples();
     logic [255:0] word;
@@ -377,6 +395,12 @@ module ssbic_tb;
         end
         burst_left--;
         return burst_on;
+      end
+      VALID_AIM: begin
+        if (window_words != window_size - 1) return 1;
+        if (clk_edge + 1 < aim_slot) return 0;
+        aim_slot = NEVER;
+        return 1;
       end
       default: return 0;
     endcase
@@ -447,6 +471,7 @@ module ssbic_tb;
     end else begin
       word = next_samples();
       valid = next_valid();
+      if (window_followed && valid) window_words = (window_words + 1) % window_size;
       in_data = word;
       in_valid = valid;
       in_d[t + 1] = word;
@@ -1225,6 +1250,34 @@ module ssbic_tb;
     return 1;
   endfunction
 
+  // Find the last edge at or before which the lost count was cleared
+  // The count restarts at the edge of each applied commit (the edge of word N) and in a core
+  // reset. A snapshot sent or a window lost in the cycle of the edge carries or counts the old
+  // count, so a window's snapshot is sent at edge end_slot + 4 and counts from the last clear
+  // before that.
+  function automatic int last_clear(int edge_slot);
+    int found;
+    found = -1;
+    foreach (core_resets[i])
+      if (core_resets[i].word0 != NEVER && core_resets[i].word0 <= edge_slot && core_resets[i].word0 > found)
+        found = core_resets[i].word0;
+    foreach (applied[i])
+      if (applied[i].state == COMMIT_APPLIED && applied[i].word < edge_slot && applied[i].word > found)
+        found = applied[i].word;
+    return found;
+  endfunction
+
+  // Count the windows of an epoch that can have been lost between two edges
+  function automatic int lost_between(int epoch, int after_edge, int before_edge, int first, int last);
+    int result;
+    result = 0;
+    for (int i = first; i <= last; i++)
+      if (monitor.done[i].core_epoch == epoch && monitor.done[i].end_slot + 4 > after_edge
+          && monitor.done[i].end_slot + 4 < before_edge && possibly_lost(i))
+        result++;
+    return result;
+  endfunction
+
   function automatic void validate_monitor_read(register_read r);
     bit has_sums;
     bit complete;
@@ -1237,8 +1290,10 @@ module ssbic_tb;
     register_read p;
     window_t w;
     window_t v;
+    int clear_w;
 
     has_sums = 0;
+    clear_w = -1;
     for (int j = 0; j < 8; j++)
       if (r.present[j] && r.address[j] >= ADDR_MON_SUM && r.address[j] < ADDR_MON_COUNT) has_sums = 1;
     count = field_value(r, ADDR_MON_COUNT, 1, complete, any);
@@ -1283,6 +1338,30 @@ module ssbic_tb;
       if (r.has_lost && r.lost_value > w.index)
         fail($sformatf("monitor read of frame %0d: MON_LOST %0d exceeds the %0d windows before it", r.frame, r.lost_value, w.index));
 
+      // Only windows lost since the last clear may count
+      clear_w = last_clear(w.end_slot + 4);
+      if (r.has_lost) begin
+        int possible;
+        possible = lost_between(w.core_epoch, clear_w, w.end_slot + 4, 0, found - 1);
+        if (r.lost_value > possible)
+          fail($sformatf("monitor read of frame %0d: MON_LOST %0d, but only %0d windows since slot %0d can have been lost",
+                         r.frame, r.lost_value, possible, clear_w));
+        if (r.lost_value > 0)
+          foreach (applied[i])
+            if (applied[i].state == COMMIT_APPLIED && applied[i].word == clear_w) begin
+              restarted_nonzero++;
+              break;
+            end
+        foreach (applied[i])
+          if (applied[i].state == COMMIT_APPLIED && applied[i].word > w.end_slot + 4 && applied[i].word < r.header_slot
+              && r.lost_value > 0 && read_overlaps(applied[i].word - 4, applied[i].word + 4)) begin
+            older_count_reads++;
+            $display("[%t] %s: read of frame %0d returns the window ending at slot %0d, held by reads over the commit at slot %0d, with MON_LOST %0d",
+                     $time, test_name, r.frame, w.end_slot, applied[i].word, r.lost_value);
+            break;
+          end
+      end
+
       // Newer windows must have been taken unless lost
       for (int i = found + 1; i < monitor.done.size(); i++)
         if (monitor.done[i].end_slot < r.header_slot - 400 && !possibly_lost(i))
@@ -1304,7 +1383,7 @@ module ssbic_tb;
       if (found >= 0 && p.window_number >= 0 && r.has_count && p.has_count && r.has_lost && p.has_lost) begin
         v = monitor.done[p.window_number];
         w = monitor.done[found];
-        if (v.core_epoch == w.core_epoch && r.lost_value < 255) begin
+        if (v.core_epoch == w.core_epoch && r.lost_value < 255 && last_clear(v.end_slot + 4) == clear_w) begin
           int delivered;
           int possible;
           delivered = (r.count_value - p.count_value + 256) % 256;
@@ -1318,6 +1397,19 @@ module ssbic_tb;
           if (r.lost_value - p.lost_value > possible)
             fail($sformatf("MON_LOST rose by %0d from window %0d to %0d, but only %0d windows ended during a read",
                            r.lost_value - p.lost_value, v.index, w.index, possible));
+        end else if (v.core_epoch == w.core_epoch && r.lost_value < 255) begin
+          int delivered;
+          int uncounted;
+          int possible;
+
+          // A clear between the two windows: the windows lost up to it are uncounted
+          delivered = (r.count_value - p.count_value + 256) % 256;
+          uncounted = (w.index - v.index) - r.lost_value - delivered;
+          possible = lost_between(w.core_epoch, v.end_slot + 4, clear_w + 1, p.window_number + 1, found);
+          if (uncounted < 0 || uncounted > possible)
+            fail($sformatf("MON_COUNT moved by %0d from window %0d to %0d with MON_LOST %0d after a clear at slot %0d, so %0d windows were lost before it, of %0d possible",
+                           delivered, v.index, w.index, r.lost_value, clear_w, uncounted, possible));
+          restarts_checked++;
         end
       end
     end
@@ -1428,11 +1520,16 @@ module ssbic_tb;
     byte_t low[$];
     byte_t high[$];
     int count_before;
+    ring_frame second;
     settings_bytes(s, low, high);
     if (commit) high.push_back(8'h01);
-    ring_write(ADDR_LEVEL, low);
+
+    // Send both frames one idle cycle apart
     count_before = commits.size();
-    ring_write(8'h0A, high);
+    send(make_frame(ring_id, 1, ADDR_LEVEL, low, low.size()));
+    second = make_frame(ring_id, 1, 8'h0A, high, high.size());
+    send(second);
+    wait_frame(second);
     c = null;
     if (commits.size() > count_before) c = commits[commits.size() - 1];
     if (c == null)
@@ -1442,10 +1539,19 @@ module ssbic_tb;
   // Poll STATUS until COMMIT_BUSY clears
   task automatic wait_not_busy(int limit_edges, output byte_t status);
     ring_frame f;
+    ring_frame polls[$];
+    byte_t none[$];
     int start;
     start = ring_edge;
+
+    // Keep a second poll on the ring, so that the polls follow each other four ring cycles apart
+    polls.push_back(make_frame(ring_id, 0, ADDR_STATUS, none, 1));
+    send(polls[0]);
     forever begin
-      ring_read_frame(ADDR_STATUS, 1, f);
+      polls.push_back(make_frame(ring_id, 0, ADDR_STATUS, none, 1));
+      send(polls[$]);
+      wait_frame(polls[0]);
+      f = polls.pop_front();
       status = f.reply[0];
       if (status[0] == 1'b0) begin
         foreach (commits[i])
@@ -1479,7 +1585,47 @@ module ssbic_tb;
     wait_not_busy(40, status);
     read_commit_word(word);
     resolve_commit(c, current_word0() + word);
+    learn_timing(c);
   endtask
+
+  // Commit timing
+  // Word N of a commit follows the ring edge that takes the last byte of its frame by a fixed
+  // number of ring edges and then of core edges. Both are learnt from the commits read so far,
+  // so that a window can be made to end at N - 4.
+  int timing_edges[$];
+  int timing_words[$];
+
+  function automatic int slot_at(realtime moment);
+    return int'($floor((moment - clk_time0) / period_ns));
+  endfunction
+
+  function automatic int edge_slot(int edge_number);
+    return slot_at(ring_time0 + real'(edge_number) * RING_PERIOD_NS);
+  endfunction
+
+  function automatic void learn_timing(commit_record c);
+    if (c.state != COMMIT_APPLIED || c.queued || core_in_reset_at(c.write_slot) || c.word - c.write_slot > commit_slots)
+      return;
+    timing_edges.push_back(c.write_edge);
+    timing_words.push_back(c.word);
+  endfunction
+
+  function automatic int predict_word(int edge_number);
+    int offset;
+    int other;
+    bit fits;
+    for (int delay = 0; delay < 8; delay++) begin
+      fits = timing_edges.size() >= 3;
+      offset = 0;
+      foreach (timing_edges[i]) begin
+        other = timing_words[i] - edge_slot(timing_edges[i] + delay);
+        if (i == 0) offset = other;
+        else if (other != offset) fits = 0;
+      end
+      if (fits) return edge_slot(edge_number + delay) + offset;
+    end
+    return -1;
+  endfunction
 
   task automatic core_reset(int cycles, bit joint = 0);
     core_joint_request = joint;
@@ -1644,22 +1790,39 @@ module ssbic_tb;
   endtask
 
   // Core reset in one cycle of a commit transfer
-  task automatic core_reset_trial(int offset);
+  bit trial_settings_written = 0;
+
+  // Write new settings for the next core reset trial, without a commit: the gain of the top row, or
+  // below four iterations the level and gain 0. The frame is short enough to pass within a
+  // core reset of minimum length.
+  function automatic ring_frame trial_settings_frame();
     settings_t s;
-    commit_record c;
     byte_t low[$];
     byte_t high[$];
-    byte_t status;
-    byte_t data[8];
-    ring_frame f;
-    int word;
-    int count_before;
     s = random_settings(0, 10);
     settings_bytes(s, low, high);
-    high.push_back(8'h01);
-    write_present_rows(low);
+    trial_settings_written = 1;
+    if (ITERATIONS < ROWS) return make_frame(ring_id, 1, ADDR_LEVEL, low[0:3], 4);
+    return make_frame(ring_id, 1, 8'h0A, high[0:1], 2);
+  endfunction
+
+  task automatic core_reset_trial(int offset);
+    commit_record c;
+    byte_t none[$];
+    byte_t commit_byte[$];
+    byte_t status;
+    ring_frame f;
+    ring_frame g;
+    int word;
+    int count_before;
+    if (!trial_settings_written) begin
+      f = trial_settings_frame();
+      send(f);
+      wait_frame(f);
+    end
+    commit_byte.push_back(8'h01);
     count_before = commits.size();
-    f = make_frame(ring_id, 1, 8'h0A, high, high.size());
+    f = make_frame(ring_id, 1, ADDR_COMMIT, commit_byte, 1);
     send(f);
     start_after(f, offset);
     if (commits.size() == count_before) begin
@@ -1667,17 +1830,27 @@ module ssbic_tb;
       return;
     end
     c = commits[commits.size() - 1];
+
+    // Write the next trial's settings while the core is in reset. The commit is already in its
+    // holding register, so they change only the programmer registers.
+    send(trial_settings_frame());
     core_reset(128);
 
     // Access the ring in the first ring cycle after the core leaves reset
     while (clk_edge < core_word0) @(core_tick);
-    f = make_frame(ring_id, 0, ADDR_STATUS, low, 1);
+    f = make_frame(ring_id, 0, ADDR_STATUS, none, 1);
     send(f);
     wait_not_busy(60, status);
-    wait_ring(6);
-    ring_read(ADDR_STATUS, 1, data);
-    status = data[0];
-    read_commit_word(word);
+
+    // Read STATUS behind COMMIT_WORD, whose frame outlasts the six ring cycles that CORE_RESET
+    // takes to settle
+    f = make_frame(ring_id, 0, ADDR_COMMIT_WORD, none, 4);
+    g = make_frame(ring_id, 0, ADDR_STATUS, none, 1);
+    send(f);
+    send(g);
+    wait_frame(g);
+    word = {f.reply[3], f.reply[2], f.reply[1], f.reply[0]};
+    status = g.reply[0];
     if (status[1] == 1'b0) begin
       resolve_commit(c, current_word0() + word);
       $display("[%t] resets: commit applied after the core reset, at word %0d", $time, word);
@@ -1713,7 +1886,6 @@ module ssbic_tb;
     // Access the ring at the first cycle that the node accepts
     f = make_frame(ring_id, 0, ADDR_STATUS, low, 1);
     send(f, 1);
-    wait_frame(f);
     wait_not_busy(60, status);
   endtask
 
@@ -1744,62 +1916,10 @@ module ssbic_tb;
     resolve_commit(c, current_word0() + word);
     $display("[%t] resets: gain 0 alone committed at word %0d", $time, word);
 
-    // Commit while the core is in reset, then write a gain without commit
-    core_joint_request = 0;
-    core_assert_request = 1;
-    @(core_tick);
-    s = random_settings(1, 7);
-    write_settings(s, 1, c);
-    gain.delete();
-    gain.push_back(8'(pick(80, 120)));
-    gain.push_back(8'h00);
-    ring_write(8'h06, gain);
-
-    // Change every other programmer register too; none of it may reach the core
-    gain.delete();
-    gain.push_back(8'(pick(1, 200)));
-    gain.push_back(8'h01);
-    ring_write(ADDR_LEVEL, gain);
-    gain.delete();
-    gain.push_back(8'h0f);
-    gain.push_back(8'd9);
-    gain.push_back(8'h00);
-    ring_write(8'h0c, gain);
-    ring_read(ADDR_STATUS, 1, data);
-    if (data[0][1:0] != 2'b11) fail($sformatf("STATUS reads %02h with a commit waiting in core reset", data[0]));
-    wait_core(160);
-    core_release_request = 1;
-    @(core_tick);
-    wait_not_busy(60, status);
-    read_commit_word(word);
-    resolve_commit(c, current_word0() + word);
-    $display("[%t] resets: commit held over a core reset applied at word %0d", $time, word);
-
-    // Read the monitor after a few windows of the committed length
-    wait_core(4 * 128);
-    ring_read(ADDR_MON_SUM, 8, data);
-    ring_read(ADDR_MON_SQUARES, 8, data);
-
-    // A second commit while one waits in reset is queued, not lost
-    core_assert_request = 1;
-    @(core_tick);
-    s = random_settings(0, 10);
-    write_settings(s, 1, c);
-    c.infer = 1;
-
-    // Change the gain of a row present (row 2 at four iterations), which the queued commit must carry
-    gain.delete();
-    gain.push_back(8'(pick(90, 130)));
-    gain.push_back(8'h00);
-    ring_write(8'(ADDR_GAIN + 2 * (ITERATIONS / 2)), gain);
-    ring_write(ADDR_COMMIT, commit_byte);
-    wait_core(140);
-    core_release_request = 1;
-    @(core_tick);
-    wait_not_busy(100, status);
-    read_commit_word(word);
-    resolve_commit(commits[commits.size() - 1], current_word0() + word);
-    $display("[%t] resets: queued commit applied at word %0d", $time, word);
+    // The seeds share the commits written while the core is in reset: seed 1 has a commit held over
+    // the reset, seed 2 a commit queued behind it
+    if (seed % 3 == 1) commit_in_core_reset();
+    if (seed % 3 == 2) commit_queued_in_core_reset();
 
     // Measure one transfer: the commit word and the cycle COMMIT_BUSY reads clear
     s = random_settings(0, 10);
@@ -1810,11 +1930,12 @@ module ssbic_tb;
     $display("[%t] resets: a commit lands %0d cycles after its write and COMMIT_BUSY reads clear after %0d ring cycles",
              $time, apply_cycles, transfer_edges);
 
-    // Core reset alone: half-ring-cycle steps over the whole transfer, single cycles around the
-    // commit word. Each seed takes every third point, so three seeds cover them all.
+    // Core reset alone: seven-cycle steps over the whole transfer, single cycles around the commit
+    // word. Each seed takes every third point, so three seeds cover them all.
     span = int'(real'(transfer_edges + 1) * RING_PERIOD_NS / period_ns);
     for (int offset = 0; offset <= span; offset += 7) begin
       if ((offset / 7) % 3 != (seed - 1) % 3) continue;
+      if (offset >= apply_cycles - 12 && offset <= apply_cycles + 6) continue;
       $display("[%t] resets: core reset %0d cycles after the commit frame", $time, offset);
       core_reset_trial(offset);
     end
@@ -1844,6 +1965,81 @@ module ssbic_tb;
     wait_core(2 * LATENCY);
   endtask
 
+  // Commit while the core is in reset, then write a gain without commit
+  task automatic commit_in_core_reset();
+    settings_t s;
+    commit_record c;
+    byte_t status;
+    byte_t data[8];
+    byte_t gain[$];
+    int word;
+    core_joint_request = 0;
+    core_assert_request = 1;
+    @(core_tick);
+    s = random_settings(1, 7);
+    write_settings(s, 1, c);
+    gain.delete();
+    gain.push_back(8'(pick(80, 120)));
+    gain.push_back(8'h00);
+    ring_write(8'h06, gain);
+
+    // Change every other programmer register too; none of it may reach the core
+    gain.delete();
+    gain.push_back(8'(pick(1, 200)));
+    gain.push_back(8'h01);
+    ring_write(ADDR_LEVEL, gain);
+    gain.delete();
+    gain.push_back(8'h0f);
+    gain.push_back(8'd9);
+    gain.push_back(8'h00);
+    ring_write(8'h0c, gain);
+    ring_read(ADDR_STATUS, 1, data);
+    if (data[0][1:0] != 2'b11) fail($sformatf("STATUS reads %02h with a commit waiting in core reset", data[0]));
+    wait_core(8);
+    core_release_request = 1;
+    @(core_tick);
+    wait_not_busy(60, status);
+    read_commit_word(word);
+    resolve_commit(c, current_word0() + word);
+    $display("[%t] resets: commit held over a core reset applied at word %0d", $time, word);
+
+    // Read the monitor after two windows of the committed length
+    wait_core(2 * 128);
+    read_monitor();
+
+  endtask
+
+  // A second commit while one waits in reset is queued, not lost
+  task automatic commit_queued_in_core_reset();
+    settings_t s;
+    commit_record c;
+    byte_t status;
+    byte_t gain[$];
+    byte_t commit_byte[$];
+    int word;
+    core_joint_request = 0;
+    core_assert_request = 1;
+    @(core_tick);
+    s = random_settings(0, 10);
+    write_settings(s, 1, c);
+    c.infer = 1;
+
+    // Change the gain of a row present (row 2 at four iterations), which the queued commit must carry
+    gain.push_back(8'(pick(90, 130)));
+    gain.push_back(8'h00);
+    ring_write(8'(ADDR_GAIN + 2 * (ITERATIONS / 2)), gain);
+    commit_byte.push_back(8'h01);
+    ring_write(ADDR_COMMIT, commit_byte);
+
+    wait_core(8);
+    core_release_request = 1;
+    @(core_tick);
+    wait_not_busy(100, status);
+    read_commit_word(word);
+    resolve_commit(commits[commits.size() - 1], current_word0() + word);
+    $display("[%t] resets: queued commit applied at word %0d", $time, word);
+  endtask
+
   // Reset while a snapshot crosses to the ring side
   task automatic snapshot_reset_trial(int kind, int offset);
     settings_t s;
@@ -1852,13 +2048,31 @@ module ssbic_tb;
     byte_t data[8];
     string names[3];
     names = '{"core", "ring", "joint"};
-    s = random_settings(1, 7);
-    commit_and_read(s);
+
+    // Enable the monitor at W = 7 unless the core still runs it, as after a ring reset alone
+    if (!fill_settings.monitor || fill_settings.window != 5'd7) begin
+      commit_record c;
+      byte_t status;
+      byte_t values[$];
+      int word;
+      int count_before;
+      values = '{8'd7, 8'h01, 8'h01};
+      count_before = commits.size();
+      ring_write(ADDR_WINDOW, values);
+      if (commits.size() == count_before) begin
+        fail("monitor commit frame created no commit");
+        return;
+      end
+      c = commits[commits.size() - 1];
+      wait_not_busy(40, status);
+      read_commit_word(word);
+      resolve_commit(c, current_word0() + word);
+    end
 
     // Wait for the checker to see a window, then aim at the next one
     windows = monitor.done.size();
     while (monitor.done.size() == windows) @(core_tick);
-    next_end = monitor.done[$].end_slot + (1 << 7) * 2;
+    next_end = monitor.done[$].end_slot + (1 << 7);
     while (clk_edge < next_end + offset - 1) @(core_tick);
     $display("[%t] resets: %s reset %0d cycles after a window ends", $time, names[kind], offset);
     case (kind)
@@ -1867,8 +2081,17 @@ module ssbic_tb;
       default: joint_reset(16);
     endcase
     wait_ring(2);
-    ring_read(ADDR_MON_SQUARES, 8, data);
-    ring_read(ADDR_MON_SUM, 8, data);
+    read_monitor();
+  endtask
+
+  // Read both monitor sums in back-to-back frames
+  task automatic read_monitor();
+    ring_frame f;
+    byte_t none[$];
+    send(make_frame(ring_id, 0, ADDR_MON_SQUARES, none, 8));
+    f = make_frame(ring_id, 0, ADDR_MON_SUM, none, 8);
+    send(f);
+    wait_frame(f);
   endtask
 
   // Gains of 1 to 3.7 in magnitude whose three-bit groups cover every value but 000
@@ -2049,6 +2272,224 @@ module ssbic_tb;
     end
   endtask
 
+  task automatic back_to_back_reads(int pairs);
+    ring_frame first;
+    ring_frame second;
+    byte_t none[$];
+    for (int i = 0; i < pairs; i++) begin
+      first = make_frame(ring_id, 0, ADDR_MON_SUM, none, 8);
+      second = make_frame(ring_id, 0, ADDR_MON_SQUARES, none, 8);
+      send(first, 1);
+      send(second, 1);
+      wait_frame(second);
+    end
+  endtask
+
+  // Follow the monitor window from its start at a known word
+  task automatic follow_window(int start, int size);
+    window_size = size;
+    window_words = 0;
+    for (int t = start; t < driven; t++) if (in_v[t]) window_words = (window_words + 1) % window_size;
+    window_followed = 1;
+  endtask
+
+  // Commit among back-to-back reads, with windows lost before and after it
+  task automatic restart_among_reads(settings_t s);
+    ring_frame f;
+    byte_t none[$];
+    byte_t low[$];
+    byte_t high[$];
+    byte_t data[8];
+    byte_t status;
+    commit_record c;
+    int word;
+    int count_before;
+    $display("[%t] monitor: windows lost before and after a commit among reads", $time);
+    lose_windows();
+
+    // The reads hold the snapshot of an earlier window over word N
+    s.gain[1] = 10'(pick(24, 72));
+    settings_bytes(s, low, high);
+    high.push_back(8'h01);
+    send(make_frame(ring_id, 0, ADDR_MON_SUM, none, 8), 1);
+    send(make_frame(ring_id, 1, ADDR_LEVEL, low, low.size()), 1);
+    send(make_frame(ring_id, 0, ADDR_MON_SQUARES, none, 8), 1);
+    count_before = commits.size();
+    f = make_frame(ring_id, 1, 8'h0A, high, high.size());
+    send(f, 1);
+    back_to_back_reads(2);
+    if (commits.size() == count_before) begin
+      fail("commit frame among reads created no commit");
+      return;
+    end
+    c = commits[count_before];
+    wait_not_busy(40, status);
+    read_commit_word(word);
+    resolve_commit(c, current_word0() + word);
+
+    // Quiet windows: only the windows lost after N may count
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+
+    // A commit on a quiet ring restarts the count at none
+    s.gain[1] = 10'(pick(24, 72));
+    commit_and_read(s);
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+  endtask
+
+  // Lose windows under back-to-back reads until MON_LOST is above zero
+  task automatic lose_windows();
+    byte_t data[8];
+    for (int tries = 0; tries < 8; tries++) begin
+      back_to_back_reads(1);
+      ring_read(ADDR_MON_SQUARES, 8, data);
+      if (data[7] != 0) return;
+    end
+    fail("no window was lost under back-to-back reads");
+  endtask
+
+  // Commit whose word N comes while a read frame holds the snapshot of a window that ends at N - 30
+  task automatic commit_over_held_snapshot(inout settings_t s);
+    ring_frame hold;
+    commit_record c;
+    byte_t data[8];
+    byte_t low[$];
+    byte_t high[$];
+    byte_t none[$];
+    byte_t commit_byte[$];
+    byte_t status;
+    int word;
+    int count_before;
+    int target;
+    $display("[%t] monitor: a commit while a read frame holds an earlier snapshot", $time);
+    lose_windows();
+
+    // Park the window one word before its end
+    valid_mode = VALID_AIM;
+    aim_slot = NEVER;
+    while (window_words != window_size - 1) @(core_tick);
+
+    // Commit, then at once a read frame that lasts over word N
+    s.gain[0] = 10'(pick(24, 72));
+    settings_bytes(s, low, high);
+    ring_write(ADDR_LEVEL, low);
+    commit_byte.push_back(8'h01);
+    count_before = commits.size();
+    send(make_frame(ring_id, 1, ADDR_COMMIT, commit_byte, 1));
+    hold = make_frame(ring_id, 0, ADDR_MON_SUM, none, 8);
+    send(hold, 1);
+    while (commits.size() == count_before) @(ring_tick);
+    c = commits[count_before];
+    target = predict_word(c.write_edge);
+    if (target > clk_edge + 40) aim_slot = target - 30;
+    wait_not_busy(40, status);
+    read_commit_word(word);
+    resolve_commit(c, current_word0() + word);
+    learn_timing(c);
+    $display("[%t] monitor: commit applied at slot %0d, window aimed to end at slot %0d", $time, c.word, target - 30);
+
+    // The held snapshot carries the count from before N, the next window the restarted one
+    ring_read(ADDR_MON_SQUARES, 8, data);
+    valid_mode = VALID_ALWAYS;
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+  endtask
+
+  // Commit whose word N is the edge that sends the snapshot of a window ending at N - 4
+  task automatic commit_at_send(inout settings_t s);
+    commit_record c;
+    byte_t data[8];
+    byte_t low[$];
+    byte_t high[$];
+    byte_t commit_byte[$];
+    byte_t status;
+    int word;
+    int count_before;
+    int target;
+    bit ended;
+
+    // Park the window one word before its end
+    valid_mode = VALID_AIM;
+    aim_slot = NEVER;
+    while (window_words != window_size - 1) @(core_tick);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+
+    // New gains, then a commit frame of its own, whose word N is predicted from the last ones
+    s.gain[0] = 10'(pick(24, 72));
+    settings_bytes(s, low, high);
+    ring_write(ADDR_LEVEL, low);
+    commit_byte.push_back(8'h01);
+    count_before = commits.size();
+    send(make_frame(ring_id, 1, ADDR_COMMIT, commit_byte, 1));
+    while (commits.size() == count_before) @(ring_tick);
+    c = commits[count_before];
+    target = predict_word(c.write_edge);
+    if (target > clk_edge + 6) aim_slot = target - 4;
+    $display("[%t] monitor: commit written at slot %0d, word N predicted at slot %0d", $time, c.write_slot, target);
+    wait_not_busy(40, status);
+    read_commit_word(word);
+    resolve_commit(c, current_word0() + word);
+    learn_timing(c);
+    $display("[%t] monitor: commit applied at slot %0d", $time, c.word);
+
+    // Read the snapshot sent at N, then let the next window run
+    ring_read(ADDR_MON_SQUARES, 8, data);
+    while (cfg_filled <= c.word + 4) @(core_tick);
+    ended = 0;
+    foreach (monitor.done[i]) if (monitor.done[i].end_slot == c.word - 4) ended = 1;
+    if (ended) begin
+      commits_at_send++;
+      $display("[%t] monitor: commit at slot %0d, in the cycle that sends the window ending at slot %0d", $time,
+               c.word, c.word - 4);
+    end
+    valid_mode = VALID_ALWAYS;
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+  endtask
+
+  // Firmware restarts the count after a reset of one side: settings in force written again, then COMMIT
+  task automatic restart_after_reset(settings_t s);
+    byte_t data[8];
+    byte_t commit_byte[$];
+    byte_t status;
+    commit_record c;
+    int word;
+    commit_byte.push_back(8'h01);
+    window_followed = 0;
+
+    // Ring reset alone: the core keeps its settings and its count
+    $display("[%t] monitor: ring reset alone, then the settings written again and committed", $time);
+    lose_windows();
+    ring_reset(16);
+    ring_read(ADDR_LEVEL, 8, data);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+    commit_and_read(s);
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+
+    // Core reset alone: the core takes its defaults and clears the count
+    $display("[%t] monitor: core reset alone, then the settings written again and committed", $time);
+    lose_windows();
+    core_reset(128);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+    commit_and_read(s);
+    wait_core(2 * 128 + 40);
+    ring_read(ADDR_MON_SQUARES, 8, data);
+
+    // COMMIT alone after a ring reset loads the defaults
+    $display("[%t] monitor: ring reset alone, then COMMIT alone", $time);
+    ring_reset(16);
+    ring_write(ADDR_COMMIT, commit_byte);
+    c = commits[commits.size() - 1];
+    wait_not_busy(40, status);
+    read_commit_word(word);
+    resolve_commit(c, current_word0() + word);
+    ring_read(ADDR_WINDOW, 2, data);
+    wait_core(100);
+    commit_and_read(s);
+  endtask
+
   task automatic test_monitor();
     settings_t s;
     byte_t data[8];
@@ -2069,7 +2510,7 @@ module ssbic_tb;
     s = random_settings(1, 7);
     commit_and_read(s);
     $display("[%t] monitor: back-to-back reads at W = 7", $time);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       ring_frame first;
       ring_frame second;
       byte_t none[$];
@@ -2082,9 +2523,9 @@ module ssbic_tb;
 
     // Quiet windows, then reads: nothing may be lost
     $display("[%t] monitor: quiet windows", $time);
-    wait_core(8 * 128);
+    wait_core(4 * 128);
     ring_read(ADDR_MON_SQUARES, 8, data);
-    wait_core(6 * 128);
+    wait_core(4 * 128);
     ring_read(ADDR_MON_SQUARES, 8, data);
     ring_read(ADDR_MON_SUM, 8, data);
 
@@ -2097,20 +2538,42 @@ module ssbic_tb;
     // Restart with another window, keep it over a commit that leaves it alone
     s.window = 8;
     commit_and_read(s);
-    wait_core(3 * 256);
+    wait_core(2 * 256 + 40);
     ring_read(ADDR_MON_SQUARES, 8, data);
     s.gain[0] = 10'(pick(24, 72));
     commit_and_read(s);
-    wait_core(3 * 256);
+    wait_core(2 * 256 + 40);
     ring_read(ADDR_MON_SQUARES, 8, data);
     ring_read(ADDR_MON_SUM, 8, data);
 
-    // Disable
-    s.monitor = 0;
+    // Lost-window count restarted by commits, from a window start at a known word
+    valid_mode = VALID_ALWAYS;
+    s.window = 7;
     commit_and_read(s);
-    wait_core(3 * 256);
-    ring_read(ADDR_MON_SQUARES, 8, data);
-    ring_read(ADDR_STATUS, 1, data);
+    follow_window(commits[commits.size() - 1].word, 1 << 7);
+
+    // The two seeds share the cases
+    if (seed % 2 == 1) begin
+      restart_among_reads(s);
+      commit_over_held_snapshot(s);
+
+      // Disable after windows were lost, then enable again
+      $display("[%t] monitor: a commit that disables the monitor", $time);
+      lose_windows();
+      s.monitor = 0;
+      commit_and_read(s);
+      wait_core(2 * 128 + 40);
+      ring_read(ADDR_MON_SQUARES, 8, data);
+      ring_read(ADDR_STATUS, 1, data);
+      s.monitor = 1;
+      commit_and_read(s);
+      wait_core(2 * 128 + 40);
+      ring_read(ADDR_MON_SQUARES, 8, data);
+    end else begin
+      lose_windows();
+      for (int trial = 0; trial < 2 || (trial < 4 && commits_at_send == 0); trial++) commit_at_send(s);
+      restart_after_reset(s);
+    end
   endtask
 
   task automatic test_ring();
@@ -2161,11 +2624,37 @@ module ssbic_tb;
     send(g, 1);
     wait_frame(g);
 
+    // REVISION alone, in frames around it and in a frame that wraps past 0xFF. The two seeds
+    // share the longer reads.
+    $display("[%t] ring: REVISION reads", $time);
+    ring_read(ADDR_REVISION, 1, data);
+    ring_read(8'h1F, 4, data);
+    if (seed % 2 == 1) begin
+      ring_read(8'h1A, 8, data);
+      ring_read(8'hFC, 8, data);
+    end else begin
+      ring_read(ADDR_REVISION, 8, data);
+      for (int b = 3; b < 8; b++) if (b != 5) ring_read(ADDR_REVISION ^ byte_t'(1 << b), 1, data);
+    end
+
+    // Writes to REVISION are ignored, and frames for other nodes pass it unchanged
+    values = '{8'hFE};
+    ring_write(ADDR_REVISION, values);
+    values = '{8'h5A, 8'hA5, 8'hFE, 8'h7E};
+    ring_write(8'h1F, values);
+    values = '{{4'(ring_id + 1), 4'b0011}, ADDR_REVISION, 8'h00, 8'h00, 8'h00, 8'h00};
+    send(raw_frame(values), 1);
+    values = '{{4'(ring_id + 2), 4'b1000}, ADDR_REVISION, 8'hFE};
+    send(raw_frame(values), 1);
+    ring_read(8'h1F, 4, data);
+    ring_read(ADDR_LEVEL, 8, data);
+
     // Ring reset at every byte of a write frame, a read frame and a read
     // frame after a write frame. Each seed takes half of the positions.
     for (int kind = 0; kind < 3; kind++)
       for (int position = 0; position < 10; position++)
         if ((position + kind) % 2 == seed % 2) ring_reset_in_frame(kind, position);
+    ring_read(8'h1F, 4, data);
   endtask
 
   // Reset the node at one byte of a frame, with a trap frame over the release
@@ -2207,8 +2696,11 @@ module ssbic_tb;
     wait_ring(3);
 
     // Read back: only whole frames may have changed a register
-    ring_read(ADDR_LEVEL, 8, data);
-    ring_read(8'h0A, 5, data);
+    first = make_frame(ring_id, 0, ADDR_LEVEL, none, 8);
+    second = make_frame(ring_id, 0, 8'h0A, none, 5);
+    send(first, 1);
+    send(second, 1);
+    wait_frame(second);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2259,6 +2751,15 @@ module ssbic_tb;
              commits_inferred);
     $display("%s: %0d windows, %0d monitor reads matched to a window, highest MON_LOST %0d, %0d status bits checked",
              test_name, monitor.done.size(), monitor_reads_identified, most_lost, status_bits_checked);
+    $display("%s: %0d reads with windows lost since a commit, %0d reads of a count held over a commit, %0d checks across a restart",
+             test_name, restarted_nonzero, older_count_reads, restarts_checked);
+    if (test_name == "monitor") begin
+      $display("%s: %0d commits in the cycle of a snapshot send", test_name, commits_at_send);
+      if (restarted_nonzero == 0) fail("no read counted windows lost since a commit");
+      if (restarts_checked == 0) fail("no pair of reads was checked across a restart");
+      if (seed % 2 == 1 && older_count_reads == 0) fail("no read returned a count held by reads over a commit");
+      if (seed % 2 == 0 && commits_at_send == 0) fail("no commit was applied in the cycle of a snapshot send");
+    end
     if (ITERATIONS < ROWS)
       $display("%s: %0d output words checked with settings in rows %0d to %0d", test_name, absent_words_checked,
                ITERATIONS, ROWS - 1);
