@@ -24,14 +24,16 @@ module ssbic #(
 );
 
   logic         core_rst_n;
+  logic         core_rst_n_late;
   logic         ring_domain_rst_n;
+  logic         ring_domain_rst_n_late;
   logic         sample_valid;
   logic [255:0] sample_data;
   logic [319:0] raw;
 
   logic                     commit_request;
   logic                     commit_acknowledge;
-  logic                     joint_reset;
+  logic                     commit_follow;
   logic [9:0]               hold_level;
   logic [39:0]              hold_gain;
   logic [3:0]               hold_bypass;
@@ -53,6 +55,7 @@ module ssbic #(
   logic [40:0] square_total;
   logic        snapshot_request;
   logic        snapshot_acknowledge;
+  logic        snapshot_follow;
   logic [32:0] snapshot_sum;
   logic [40:0] snapshot_squares;
   logic [7:0]  snapshot_lost;
@@ -86,13 +89,15 @@ module ssbic #(
   ssbic_reset_sync u_core_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .rst_n_late  (core_rst_n_late)
   );
 
   ssbic_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .rst_n_async (ring_rst_n),
-    .rst_n       (ring_domain_rst_n)
+    .rst_n       (ring_domain_rst_n),
+    .rst_n_late  (ring_domain_rst_n_late)
   );
 
   // Sample input and carrier subtraction
@@ -117,7 +122,7 @@ module ssbic #(
   ssbic_commit_sync #(.ITERATIONS(ITERATIONS)) u_commit_sync (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .ring_rst_n         (ring_domain_rst_n),
+    .ring_rst_n_late    (ring_domain_rst_n_late),
     .commit_request     (commit_request),
     .hold_level         (hold_level),
     .hold_gain          (hold_gain),
@@ -125,7 +130,7 @@ module ssbic #(
     .hold_window        (hold_window),
     .hold_enable        (hold_enable),
     .commit_acknowledge (commit_acknowledge),
-    .joint_reset        (joint_reset),
+    .commit_follow      (commit_follow),
     .commit_word        (commit_word),
     .core_reset_flag    (core_reset_flag),
     .level              (level),
@@ -243,7 +248,7 @@ module ssbic #(
   ssbic_snapshot_sync u_snapshot_sync (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .joint_reset          (joint_reset),
+    .snapshot_follow      (snapshot_follow),
     .commit_applied       (commit_applied),
     .total_valid          (total_valid),
     .sample_total         (sample_total),
@@ -291,13 +296,15 @@ module ssbic #(
     .hold_enable          (hold_enable),
     .commit_acknowledge   (commit_acknowledge),
     .commit_word          (commit_word),
+    .commit_follow        (commit_follow),
     .core_reset_flag      (core_reset_flag),
-    .core_rst_n           (core_rst_n),
+    .core_rst_n_late      (core_rst_n_late),
     .snapshot_request     (snapshot_request),
     .snapshot_sum         (snapshot_sum),
     .snapshot_squares     (snapshot_squares),
     .snapshot_lost        (snapshot_lost),
-    .snapshot_acknowledge (snapshot_acknowledge)
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .snapshot_follow      (snapshot_follow)
   );
 
   // Chains of the top are stitched in layout

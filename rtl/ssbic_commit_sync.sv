@@ -5,7 +5,7 @@ module ssbic_commit_sync #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     ring_rst_n,
+  input  logic                     ring_rst_n_late,
   input  logic                     commit_request,
   input  logic [9:0]               hold_level,
   input  logic [39:0]              hold_gain,
@@ -13,7 +13,7 @@ module ssbic_commit_sync #(
   input  logic [4:0]               hold_window,
   input  logic                     hold_enable,
   output logic                     commit_acknowledge,
-  output logic                     joint_reset,
+  output logic                     commit_follow,
   output logic [31:0]              commit_word,
   output logic                     core_reset_flag,
   output logic [9:0]               level,
@@ -45,26 +45,36 @@ module ssbic_commit_sync #(
 
   ssbic_sync u_ring_reset_sync (
     .clk (clk),
-    .d   (ring_rst_n),
+    .d   (ring_rst_n_late),
     .q   (ring_rst_n_sync)
   );
 
+  // Follow the request through a joint reset
+  // From the first edge at which the core is in reset and sees the ring side in reset, until it
+  // sees the ring side out of reset, the acknowledge loads the synchronized request. A commit in
+  // transfer is then dropped, and one that nobody sent cannot fire. The ring side clears its
+  // request only while this flag reaches it.
+  always_ff @(posedge clk) begin
+    if (!rst_n && !ring_rst_n_sync) begin
+      commit_follow <= 1'b1;
+    end else if (ring_rst_n_sync) begin
+      commit_follow <= 1'b0;
+    end
+  end
+
   // Apply a new request once the last one has reached every row
   assign pending = request_sync != commit_acknowledge;
-  assign apply = rst_n && pending && !travel_active;
+  assign apply = rst_n && !commit_follow && pending && !travel_active;
   assign finish = rst_n && travel_active && travel_count == LAST_ARRIVAL;
 
-  // Metal revision 1: the lost-window count restarts with each applied commit
+  // The lost-window count restarts with each applied commit
   assign commit_applied = apply;
 
   // Acknowledge when the settings have reached the last row
-  // Only a joint reset clears the acknowledge, and the ring side clears its
-  // request then too. A core reset alone leaves it, so a cut commit is applied again.
-  assign joint_reset = !rst_n && !ring_rst_n_sync;
-
+  // A core reset alone leaves it, so a cut commit is applied again.
   always_ff @(posedge clk) begin
-    if (joint_reset) begin
-      commit_acknowledge <= 1'b0;
+    if (commit_follow) begin
+      commit_acknowledge <= request_sync;
     end else if (finish) begin
       commit_acknowledge <= ~commit_acknowledge;
     end

@@ -18,14 +18,21 @@ module ssbic_registers (
   output logic        hold_enable,
   input  logic        commit_acknowledge,
   input  logic [31:0] commit_word,
+  input  logic        commit_follow,
   input  logic        core_reset_flag,
-  input  logic        core_rst_n,
+  input  logic        core_rst_n_late,
   input  logic        snapshot_request,
   input  logic [32:0] snapshot_sum,
   input  logic [40:0] snapshot_squares,
   input  logic [7:0]  snapshot_lost,
-  output logic        snapshot_acknowledge
+  output logic        snapshot_acknowledge,
+  output logic        snapshot_follow
 );
+
+  // Ring cycles of a ring reset before the commit request may clear: longer than the round trip
+  // in which the core sees a release of this reset and its follow flag falls here
+  localparam int SETTLE = 6;
+
 
   logic [9:0]  level;
   logic [39:0] gain;
@@ -40,6 +47,8 @@ module ssbic_registers (
   logic        commit_send;
   logic        acknowledge_sync;
   logic        acknowledge_previous;
+  logic        commit_follow_sync;
+  logic [SETTLE-1:0] settle;
   logic        commit_done;
   logic        commit_busy;
   logic [31:0] commit_word_copy;
@@ -119,7 +128,14 @@ module ssbic_registers (
     .q   (acknowledge_sync)
   );
 
-  assign commit_send = commit_pending && commit_request == acknowledge_sync;
+  ssbic_sync u_commit_follow_sync (
+    .clk (ring_clk),
+    .d   (commit_follow),
+    .q   (commit_follow_sync)
+  );
+
+  // A queued commit is sent once the last acknowledge has been taken
+  assign commit_send = commit_pending && commit_request == acknowledge_previous;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -129,9 +145,21 @@ module ssbic_registers (
     end
   end
 
-  // Clear the request only under a joint reset, so a ring reset alone keeps a transfer
+  // Time in reset
   always_ff @(posedge ring_clk) begin
-    if (!rst_n && !core_rst_n_sync) begin
+    if (!rst_n) begin
+      settle <= {settle[SETTLE-2:0], 1'b1};
+    end else begin
+      settle <= '0;
+    end
+  end
+
+  // Request toggle
+  // It changes only on a send, and clears only in a ring reset that has lasted SETTLE cycles
+  // while the core follows it (a joint reset), which gives it a known value at power-up. A
+  // reset of either side alone leaves it, so it never fires, loses or repeats a transfer.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n && settle[SETTLE-1] && commit_follow_sync) begin
       commit_request <= 1'b0;
     end else if (commit_send) begin
       commit_request <= ~commit_request;
@@ -149,11 +177,16 @@ module ssbic_registers (
   end
 
   // Copy the first word when the core acknowledges
+  // A read frame for this node defers the copy, and with it the end of COMMIT_BUSY, until
+  // its last byte, so that it reads COMMIT_WORD whole. An acknowledge that the core loads
+  // while it follows a joint reset drops a transfer and copies nothing.
   always_ff @(posedge ring_clk) begin
-    acknowledge_previous <= acknowledge_sync;
+    if (commit_follow_sync || !read_busy) begin
+      acknowledge_previous <= acknowledge_sync;
+    end
   end
 
-  assign commit_done = acknowledge_sync != acknowledge_previous;
+  assign commit_done = !commit_follow_sync && !read_busy && acknowledge_sync != acknowledge_previous;
   assign commit_busy = commit_pending || commit_request != acknowledge_previous;
 
   always_ff @(posedge ring_clk) begin
@@ -171,13 +204,23 @@ module ssbic_registers (
   );
 
   // Snapshot receiver
-  // Only a joint reset clears the acknowledge, and the core clears its request
-  // then too. A ring reset alone leaves it, so a snapshot on its way is taken later.
   ssbic_sync u_core_reset_sync (
     .clk (ring_clk),
-    .d   (core_rst_n),
+    .d   (core_rst_n_late),
     .q   (core_rst_n_sync)
   );
+
+  // Follow the request through a joint reset
+  // From the first edge at which the ring side is in reset and sees the core in reset, until it
+  // sees the core out of reset, the acknowledge loads the synchronized request, so nothing in
+  // transfer is taken. A ring reset alone leaves it, so a snapshot on its way is taken later.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n && !core_rst_n_sync) begin
+      snapshot_follow <= 1'b1;
+    end else if (core_rst_n_sync) begin
+      snapshot_follow <= 1'b0;
+    end
+  end
 
   ssbic_sync u_snapshot_request_sync (
     .clk (ring_clk),
@@ -185,11 +228,12 @@ module ssbic_registers (
     .q   (snapshot_request_sync)
   );
 
-  assign snapshot_take = rst_n && !read_busy && snapshot_request_sync != snapshot_acknowledge;
+  assign snapshot_take = rst_n && !snapshot_follow && !read_busy
+      && snapshot_request_sync != snapshot_acknowledge;
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n && !core_rst_n_sync) begin
-      snapshot_acknowledge <= 1'b0;
+    if (snapshot_follow) begin
+      snapshot_acknowledge <= snapshot_request_sync;
     end else if (snapshot_take) begin
       snapshot_acknowledge <= ~snapshot_acknowledge;
     end
@@ -246,6 +290,7 @@ module ssbic_registers (
       8'h1e: read_data = {7'b0000000, monitor_squares[40]};
       8'h1f: read_data = monitor_count;
       8'h20: read_data = monitor_lost;
+      8'h21: read_data = 8'h02;
       default: read_data = 8'h00;
     endcase
   end

@@ -3,7 +3,8 @@
 module ssbic_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_late
 );
 
   logic first_stage;
@@ -14,6 +15,13 @@ module ssbic_reset_sync (
   always_ff @(posedge clk) begin
     first_stage <= rst_n_async;
     rst_n <= first_stage;
+  end
+
+  // Copy for the other domain
+  // It releases one cycle after rst_n, so the other side sees this side's last reset cycle
+  // before its release.
+  always_ff @(posedge clk) begin
+    rst_n_late <= rst_n;
   end
 
 endmodule

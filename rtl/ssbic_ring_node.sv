@@ -17,8 +17,6 @@ module ssbic_ring_node (
   output logic        read_busy
 );
 
-  localparam logic [7:0] REVISION_ADDRESS = 8'h21;
-
   logic       idle_seen;
   logic       receive_valid;
   logic [7:0] receive_data;
@@ -35,7 +33,6 @@ module ssbic_ring_node (
   logic       store;
   logic       forward_valid;
   logic [7:0] forward_data;
-  logic       revision_read;
 
   // Sample the ring input
   // After a reset, bytes count only once an idle cycle has been seen, so a
@@ -121,18 +118,11 @@ module ssbic_ring_node (
   // Fill placeholders of a read frame in passing
   assign read_address = write_start + {5'b00000, data_index[2:0]};
 
-  // Metal revision 1: REVISION at 0x21 reads 0x01. The register map reads 0 there, so a read
-  // of the address sets bit 0 of the byte that the node loads.
-  assign revision_read = replace && read_address == REVISION_ADDRESS;
-
   always_ff @(posedge ring_clk) begin
     if (replace) begin
       forward_data <= read_data;
     end else begin
       forward_data <= receive_data;
-    end
-    if (revision_read) begin
-      forward_data[0] <= 1'b1;
     end
     ring_out_data <= forward_data;
   end
