@@ -23,10 +23,8 @@ stamp_done = @cp $(1) $(1).done
 .PHONY: help FORCE
 FORCE:
 
-# Block levels: the four-iteration block and the two-iteration derivative, of one top module, and the
-# same two at metal revision 1 (flow/eco.mk)
+# Block levels: the four-iteration block and the two-iteration derivative, of one top module
 BLOCK_LEVELS := ssbic ssbic_i2
-ECO_LEVELS := ssbic_eco1 ssbic_i2_eco1
 
 include tools/tools.mk
 -include flow/*.mk

@@ -12,11 +12,9 @@ CI_JOBS := 5
 CI_THREADS := 3
 
 CI_BLOCK_PARTS := function flow figures early equiv floorplan slvt
-CI_ECO_PARTS := function flow equiv
 CI_PARTS := function-ssbic_tile flow-ssbic_tile figures-ssbic_tile early-ssbic_tile equiv-ssbic_tile \
     floorplan-ssbic_tile slvt-ssbic_tile delay-bits \
-    $(foreach level,$(BLOCK_LEVELS),$(addsuffix -$(level),$(CI_BLOCK_PARTS))) \
-    $(foreach level,$(ECO_LEVELS),$(addsuffix -$(level),$(CI_ECO_PARTS)))
+    $(foreach level,$(BLOCK_LEVELS),$(addsuffix -$(level),$(CI_BLOCK_PARTS)))
 
 # $(call ci_start,PART) and $(call ci_pass,PART) record a part's start and its pass with its time
 ci_start = mkdir -p $(CI_RESULTS) && date +%s > $(CI_RESULTS)/$(1).start && echo "ci: $(1) started"
@@ -63,10 +61,7 @@ check-tools:
 	@echo "check-tools: $$(signoff --version 2>&1 | head -1), $$(openroad -version 2>&1 | head -1), kit in $(PLATFORM_DIR)"
 
 # Sign-off of the function
-# A patched level's design names the patched copy of the sources, made first.
-$(addprefix ci-function-,$(ECO_LEVELS)): eco-source
-
-$(addprefix ci-function-,ssbic_tile $(BLOCK_LEVELS) $(ECO_LEVELS)): ci-function-%:
+$(addprefix ci-function-,ssbic_tile $(BLOCK_LEVELS)): ci-function-%:
 	@$(call ci_start,function-$*)
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_SIGNOFF)/$*
 	@$(call ci_pass,function-$*)
@@ -84,13 +79,6 @@ $(addprefix ci-flow-,$(BLOCK_LEVELS)): ci-flow-%: ci-flow-ssbic_tile
 	$(MAKE) --no-print-directory -j 1 TOP_LEVEL=$* top-synth top-floorplan top-place top-cts top-groute top-route \
 	    top-eco top-final top-timing
 	@$(call ci_pass,flow-$*)
-
-# ECO stage of each patched level on its base level's final database, and the patched RTL's
-# synthesis, which the equivalence proof does not need but sign-off compares with
-$(addprefix ci-flow-,$(ECO_LEVELS)): ci-flow-%_eco1: ci-flow-%
-	@$(call ci_start,flow-$*_eco1)
-	$(MAKE) --no-print-directory -j 1 TOP_LEVEL=$*_eco1 top-synth top-final top-timing
-	@$(call ci_pass,flow-$*_eco1)
 
 # Flow figures
 ci-figures-ssbic_tile: ci-flow-ssbic_tile
@@ -125,13 +113,6 @@ ci-equiv-ssbic_tile: ci-flow-ssbic_tile
 $(addprefix ci-equiv-,$(BLOCK_LEVELS)): ci-equiv-%: ci-flow-%
 	@$(call ci_start,equiv-$*)
 	$(call equivalence,ssbic,$(BUILD)/$*/final.v,$(TOP_RTL),$(CI_BUILD)/equiv/$*,ssbic_tile,\
-	    SSBIC_ITERATIONS=$(call level_iterations,$*))
-	@$(call ci_pass,equiv-$*)
-
-# The patched netlists against the patched RTL
-$(addprefix ci-equiv-,$(ECO_LEVELS)): ci-equiv-%: ci-flow-%
-	@$(call ci_start,equiv-$*)
-	$(call equivalence,ssbic,$(BUILD)/$*/final.v,$(ECO_RTL),$(CI_BUILD)/equiv/$*,ssbic_tile,\
 	    SSBIC_ITERATIONS=$(call level_iterations,$*))
 	@$(call ci_pass,equiv-$*)
 

@@ -8,10 +8,9 @@ HELP_TARGETS += signoff signoff-tile signoff-top own-checks
 
 # Build every level to GDS, then sign off the tile before the blocks, which need its verdict, one
 # level at a time, while the project's own checks run on the final layouts beside them
-# The levels at metal revision 1 come after their base levels, whose final databases they start from.
 # SIGNOFF_FLAGS=--release holds every level to the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ALL_LOGS = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,ssbic_tile $(BLOCK_LEVELS) $(ECO_LEVELS)))
+SIGNOFF_ALL_LOGS = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,ssbic_tile $(BLOCK_LEVELS)))
 
 signoff:
 	@$(MAKE) --no-print-directory signoff-build
@@ -20,12 +19,12 @@ signoff:
 
 .PHONY: signoff-build signoff-runs
 signoff-build: tile
-	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do \
+	@for level in $(BLOCK_LEVELS); do \
 	    $(MAKE) --no-print-directory top-synth top-gds top-timing TOP_LEVEL=$$level || exit 1; \
 	done
 
 signoff-runs: signoff-tile
-	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
+	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory signoff-level TOP_LEVEL=$$level || exit 1; done
 
 signoff-tile: tile
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -47,10 +46,10 @@ signoff-level: top-synth top-gds top-timing
 own-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks-tile || failed=$$((failed + 1)); \
-	for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do \
+	for level in $(BLOCK_LEVELS); do \
 	    $(MAKE) --no-print-directory own-checks-level TOP_LEVEL=$$level || failed=$$((failed + 1)); \
 	done; \
-	echo "own-checks: $$failed of $(words tile $(BLOCK_LEVELS) $(ECO_LEVELS)) levels failed"; test $$failed -eq 0
+	echo "own-checks: $$failed of $(words tile $(BLOCK_LEVELS)) levels failed"; test $$failed -eq 0
 
 # The flat timing and clock tree checks read the final SPEF, which the GDS does not need.
 # The paths are expanded a second time, because this file is read before the levels' settings.
@@ -68,11 +67,11 @@ own-checks-tile: $$(TILE_BUILD)/final.spef
 	    --folder $(OWN_CHECKS)/ssbic_tile/scan_shift; \
 	echo "own-checks: ssbic_tile, $$failed failed"; test $$failed -eq 0
 
-own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef $$(if $$(TOP_ECO_BASE),eco-source)
+own-checks-level: $$(TILE_BUILD)/final.spef $$(TOP_BUILD)/final.spef
 	@mkdir -p $(OWN_CHECKS)/$(TOP_LEVEL); failed=0; \
 	run() { echo "own-checks: $$*"; python3 .ci/own_check.py --level $(TOP_LEVEL) "$$@" || failed=$$((failed + 1)); }; \
 	run env CHECK_LEVEL=ssbic CHECK_DATABASE=$(TOP_BUILD)/final.def CHECK_LEFS=$(TOP_TILE_LEF) \
-	    CHECK_SETTINGS=flow/top/config.mk CHECK_SPARES_USED=$(if $(TOP_ECO_BASE),1,0) \
+	    CHECK_SETTINGS=flow/top/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run python3 scripts/count_slvt.py $(TOP_BUILD)/final.v; \
 	run env CHECK_LEVEL=ssbic CHECK_TILE_NETLIST=$(TILE_BUILD)/final.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v \

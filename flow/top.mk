@@ -108,7 +108,6 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sum
 	$$(call stamp_done,$$<)
 endef
 
-ifeq ($(TOP_ECO_BASE),)
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call top_stage,spares,$(TOP_BUILD)/floorplan.odb,flow/top/spares.tcl flow/scripts/spare_cells.tcl flow/scripts/top_geometry.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/spares.odb,flow/top/place.tcl flow/scripts/scan_stitch.tcl))
@@ -117,10 +116,6 @@ $(eval $(call top_stage,groute,$(TOP_BUILD)/cts.odb,flow/top/groute.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb,flow/top/route.tcl))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.spef $(TOP_LOGS)/timing_route.log flow/top/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/threshold_recovery.tcl flow/scripts/extraction.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,flow/top/final.tcl flow/scripts/extraction.tcl flow/scripts/final_figures.tcl))
-else
-# A metal-only change on the base level's final database (flow/eco.mk)
-$(eval $(call top_eco_stage))
-endif
 
 # Extraction of the routed and the final layout, from the DEF
 $(TOP_STAMPS)/extraction_route.sum: FORCE | $(TOP_BUILD)/route.odb

@@ -36,10 +36,9 @@ HELP_TARGETS += views
 .PHONY: views views-tile views-level
 
 # Views of the tile and of every block level
-# A derivative's views keep the module's name, ssbic, in a folder named by the level, and so do those
-# of the levels at metal revision 1.
+# A derivative's views keep the module's name, ssbic, in a folder named by the level.
 views: views-tile
-	@for level in $(BLOCK_LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory views-level TOP_LEVEL=$$level || exit 1; done
+	@for level in $(BLOCK_LEVELS); do $(MAKE) --no-print-directory views-level TOP_LEVEL=$$level || exit 1; done
 
 views-tile: $(addprefix $(TILE_VIEWS)/,$(call view_files,$(TILE)))
 
@@ -80,37 +79,13 @@ $(TILE_VIEWS)/$(TILE)_spares.tsv: $(VIEWS_STAMPS)/$(TILE)-spares.sum
 	python3 scripts/spare_table.py $(TILE_BUILD)/final.def $@
 	$(call stamp_done,$<)
 
-# A level at metal revision 1 lists the spare cells that the change used and those left, against
-# its base level's layout.
-TOP_SPARE_BASE = $(if $(TOP_ECO_BASE),$(BUILD)/$(TOP_ECO_BASE)/final.def)
-
 $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum: FORCE | $(TOP_BUILD)/final.odb
-	$(call stamp,$@,$(TOP_BUILD)/final.def $(TOP_SPARE_BASE) scripts/spare_table.py,)
+	$(call stamp,$@,$(TOP_BUILD)/final.def scripts/spare_table.py,)
 
 $(TOP_VIEWS)/$(TOP)_spares.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-spares.sum
 	@mkdir -p $(TOP_VIEWS)
-	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@ $(addprefix --base ,$(TOP_SPARE_BASE))
+	python3 scripts/spare_table.py $(TOP_BUILD)/final.def $@
 	$(call stamp_done,$<)
-
-# Changed masks of a level at metal revision 1, layer by layer from its base level's GDS and its own
-# The merge draws the DEF's fence regions on 31/0, a layer of no mask.
-ifneq ($(TOP_ECO_BASE),)
-views-level: $(TOP_VIEWS)/$(TOP)_masks.tsv
-
-.PHONY: eco-base-gds
-eco-base-gds:
-	@$(MAKE) --no-print-directory top-gds TOP_LEVEL=$(TOP_ECO_BASE)
-
-$(VIEWS_STAMPS)/$(TOP_LEVEL)-masks.sum: FORCE | $(TOP_BUILD)/final.gds eco-base-gds
-	$(call stamp,$@,$(BUILD)/$(TOP_ECO_BASE)/final.gds $(TOP_BUILD)/final.gds scripts/mask_changes.py,)
-
-$(TOP_VIEWS)/$(TOP)_masks.tsv: $(VIEWS_STAMPS)/$(TOP_LEVEL)-masks.sum
-	@mkdir -p $(TOP_VIEWS)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/mask_changes.py $(BUILD)/$(TOP_ECO_BASE)/final.gds $(TOP_BUILD)/final.gds $(TOP) $@ \
-	    --regions 31/0 > $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log; exit 1; }
-	@tail -1 $(VIEWS_LOGS)/$(TOP_LEVEL)_masks.log
-	$(call stamp_done,$<)
-endif
 
 # Block abstract and timing views
 # Each corner's view is written in a session that loads that corner alone, with the tile timed by
