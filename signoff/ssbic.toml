@@ -12,3 +12,11 @@ max = 312.2
 synth = "build/ssbic/synth.v"
 def = "build/ssbic/final.def"
 gds = "build/ssbic/final.gds"
+
+# Bench of the snapshot sender alone: saturation and a commit in the cycle of a lost window,
+# which the top's bench cannot reach
+[[extra_bench]]
+top = "ssbic_snapshot_tb"
+files = ["tb/ssbic_snapshot_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+5"]

@@ -52,8 +52,8 @@ output_ns = [0.0, 0.319]
 # Toggle handshakes and the reset flags between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_commit_sync.commit_acknowledge", "u_commit_sync.core_reset_flag", "u_registers.commit_request", "u_registers.snapshot_acknowledge", "u_snapshot_sync.snapshot_request"]
-reason = "request and acknowledge toggles of the commit and snapshot handshakes, and the CORE_RESET status flag, each through a two-stage synchronizer"
+from = ["u_commit_sync.commit_acknowledge", "u_commit_sync.commit_follow", "u_commit_sync.core_reset_flag", "u_registers.commit_request", "u_registers.snapshot_acknowledge", "u_registers.snapshot_follow", "u_snapshot_sync.snapshot_request"]
+reason = "request and acknowledge toggles of the commit and snapshot handshakes, each receiver's joint-reset follow flag, and the CORE_RESET status flag, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -69,8 +69,8 @@ reason = "core reset, sampled on clk by its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.rst_n", "u_ring_reset_sync.rst_n"]
-reason = "each domain's synchronized reset reaches the other domain through a two-stage synchronizer, for the joint-reset rule of the handshakes"
+from = ["u_core_reset_sync.rst_n_late", "u_ring_reset_sync.rst_n_late"]
+reason = "a copy of each domain's synchronized reset, one cycle later, reaches the other domain through a two-stage synchronizer, for the joint-reset rule of the handshakes"
 
 # Data held across the handshakes
 [[crossing]]

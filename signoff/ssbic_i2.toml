@@ -14,3 +14,11 @@ max = 161.3
 synth = "build/ssbic_i2/synth.v"
 def = "build/ssbic_i2/final.def"
 gds = "build/ssbic_i2/final.gds"
+
+# Bench of the snapshot sender alone: saturation and a commit in the cycle of a lost window,
+# which the top's bench cannot reach
+[[extra_bench]]
+top = "ssbic_snapshot_tb"
+files = ["tb/ssbic_snapshot_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+5"]
