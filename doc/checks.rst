@@ -266,10 +266,11 @@ The inputs default to the flow's files in ``build/`` and can be set by ``TILE_LA
 ``PLATFORM_DIR``. A line ``PASS fault`` that adds "but fails on the good input too" shows the
 check working but the design not yet meeting it.
 
-The checks of metal revision 1 have faults of their own: ``masks`` runs the mask list on a
+The checks made for a metal-only change (release 1.6; no level of release 1.7 uses them) have
+faults of their own: ``masks`` runs the mask list (``scripts/mask_changes.py``) on a
 missing GDS, on one with a shape on a layer that the kit does not have and on one with a shape
 added on a base layer; ``spare_table`` gives the spare table a spare input left on no net; and
 ``spare_copy`` connects a spare gate of the block's netlist and shows that the equivalence copy
-keeps it, while it still takes every spare off the base netlist. At a patched level the
-``spares`` check counts the spare gates that drive a net as used (``CHECK_SPARES_USED=1``), and
-without that setting the same layout fails it, with each used pin named.
+keeps it, while it still takes every spare off the base netlist. With ``CHECK_SPARES_USED=1``
+the ``spares`` check counts the spare gates that drive a net as used, and without that setting a
+patched layout fails it, with each used pin named.

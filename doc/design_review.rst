@@ -270,8 +270,8 @@ Review of metal revision 1
 --------------------------
 
 The plan for release 1.6, which makes a functional change of the top in the metal and via layers
-alone on release 1.5's routed databases (specification, *Metal revision 1*), was read against the
-requirements and the released design's interface, RTL, spare-cell scripts and sign-off files, for
+alone on release 1.5's routed databases (release 1.6 in the specification, *Revisions*), was read
+against the requirements and the released design's interface, RTL, spare-cell scripts and sign-off files, for
 ordinary operation, limits, mode changes and budgets. The plan carries every fix. An outcome is
 open until its test or run has been made.
 

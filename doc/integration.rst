@@ -392,40 +392,44 @@ four-iteration block, and so are the notes above. What differs is in the table.
 the files are ``ssbic.gds``, ``ssbic.lef`` and so on, as in the table above, and its LEF macro and
 Liberty cell are ``ssbic``: a chip uses one of the two blocks, not both.
 
-Metal revision 1
-----------------
+Revisions
+---------
 
-Release 1.6 is release 1.5's base layers with metal revision 1, on both block levels. It restarts
-the monitor's lost-window count with every applied commit and adds the read-only register
-``REVISION`` at 0x21 (specification, *Metal revision 1*). The change is made in the top's metal
-and via layers alone, with spare cells, so the outline, the pins and their order, the power grid
-and the base layers are those of release 1.5, and the tile does not change. The patched levels are
-built from release 1.5's routed databases and have sign-off configurations of their own,
-``ssbic_eco1`` and ``ssbic_i2_eco1``.
+Release 1.7 lays both block levels out anew from RTL that holds metal revision 1's function
+(release 1.6) and mends the crossings under two resets close together (interface document,
+*Reset and word numbering*, *Crossings*) and the tearing of ``COMMIT_WORD`` by a read frame
+(*Commit*). The outline, the pins and their order, the power grid and the tile are those of
+releases 1.5 and 1.6; every mask of the top is new, and the tile's masks are unchanged.
 
-Telling the revisions apart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read 0x21 with a read frame of one byte. Both revisions read ``ID`` at 0x00 as 0x5C.
+Read 0x21 with a read frame of one byte. Every release reads ``ID`` at 0x00 as 0x5C.
 
 .. list-table::
    :header-rows: 1
 
    * - 0x21 reads
-     - metal revision
      - release
      - lost-window count
+     - resets close together, ``COMMIT_WORD`` read
    * - 0x00
-     - 0
      - 1.5
      - clears on a core reset only
+     - can fire a transfer; a read frame can tear ``COMMIT_WORD``
    * - 0x01
-     - 1
-     - 1.6
+     - 1.6 (metal revision 1 of 1.5)
      - clears on a core reset and with every applied commit
+     - as 1.5
+   * - 0x02
+     - 1.7
+     - as 1.6
+     - fire no transfer; ``COMMIT_WORD`` is read whole
 
-In revision 0 the count can only be cleared by a core reset, which stops the traffic, so check
-``REVISION`` before you rely on the restart.
+Before release 1.7, keep the two resets either together for 16 cycles of ``ring_clk`` or apart by
+more than 4, and read ``COMMIT_WORD`` only while ``COMMIT_BUSY`` is clear. In release 1.5 the
+count can only be cleared by a core reset, which stops the traffic, so check ``REVISION`` before
+you rely on the restart.
 
 Restarting the lost-window count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,42 +451,3 @@ The second advance is needed because one snapshot that the core sent before the 
 taken after your first read, for example when your own read frames held it back, and it carries the
 old count. The wait is about two windows of ``2^W`` valid words, 1.49 ms at ``W`` = 20 with every
 word valid. Keep the monitor enabled while you wait, because no window ends while it is disabled.
-
-Changed masks
-~~~~~~~~~~~~~
-
-The masks that metal revision 1 changes are listed for each level from its base and its patched
-GDS files by ``scripts/mask_changes.py``. The script compares the two files layer by layer, lists
-every mask with whether it changed, and fails when a file or the top cell is missing, when a layer
-is not in the kit's layer table or when a base layer changed.
-
-``make views`` writes the list as ``ssbic_masks.tsv`` in each patched level's views
-(``build/views/ssbic_eco1/`` and ``build/views/ssbic_i2_eco1/``), beside the spare table
-``ssbic_spares.tsv``, which lists the spare cells that the change uses, with the nets on their
-pins, and those left. The merge writes the DEF's fence regions on 31/0, which is no mask, so the
-script is told to pass over it (``--regions 31/0``).
-
-Both levels change the same 12 masks, and no base layer:
-
-.. list-table:: Masks of metal revision 1 against release 1.5 (run in runs/top-23-metal-revision-1.rst)
-   :header-rows: 1
-
-   * - masks
-     - ``ssbic_eco1``
-     - ``ssbic_i2_eco1``
-   * - base layers (wells, fins, gates, gate cut, active, selects, LIG, LISD, V0, SDT, threshold
-       masks)
-     - unchanged
-     - unchanged
-   * - M1
-     - unchanged
-     - unchanged
-   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
-     - changed
-     - changed
-   * - V7, M8, V8, M9 (the grid)
-     - unchanged
-     - unchanged
-
-A chip that takes release 1.6 keeps release 1.5's base masks and the grid's, and takes the twelve
-masks from V1 to M7 of its own level anew.

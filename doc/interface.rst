@@ -128,6 +128,10 @@ taken as zeros with ``in_valid`` low, so no transfer is accepted while the core 
      - aligns the commit and snapshot handshakes (at power-up)
 
 Both clocks must run during every reset. At power-up both resets must be asserted together.
+Otherwise the two resets may be asserted and released in any order and overlap by any amount.
+Where they overlap by less than 16 cycles of ``ring_clk``, or one is asserted less than 4 cycles
+of ``ring_clk`` after the other is released, they may act as two single resets or as a joint
+reset: a commit or snapshot in transfer is taken once or dropped, and no other transfer appears.
 
 What each reset does:
 
@@ -137,13 +141,17 @@ What each reset does:
   the ring side has started is applied once the core leaves reset, never lost or doubled. A
   commit that the core has loaded but not yet acknowledged when the reset arrives is loaded again
   after the reset, because the reset discarded its first loading together with every word that
-  used it. A snapshot on its way to the ring side completes, and no snapshot of a window cut by the reset is
-  sent.
+  used it. A snapshot on its way to the ring side completes, and no snapshot of a window cut by
+  the reset is sent. A window is cut, and its snapshot not sent, when the third rising edge of
+  ``clk`` after ``rst_n`` falls comes before the edge at which the core settles the window
+  (*Monitor*).
 * ``ring_rst_n`` alone returns the programmer registers to their defaults, drops a frame in
   progress and a queued commit, and clears the ring-side copies (``COMMIT_WORD``, the monitor
-  results, ``MON_COUNT``). The core settings are unchanged. A commit whose transfer has started
-  completes with the values it carries. A snapshot on its way is taken after the reset ends.
-* Both together reset everything, including the handshakes.
+  results, ``MON_COUNT``). The core settings are unchanged. A write frame whose last byte is
+  sampled after ``ring_rst_n`` falls is dropped, its ``COMMIT`` included. A commit whose transfer
+  has started completes with the values it carries. A transfer that completes while the ring side
+  is in reset leaves ``COMMIT_WORD`` at 0. A snapshot on its way is taken after the reset ends.
+* Both together reset everything, and a commit or snapshot in transfer is dropped (*Crossings*).
 
 After ``ring_rst_n`` ends, the node takes and forwards nothing until it has seen
 ``ring_in_valid`` low for at least one cycle after its synchronizer has released it. Start no
@@ -210,8 +218,9 @@ unchanged. In a read frame whose destination equals ``ring_id``, the node replac
 never collides with the next frame. The host sizes a read frame for its whole reply.
 
 A write frame for this node is applied as a whole, after its last data byte, and only if the frame
-had its stated length. A frame shorter than stated (``ring_in_valid`` low too early) is forwarded
-as received and otherwise dropped. Bytes after the stated length and before the next idle cycle
+had its stated length. A write frame shorter than stated (``ring_in_valid`` low too early) is
+forwarded as received and otherwise dropped. In a read frame for this node that ends early, the
+placeholders that arrived are replaced. Bytes after the stated length and before the next idle cycle
 are forwarded and otherwise ignored.
 
 All bytes of one read frame come from one snapshot of the monitor, because the ring-side monitor
@@ -281,14 +290,12 @@ addresses read 0 and ignore writes, and writes to read-only registers are ignore
    * - 0x20
      - ``MON_LOST``
      - RO
-     - windows lost since the core reset, saturating at 255, as carried by the last snapshot.
-       From metal revision 1, the count restarts with every commit that the core applies
-       (*Monitor*)
+     - windows lost since the core reset or the last commit that the core applied, saturating at
+       255, as carried by the last snapshot (*Monitor*)
    * - 0x21
      - ``REVISION``
      - RO
-     - metal revision, 0x01 (from metal revision 1). In revision 0 the address is unlisted and
-       reads 0x00
+     - design revision, 0x02; ignores writes (specification, *Revisions*)
 
 Unused bits read 0. The write of a register's bytes takes effect in the programmer register when
 its frame is applied.
@@ -307,22 +314,27 @@ Commit
 A write to ``COMMIT`` copies the programmer registers into a holding register, which stays fixed
 until the core has applied it, and sends the commit to the core. The core loads all its settings
 from the holding register in one cycle and records the index ``N`` of the first word that they
-apply to (specification, *Settings by word*). From metal revision 1 it restarts the lost-window
-count at the same edge (*Monitor*). The ring side then copies ``N`` into ``COMMIT_WORD`` and
-clears ``COMMIT_BUSY``. In a frame that writes other registers and ``COMMIT``, the commit sees
+apply to (specification, *Settings by word*). It restarts the lost-window count at the same edge
+(*Monitor*). The ring side then copies ``N`` into ``COMMIT_WORD`` and clears ``COMMIT_BUSY`` in
+the same cycle, after the last byte of a read frame for this node if one is in progress
+(*Where requests meet*). A commit
+that a joint reset drops clears ``COMMIT_BUSY`` and leaves ``COMMIT_WORD`` as it was. In a frame that writes other registers and ``COMMIT``, the commit sees
 the values of the whole frame.
 
 Where requests meet:
 
-* A commit written while another is in transfer is queued. When the transfer ends, the
-  programmer registers as they are then are copied and sent. Further commits written while one is
+* A commit written while another is in transfer is queued. When the transfer ends (the cycle in
+  which ``COMMIT_BUSY`` would clear), the programmer registers as they are then are copied and
+  sent. Further commits written while one is
   queued merge into it.
 * A commit written while the core is in reset is applied once the core leaves reset.
 * A read of ``COMMIT_WORD`` during a transfer returns the previous ``N``.
+* A read frame returns ``COMMIT_WORD`` whole, as the previous ``N`` or the new one.
 * Writes to programmer registers during a transfer change only the programmer registers.
 
 The core applies a commit within 16 cycles of ``ring_clk`` after the write when it is idle and out
-of reset, and ``COMMIT_BUSY`` clears within 16 more.
+of reset, and ``COMMIT_BUSY`` clears within 16 more, or after the last byte of a read frame for
+this node in progress then (bytes after the stated length included), if that is later.
 
 Monitor
 -------
@@ -337,20 +349,23 @@ At the end of each window the core forms a snapshot (the two sums and the lost c
 to the ring side. It holds the snapshot until the ring side has taken it. A window that ends
 while the previous snapshot is still held is lost, and ``MON_LOST`` counts it. The ring side takes
 a snapshot when it arrives, unless a read frame for this node is in progress, in which case it
-takes it after that frame. Taking a snapshot updates ``MON_SUM``, ``MON_SQUARES``, ``MON_LOST``,
-sets ``STATUS.SNAPSHOT`` and increments ``MON_COUNT``.
+takes it after that frame's last byte, bytes after the stated length included. Taking a snapshot
+updates ``MON_SUM``, ``MON_SQUARES``, ``MON_LOST``, sets ``STATUS.SNAPSHOT`` and increments
+``MON_COUNT``.
 
 The round trip of the snapshot handshake is about 45 words, so a window of 128 words or more is
 never lost while no read frame holds the ring side.
 
-Lost-window count from metal revision 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+To read both sums of one snapshot, read 0x19 to 0x1F (``MON_SQUARES`` and ``MON_COUNT``), then
+0x14 to 0x18 (``MON_SUM``), then ``MON_COUNT`` again, and repeat until the two counts agree. A
+window of ``2^9`` words or more outlasts the three frames.
 
-From metal revision 1, the lost-window count restarts with every commit that the core applies.
-The core clears it at the clock edge at which it applies the commit, which is the edge at which it
+Lost-window count
+~~~~~~~~~~~~~~~~~
+
+The lost-window count restarts with every commit that the core applies. The core clears it at the clock edge at which it applies the commit, which is the edge at which it
 records ``N`` for ``COMMIT_WORD`` and loads the settings, the monitor's included. A window lost in
-the cycle of that edge is not counted. The count still saturates at 255 and clears on a core
-reset. In metal revision 0 only a core reset clears it, and a commit leaves it as it is.
+the cycle of that edge is not counted. The count saturates at 255 and clears on a core reset.
 
 The core settles each window three cycles after the edge at which it counts the window's last
 word, by sending its snapshot or, while the previous snapshot is still held, by counting the window
@@ -380,6 +395,19 @@ Two handshakes cross between the clocks, the commit (ring to core) and the snaps
 ring). Each is a toggle handshake: the sender holds its data register stable and inverts a
 request flop, the receiver sees the change through a two-stage synchronizer, takes the data and
 inverts its acknowledge flop, which returns through a two-stage synchronizer. The data registers
+have no reset.
+
+Each side sees the other's reset through a two-stage synchronizer, from a copy that releases one
+cycle after the reset itself. A receiver that is in reset and sees the sender in reset follows
+the request: until it sees the sender out of reset, it loads its acknowledge from the
+synchronized request and takes nothing, so a transfer in progress is dropped and none can
+appear. A sender clears its request flop only while it has been in reset for a round trip of the
+other side's synchronizers (6 cycles of ``ring_clk`` on the ring side, 72 cycles of ``clk`` in
+the core) and sees the receiver following. The receiver follows until after the last such clear
+has reached it, so the two sides stay equal, and at power-up both flops take a known value. A
+reset of one side alone moves neither flop, so it never fires, loses or repeats a transfer.
+
+The ``CORE_RESET`` flag and the two follow flags each cross through a two-stage synchronizer. The data registers
 have no reset. The request and acknowledge flops are cleared only while both resets are asserted
 together, which aligns the two sides at power-up and leaves no unknown state behind. A reset of
 one side alone leaves them, so it never fires, loses or tears a transfer.

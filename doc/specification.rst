@@ -49,8 +49,8 @@ precision internally, then rounds and saturates:
 * ``sat(x)`` limits ``x`` to the range -512 to 511.
 
 Constants are 10-bit signed values. The Hilbert taps are the ideal response ``2 / (pi k)`` for odd
-``k`` with a Hamming taper, scaled by 512 and rounded. The low-pass taps are scaled by 512 and sum
-to 512, so its DC gain is one.
+``k`` with the Hamming taper ``0.54 + 0.46 cos(pi k / 8)``, scaled by 512 and rounded. The
+low-pass taps are scaled by 512 and sum to 512, so its DC gain is one.
 
 .. list-table:: Constants
    :header-rows: 1
@@ -127,8 +127,8 @@ and apply to row ``k``'s processing of words ``N`` and later. Words near ``N`` t
 and new settings in their filter windows, exactly as the formulas above state, and every output
 word stays bit-exact. The core records ``N`` in the ``COMMIT_WORD`` register.
 
-The monitor settings (window and enable) also apply from word ``N``. From metal revision 1 the
-lost-window count restarts with them (*Metal revision 1*).
+The monitor settings (window and enable) also apply from word ``N``, and the lost-window count
+restarts with them (interface document, *Monitor*).
 
 Tile
 ----
@@ -423,55 +423,28 @@ the ring frames and the defaults are the same: a register of an absent row is wr
 and taken by a commit like any other, so firmware written for four rows runs unchanged, and the
 output is that of the two rows present. To run one iteration, bypass row 0.
 
-Metal revision 1
-----------------
+Revisions
+---------
 
-Release 1.6 is release 1.5's base layers with metal revision 1, at both block levels (``ssbic``
-and ``ssbic_i2``). The change is made in the top's metal and via layers alone, with spare cells of
-the base layers, and the tile does not change. Release 1.5 is metal revision 0.
+``REVISION`` at 0x21 tells the releases of the block levels apart (interface document,
+*Registers*). The tile is the same in all three.
 
-.. list-table:: What metal revision 1 changes
+.. list-table:: Revisions
    :header-rows: 1
 
-   * - item
-     - metal revision 0 (release 1.5)
-     - metal revision 1 (release 1.6)
-   * - ``REVISION`` at 0x21
-     - unlisted, reads 0x00
-     - read-only, reads 0x01, ignores writes
-   * - lost-window count (``MON_LOST`` at 0x20)
-     - clears on a core reset
-     - clears on a core reset and with every commit that the core applies
-
-Software tells the revisions apart by reading 0x21. The register map is in the interface document
-(*Registers*).
-
-From metal revision 1, the lost-window count restarts with every commit that the core applies.
-The core clears it at the clock edge at which it applies the commit, which is the edge at which it
-records ``N`` for ``COMMIT_WORD`` and loads the settings, the monitor's included. A window lost in
-the cycle of that edge is not counted. The count still saturates at 255 and clears on a core
-reset. In metal revision 0 only a core reset clears it, and a commit leaves it as it is.
-
-The core settles each window three cycles after the edge at which it counts the window's last
-word, by sending its snapshot or, while the previous snapshot is still held, by counting the window
-as lost. A window that ends at word ``N - 3`` or later is therefore settled after the commit's
-edge, and it is counted in, or carries, the restarted count. Earlier windows belong to the old
-count.
-
-``MON_LOST`` is the ring side's copy of the count and changes only when the ring side takes a
-snapshot. The restarted count is therefore seen at the latest in the first snapshot sent for a
-window that ends at or after word ``N``. The core holds each snapshot until the ring side has taken
-it, so at most one snapshot with the old count can still be taken after the commit. It is one that
-the core sent at or before the commit's edge, and read frames for this node can hold it back for
-longer. No window ends while the monitor is disabled. After a commit that disables the monitor, and
-once the snapshots of windows that end before word ``N`` have been taken, ``MON_LOST`` keeps its
-value until the monitor is enabled again and a window ends.
-
-Restarting the count is a full commit. ``COMMIT`` applies the programmer registers as they stand,
-and after a ring reset alone they hold their defaults while the core keeps the settings committed
-before. Firmware must therefore write the settings in force (level, gains, bypass, window and
-enable) before it writes ``COMMIT``. Settings written unchanged leave the output as it was, and
-the window keeps running because neither ``W`` nor the enable changes.
+   * - release
+     - ``REVISION``
+     - what differs
+   * - 1.5
+     - 0x00 (address unlisted)
+     - the lost-window count clears on a core reset alone
+   * - 1.6, metal revision 1 of release 1.5
+     - 0x01
+     - the lost-window count also restarts with every commit that the core applies
+   * - 1.7, laid out anew
+     - 0x02
+     - as 1.6; two resets close together or overlapping briefly fire no transfer, and a read frame
+       returns ``COMMIT_WORD`` whole (interface document, *Reset and word numbering*, *Commit*)
 
 Latency
 -------
