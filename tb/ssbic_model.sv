@@ -21,7 +21,7 @@ package ssbic_model_pkg;
   localparam int DEFAULT_GAIN = 40;
   localparam int DEFAULT_WINDOW = 10;
   localparam byte_t NODE_ID_VALUE = 8'h5C;
-  localparam byte_t REVISION_VALUE = 8'h01;
+  localparam byte_t REVISION_VALUE = 8'h02;
 
   // Register addresses
   localparam byte_t ADDR_ID = 8'h00;

@@ -5,11 +5,13 @@
 module ssbic_snapshot_tb;
 
   localparam int MAX_PRINTS = 25;
+  localparam int SETTLE = 72;
+  localparam int POWER_UP_CYCLES = 100;
 
   // Ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        joint_reset = 1'b1;
+  logic        snapshot_follow = 1'b0;
   logic        commit_applied = 1'b0;
   logic        total_valid = 1'b0;
   logic [32:0] sample_total = '0;
@@ -23,7 +25,7 @@ module ssbic_snapshot_tb;
   ssbic_snapshot_sync dut (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .joint_reset          (joint_reset),
+    .snapshot_follow      (snapshot_follow),
     .commit_applied       (commit_applied),
     .total_valid          (total_valid),
     .sample_total         (sample_total),
@@ -95,10 +97,16 @@ module ssbic_snapshot_tb;
   bit [40:0]   model_squares;
   bit [7:0]    model_snapshot_lost;
   bit          model_data_known = 0;
+  int          model_settle = 0;
+  bit [1:0]    model_follow = 2'b00;
+  bit          model_send = 0;
+  bit          model_clear = 0;
+  logic        seen_request = 1'bx;
+  bit          seen_known = 0;
 
   // Inputs as the DUT sampled them at the last edge
   bit          applied_rst_n;
-  bit          applied_joint;
+  bit          applied_follow;
   bit          applied_commit;
   bit          applied_valid;
   bit [32:0]   applied_sum;
@@ -119,14 +127,27 @@ module ssbic_snapshot_tb;
   int core_resets_counting = 0;
   int joint_resets = 0;
   int highest_lost = 0;
+  int clears_from_one = 0;
+  int joint_kept = 0;
+  int alone_kept = 0;
+  int toggle_changes = 0;
+  bit reset_followed = 0;
+  bit request_at_reset = 0;
+  int reset_length = 0;
 
   function automatic void model_edge();
     bit held;
     bit send;
     bit lose;
+    bit clear;
     held = model_request != model_acknowledge[1];
     send = applied_valid && !held;
     lose = applied_valid && held;
+
+    // The request clears in a core reset of SETTLE edges while the synchronized follow flag is set
+    clear = !applied_rst_n && model_settle >= SETTLE && model_follow[1];
+    model_send = send && model_request_known;
+    model_clear = clear;
 
     // Count the cases of interest
     if (applied_valid) windows++;
@@ -140,7 +161,8 @@ module ssbic_snapshot_tb;
     end
     if (lose && model_lost == 255 && applied_rst_n && !applied_commit) saturated_losses++;
     if (send && model_lost == 255) saturated_sends++;
-    if (!applied_rst_n && !applied_joint && model_lost > 0) core_resets_counting++;
+    if (!applied_rst_n && !reset_followed && model_lost > 0) core_resets_counting++;
+    if (clear && model_request_known && model_request) clears_from_one++;
 
     // Snapshot registers
     if (send && model_request_known) begin
@@ -150,13 +172,31 @@ module ssbic_snapshot_tb;
       model_data_known = 1;
     end
 
-    // Request toggle, cleared only by a joint reset
-    if (applied_joint) begin
+    // Request toggle, cleared only by a joint reset that lasts
+    if (clear) begin
       model_request = 0;
       model_request_known = 1;
     end else if (send) begin
       model_request = !model_request;
     end
+
+    // Resets that keep the request
+    if (!applied_rst_n) begin
+      if (reset_length == 0) begin
+        reset_followed = 0;
+        request_at_reset = model_request_known && model_request;
+      end
+      reset_length++;
+      if (applied_follow) reset_followed = 1;
+    end else if (reset_length > 0) begin
+      if (request_at_reset && model_request_known && model_request) begin
+        if (reset_followed) joint_kept++;
+        else if (reset_length >= SETTLE) alone_kept++;
+      end
+      reset_length = 0;
+    end
+    model_settle = applied_rst_n ? 0 : model_settle + 1;
+    model_follow = {model_follow[0], applied_follow};
 
     // Lost windows since the core reset or the last applied commit
     if (!applied_rst_n || applied_commit) model_lost = 0;
@@ -167,6 +207,16 @@ module ssbic_snapshot_tb;
   endfunction
 
   function automatic void check_outputs();
+    // The request changes only on a send and on the clear
+    if (seen_known && snapshot_request !== seen_request) begin
+      toggle_changes++;
+      if (!model_send && !(model_clear && snapshot_request === 1'b0))
+        fail($sformatf("edge %0d: snapshot_request changed to %b with no send and no clear", edge_count,
+                       snapshot_request));
+    end
+    seen_request = snapshot_request;
+    seen_known = model_request_known;
+
     if (!model_request_known || edge_count < 3) return;
     if (snapshot_request !== model_request)
       fail($sformatf("edge %0d: snapshot_request %b, expected %b", edge_count, snapshot_request, model_request));
@@ -201,6 +251,10 @@ module ssbic_snapshot_tb;
   int next_reset = 1500;
   int reset_left = 0;
   bit reset_joint = 0;
+  int resets_started = 0;
+  int follow_start = 0;
+  int follow_end = POWER_UP_CYCLES + 30;
+  bit [1:0] request_seen = 2'b00;
 
   // Tell whether the snapshot of the last window is still held at the next edge
   function automatic bit held_next();
@@ -237,9 +291,11 @@ module ssbic_snapshot_tb;
         end
     endcase
 
-    // Ring side takes a held snapshot a few cycles after seeing it, unless busy
-    if (joint_reset) begin
-      snapshot_acknowledge = 1'b0;
+    // Ring side takes a held snapshot a few cycles after seeing it, unless busy. While it
+    // follows a joint reset it loads the acknowledge from the synchronized request.
+    request_seen = {request_seen[0], snapshot_request === 1'b1};
+    if (snapshot_follow) begin
+      snapshot_acknowledge = request_seen[1];
       pending_take = -1;
     end else if (snapshot_request !== snapshot_acknowledge && edge_count >= busy_until) begin
       if (pending_take < 0) pending_take = edge_count + take_delay;
@@ -282,36 +338,49 @@ module ssbic_snapshot_tb;
       phase_end = edge_count + 300;
     end
 
-    // Core resets alone, and now and then together with the ring side
-    if (phase == PHASE_MIXED && reset_left == 0 && edge_count >= next_reset) begin
-      reset_left = pick(1, 6);
-      reset_joint = pick(0, 3) == 0;
-      next_reset = edge_count + pick(1500, 4000);
-      if (reset_joint) joint_resets++;
+    // Core resets alone, and now and then together with the ring side, short or longer than
+    // SETTLE. The ring side follows a joint reset from a few cycles after the core reset starts
+    // until a few ring cycles after it ends.
+    // Each reset waits a while for a set request, and the kinds take turns.
+    if (phase == PHASE_MIXED && reset_left == 0 && edge_count >= next_reset
+        && ((model_request_known && model_request) || edge_count >= next_reset + 300)) begin
+      case (resets_started % 4)
+        0: reset_left = pick(1, 6);
+        1: reset_left = pick(SETTLE + 10, SETTLE + 60);
+        2: reset_left = pick(1, SETTLE - 10);
+        default: reset_left = pick(SETTLE, SETTLE + 60);
+      endcase
+      reset_joint = resets_started % 4 == 1 || resets_started % 4 == 2;
+      resets_started++;
+      next_reset = edge_count + pick(600, 2000);
+      if (reset_joint) begin
+        joint_resets++;
+        follow_start = edge_count + pick(0, (reset_left < 4) ? reset_left : 4);
+        follow_end = edge_count + reset_left + pick(2, 45);
+      end
     end
 
-    if (edge_count < 6 || edge_count > cycles) begin
+    if (edge_count < POWER_UP_CYCLES || edge_count > cycles) begin
       rst_n = 1'b0;
-      joint_reset = edge_count < 6;
       total_valid = 1'b0;
       commit_applied = 1'b0;
     end else if (reset_left > 0) begin
       reset_left--;
       rst_n = 1'b0;
-      joint_reset = reset_joint;
       total_valid = 1'b0;
       commit_applied = 1'b0;
     end else begin
       rst_n = 1'b1;
-      joint_reset = 1'b0;
       total_valid = want_window;
       commit_applied = want_commit;
     end
+    snapshot_follow = edge_count >= 4 && edge_count < follow_end
+                      && (edge_count < POWER_UP_CYCLES || edge_count >= follow_start);
     sample_total = {1'(next_random()), 32'(next_random())};
     square_total = {9'(next_random()), 32'(next_random())};
 
     applied_rst_n = rst_n;
-    applied_joint = joint_reset;
+    applied_follow = snapshot_follow;
     applied_commit = commit_applied;
     applied_valid = total_valid;
     applied_sum = sample_total;
@@ -351,11 +420,16 @@ module ssbic_snapshot_tb;
     if (saturated_sends == 0) fail("no snapshot sent with the count at 255");
     if (core_resets_counting == 0) fail("no core reset alone with windows counted");
     if (joint_resets == 0) fail("no joint reset");
+    if (clears_from_one == 0) fail("no joint reset cleared a set request");
+    if (joint_kept == 0) fail("no joint reset shorter than SETTLE kept a set request");
+    if (alone_kept == 0) fail("no core reset alone of SETTLE cycles or more kept a set request");
     $display("%s: %0d windows, %0d sent, %0d lost, %0d taken", test_name, windows, sends, losses, takes);
     $display("%s: %0d commits, %0d with a send, %0d with a loss, %0d at 255", test_name, commits, commit_with_send,
              commit_with_loss, commit_at_saturation);
     $display("%s: %0d windows lost and %0d sent at 255, %0d core reset cycles with a count, %0d joint resets",
              test_name, saturated_losses, saturated_sends, core_resets_counting, joint_resets);
+    $display("%s: request set before a reset, cleared by %0d joint resets, kept by %0d shorter joint resets and %0d long resets alone; %0d request changes checked",
+             test_name, clears_from_one, joint_kept, alone_kept, toggle_changes);
     $display("%s: %0d errors", test_name, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -253,15 +253,16 @@ module ssbic_tb;
     commit_slots = int'((16.0 * RING_PERIOD_NS) / period_ns) + 24;
   end
 
+  realtime clk_high_ns = 0.0;
+
   initial begin
-    realtime high_time;
     realtime low_time;
     #0;
-    high_time = real'(int'(period_ns * 500.0)) / 1000.0;
-    low_time = period_ns - high_time;
+    clk_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_time = period_ns - clk_high_ns;
     forever begin
       #(low_time) clk = 1'b1;
-      #(high_time) clk = 1'b0;
+      #(clk_high_ns) clk = 1'b0;
     end
   end
 
@@ -1962,6 +1963,9 @@ module ssbic_tb;
       offset = 24 * i + 8 * ((seed - 1) % 3);
       snapshot_reset_trial(kind, offset);
     end
+
+    // Pairs of single resets near each other
+    reset_pairs();
     wait_core(2 * LATENCY);
   endtask
 
@@ -2092,6 +2096,467 @@ module ssbic_tb;
     f = make_frame(ring_id, 0, ADDR_MON_SUM, none, 8);
     send(f);
     wait_frame(f);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset pairs
+  //
+  // A pair is one reset of each side. The offset is the assertion of the second reset less the
+  // release of the first, in ring cycles, so a negative offset is an overlap. An overlap below 16
+  // ring cycles may act as two single resets or as a joint reset, so the testbench knows the
+  // handshake toggles after such a pair only where they were both clear before it.
+
+  localparam int PAIR_RING_CYCLES = 17;
+  localparam int PAIR_CORE_CYCLES = 129;
+
+  typedef struct {
+    bit core_first;
+    real offset;
+    int commit_toggle;
+    int snapshot_toggle;
+    bit failed;
+  } pair_result_t;
+
+  typedef struct {
+    bit first;
+    bit first_core;
+    real first_offset;
+    bit second_core;
+    real second_offset;
+    int commit_toggle;
+    int snapshot_toggle;
+  } pair_group_t;
+
+  pair_result_t pair_results[$];
+  int commit_toggle = -1;
+  int snapshot_toggle = -1;
+  int snapshot_from = 0;
+
+  function automatic realtime ring_change_time(int r);
+    return ring_time0 + real'(r) * RING_PERIOD_NS + RING_PERIOD_NS / 2.0;
+  endfunction
+
+  // Return the clk edge whose falling edge lies nearest a moment
+  function automatic int core_change_near(realtime moment);
+    return int'((moment - clk_time0 - clk_high_ns) / period_ns);
+  endfunction
+
+  // Wait until just after the falling edge that follows rising edge t
+  task automatic wait_core_edge(int t);
+    do @(core_tick); while (clk_edge < t);
+  endtask
+
+  task automatic wait_ring_edge(int r);
+    do @(ring_tick); while (ring_edge < r);
+  endtask
+
+  function automatic int snapshots_sent(int first_slot, int last_slot);
+    int count;
+    count = 0;
+    foreach (monitor.done[i])
+      if (monitor.done[i].end_slot >= first_slot && monitor.done[i].end_slot + 4 < last_slot) count++;
+    return count;
+  endfunction
+
+  function automatic string pair_text(bit core_first, real offset);
+    string text;
+    if (core_first) text = "core reset first";
+    else text = "ring reset first";
+    if (offset < 0.0) return $sformatf("%s, overlap %0.2f ring cycles", text, -offset);
+    return $sformatf("%s, gap %0.2f ring cycles", text, offset);
+  endfunction
+
+  // Drive a pair with both resets at their minimum length, the core reset longer where the overlap
+  // needs it. Each pin changes at a falling edge of its own clock, which is all that its
+  // synchronizer can tell apart, so the offset has the resolution of one clk cycle.
+  task automatic reset_pair(bit core_first, real offset, int aim_first, int aim_last, output real realized,
+                            output int first_slot);
+    int ring_assert;
+    int core_assert;
+    int core_cycles;
+    real offset_ns;
+    realtime ring_fall;
+    realtime ring_rise;
+    realtime core_fall;
+    realtime core_rise;
+    offset_ns = offset * RING_PERIOD_NS;
+    core_cycles = PAIR_CORE_CYCLES;
+    if (offset < 0.0 && int'((RING_PERIOD_NS - offset_ns) / period_ns) + 1 > core_cycles)
+      core_cycles = int'((RING_PERIOD_NS - offset_ns) / period_ns) + 1;
+
+    // Place the clk edges against the ring edges
+    ring_assert = ring_edge + 2;
+    if (core_first) begin
+      forever begin
+        core_assert = core_change_near(ring_change_time(ring_assert) - offset_ns) - core_cycles;
+        if (core_assert >= clk_edge + 3 && core_assert >= aim_first) break;
+        ring_assert++;
+      end
+      if (core_assert > aim_last)
+        fail($sformatf("pair planned at slot %0d, after the aimed slots %0d to %0d", core_assert, aim_first, aim_last));
+      first_slot = core_assert + 1;
+    end else begin
+      core_assert = core_change_near(ring_change_time(ring_assert + PAIR_RING_CYCLES) + offset_ns);
+      first_slot = slot_of_edge(ring_assert + 1);
+    end
+
+    fork
+      begin
+        wait_ring_edge(ring_assert - 1);
+        ring_assert_request = 1;
+        @(ring_tick);
+        ring_fall = $realtime;
+        wait_ring(PAIR_RING_CYCLES - 1);
+        ring_release_request = 1;
+        @(ring_tick);
+        ring_rise = $realtime;
+      end
+      begin
+        wait_core_edge(core_assert - 1);
+        core_joint_request = 1;
+        core_assert_request = 1;
+        @(core_tick);
+        core_fall = $realtime;
+        core_joint_request = 0;
+        wait_core(core_cycles - 1);
+        core_release_request = 1;
+        @(core_tick);
+        core_rise = $realtime;
+      end
+    join
+    if (core_first) realized = (ring_fall - core_rise) / RING_PERIOD_NS;
+    else realized = (core_fall - ring_rise) / RING_PERIOD_NS;
+  endtask
+
+  // Joint reset that clears both handshakes for certain. Every call follows the end of a ring frame,
+  // just after a falling edge of ring_clk, so the core reset is asserted first. It is also released
+  // last, so both resets are low together for the whole 16 ring cycles.
+  task automatic realign_handshakes();
+    joint_reset(16);
+    wait_ring(2);
+    commit_toggle = 0;
+    snapshot_toggle = 0;
+    snapshot_from = clk_edge;
+  endtask
+
+  // Frame that commits the bypass of random rows present and the monitor settings
+  function automatic ring_frame monitor_commit_frame(bit monitor_on, int window);
+    byte_t values[$];
+    values = '{8'(pick(1, (1 << ITERATIONS) - 1)), 8'(window), {7'b0, monitor_on}, 8'h01};
+    return make_frame(ring_id, 1, ADDR_BYPASS, values, 4);
+  endfunction
+
+  // Wait for a commit frame's commit to be applied, read its word and place it
+  task automatic finish_commit(ring_frame f, int count_before, bit read_status, output int word_slot);
+    commit_record c;
+    byte_t none[$];
+    byte_t status;
+    ring_frame word_frame;
+    ring_frame status_frame;
+    int word;
+    word_slot = -1;
+    wait_frame(f);
+    if (commits.size() == count_before) begin
+      fail("commit frame created no commit");
+      return;
+    end
+    c = commits[count_before];
+    wait_not_busy(60, status);
+    word_frame = make_frame(ring_id, 0, ADDR_COMMIT_WORD, none, 4);
+    send(word_frame);
+    if (read_status) begin
+      status_frame = make_frame(ring_id, 0, ADDR_STATUS, none, 1);
+      send(status_frame);
+      wait_frame(status_frame);
+    end else begin
+      wait_frame(word_frame);
+    end
+    word = {word_frame.reply[3], word_frame.reply[2], word_frame.reply[1], word_frame.reply[0]};
+    resolve_commit(c, current_word0() + word);
+    learn_timing(c);
+    word_slot = c.word;
+    if (commit_toggle >= 0) commit_toggle = 1 - commit_toggle;
+    if (read_status && status_frame.reply[0][1:0] != 2'b00)
+      fail($sformatf("STATUS reads %02h after the commit at word %0d, COMMIT_BUSY or CORE_RESET still set",
+                     status_frame.reply[0], word));
+    $display("[%t] resets: commit applied at word %0d, bypass %04b, monitor %0d at W = %0d", $time, word,
+             f.bytes[2][3:0], f.bytes[4][0], f.bytes[3]);
+  endtask
+
+  // Pair of resets, the registers and the output words at their defaults, then one commit
+  task automatic pair_trial(bit core_first, real offset, int aim_first, int aim_last, bit monitor_next,
+                            int window_next, output int word_slot);
+    pair_result_t result;
+    ring_frame word_frame;
+    ring_frame count_frame;
+    ring_frame status_frame;
+    ring_frame commit_frame;
+    byte_t none[$];
+    real realized;
+    int first_slot;
+    int errors_before;
+    int count_before;
+    int word;
+    errors_before = errors;
+    @(core_tick);
+    if (fill_settings.monitor && !core_first) fail("a ring reset first with the monitor running");
+    reset_pair(core_first, offset, aim_first, aim_last, realized, first_slot);
+
+    // Windows sent before the pair, and none in transfer at its start
+    result.core_first = core_first;
+    result.offset = realized;
+    result.commit_toggle = commit_toggle;
+    result.snapshot_toggle = -1;
+    if (snapshot_toggle >= 0) result.snapshot_toggle = (snapshot_toggle + snapshots_sent(snapshot_from, first_slot)) % 2;
+    foreach (monitor.done[i])
+      if (monitor.done[i].end_slot >= first_slot - 80 && monitor.done[i].end_slot < first_slot + 4)
+        fail($sformatf("window ending at slot %0d is in transfer at the pair", monitor.done[i].end_slot));
+    if (result.commit_toggle == 0 && result.snapshot_toggle == 0) begin
+      snapshot_from = clk_edge;
+    end else begin
+      commit_toggle = -1;
+      snapshot_toggle = -1;
+    end
+    $display("[%t] resets: pair, %s, commit toggle %0d, snapshot toggle %0d", $time, pair_text(core_first, realized),
+             result.commit_toggle, result.snapshot_toggle);
+
+    // Let a transfer that nobody sent arrive, then read what the pair left and commit once
+    while (clk_edge < core_word0 + int'(6.0 * RING_PERIOD_NS / period_ns)) @(core_tick);
+    word_frame = make_frame(ring_id, 0, ADDR_COMMIT_WORD, none, 4);
+    count_frame = make_frame(ring_id, 0, ADDR_MON_COUNT, none, 2);
+    status_frame = make_frame(ring_id, 0, ADDR_STATUS, none, 1);
+    commit_frame = monitor_commit_frame(monitor_next, window_next);
+    send(word_frame);
+    send(count_frame);
+    send(status_frame);
+    count_before = commits.size();
+    send(commit_frame);
+    wait_frame(status_frame);
+    word = {word_frame.reply[3], word_frame.reply[2], word_frame.reply[1], word_frame.reply[0]};
+    $display("[%t] resets: after the pair STATUS %02h, COMMIT_WORD %0d, MON_COUNT %0d, MON_LOST %0d", $time,
+             status_frame.reply[0], word, count_frame.reply[0], count_frame.reply[1]);
+    if (status_frame.reply[0] != 8'h02) fail($sformatf("STATUS reads %02h after the pair, not 02", status_frame.reply[0]));
+    if (word != 0) fail($sformatf("COMMIT_WORD reads %0d after the pair, not 0", word));
+    if (count_frame.reply[0] != 0 || count_frame.reply[1] != 0)
+      fail($sformatf("MON_COUNT and MON_LOST read %0d and %0d after the pair, not 0", count_frame.reply[0],
+                     count_frame.reply[1]));
+
+    // The commit applies once and clears CORE_RESET
+    finish_commit(commit_frame, count_before, 1, word_slot);
+    result.failed = errors != errors_before;
+    pair_results.push_back(result);
+  endtask
+
+  // Disable the monitor (W = 7) by a commit whose word falls after an odd number of windows
+  task automatic stop_monitor_by_commit(int enable_word);
+    ring_frame f;
+    int windows;
+    int target;
+    int word;
+    int count_before;
+
+    // Land N between 24 words after the end of a window and 28 before the next one ends. The
+    // frame sent now takes its last byte six ring edges on.
+    windows = 1;
+    while (enable_word + 128 * windows + 100 < expected_commit_word(ring_edge + 6)) windows += 2;
+    target = enable_word + 128 * windows + 24;
+    while (expected_commit_word(ring_edge + 6) < target) @(ring_tick);
+    count_before = commits.size();
+    f = monitor_commit_frame(0, 7);
+    send(f);
+    finish_commit(f, count_before, 0, word);
+    $display("[%t] resets: monitor stopped by the commit at slot %0d, aimed at slot %0d after %0d windows", $time,
+             word, target, windows);
+  endtask
+
+  // Stop the monitor by a core reset alone, between windows, after an odd number of them
+  task automatic stop_monitor_by_core_reset(int enable_word, int window_words);
+    int windows;
+    int slot;
+    windows = 1;
+    while (enable_word + window_words * windows + 80 < clk_edge + 8) windows += 2;
+    slot = enable_word + window_words * windows + 100;
+    wait_core_edge(slot - 1);
+    core_reset(PAIR_CORE_CYCLES);
+    $display("[%t] resets: monitor stopped by a core reset alone at slot %0d, after %0d windows", $time, slot,
+             windows);
+
+    // Keep the core reset clearly apart from the pair, twice the longest gap of a pair
+    wait_ring(6);
+  endtask
+
+  // Word N that a commit whose frame ends at a ring edge will take
+  function automatic int expected_commit_word(int edge_number);
+    int word;
+    word = predict_word(edge_number);
+    if (word < 0) word = edge_slot(edge_number) + 56;
+    return word;
+  endfunction
+
+  // From cleared handshakes, a pair with nothing sent where the group has one, then a pair with the
+  // toggles asked for. Both toggles set use windows of 256 words, which end soon after the commit
+  // has been read back, and the snapshot toggle alone uses 128.
+  task automatic pair_group(pair_group_t group);
+    bit monitor_next;
+    int window_next;
+    int window_words;
+    int enable_word;
+    int windows;
+    int aim_first;
+    int aim_last;
+    int count_before;
+    ring_frame f;
+    realign_handshakes();
+    monitor_next = group.snapshot_toggle == 1;
+    window_next = (group.commit_toggle == 1) ? 8 : 7;
+    window_words = 1 << window_next;
+    if (group.first) begin
+      pair_trial(group.first_core, group.first_offset, 0, NEVER, monitor_next, window_next, enable_word);
+    end else begin
+      count_before = commits.size();
+      f = monitor_commit_frame(monitor_next, window_next);
+      send(f);
+      finish_commit(f, count_before, 0, enable_word);
+    end
+
+    // Set the toggles for the second pair
+    aim_first = 0;
+    aim_last = NEVER;
+    if (group.snapshot_toggle == 1 && group.commit_toggle == 0) begin
+      stop_monitor_by_commit(enable_word);
+    end else if (group.snapshot_toggle == 1 && !group.second_core) begin
+      stop_monitor_by_core_reset(enable_word, window_words);
+    end else if (group.snapshot_toggle == 1) begin
+      // The core reset stops the monitor between two windows
+      windows = 1;
+      while (enable_word + window_words * windows + 80 < clk_edge + 8) windows += 2;
+      aim_first = enable_word + window_words * windows + 80;
+      aim_last = enable_word + window_words * windows + 120;
+    end
+    pair_trial(group.second_core, group.second_offset, aim_first, aim_last, 0, 7, enable_word);
+  endtask
+
+  function automatic string verdict_text(bit failed);
+    if (failed) return "failed";
+    return "passed";
+  endfunction
+
+  typedef struct {
+    bit core_first;
+    real low;
+    real high;
+    int commit_toggle;
+    int snapshot_toggle;
+  } pair_case_t;
+
+  // List the cases of both orders. Eight spans of offset take a pair with a toggle set, both in
+  // most: four from 3 ring cycles of overlap to 2 of gap, three of longer overlaps and one of longer
+  // gaps. Four more take a pair with both toggles clear, at the ends of the ranges and near zero.
+  function automatic void list_pair_cases(ref pair_case_t cases[$]);
+    real spans[8][2];
+    real clear_spans[4][2];
+    int toggles[2][8][2];
+    pair_case_t entry;
+    spans = '{'{-3.0, -1.75}, '{-1.75, -0.5}, '{-0.5, 0.75}, '{0.75, 2.0}, '{-16.0, -14.5}, '{-14.5, -9.0},
+              '{-9.0, -3.0}, '{2.0, 4.0}};
+    clear_spans = '{'{-16.0, -15.5}, '{-0.25, 0.25}, '{3.5, 4.0}, '{-8.0, -4.0}};
+    toggles = '{'{'{1, 0}, '{1, 1}, '{1, 1}, '{0, 1}, '{1, 1}, '{1, 0}, '{1, 1}, '{1, 1}},
+                '{'{1, 1}, '{1, 1}, '{1, 0}, '{1, 1}, '{0, 1}, '{1, 1}, '{1, 0}, '{1, 1}}};
+    for (int order = 0; order < 2; order++) begin
+      entry.core_first = order;
+      for (int k = 0; k < 8; k++) begin
+        entry.low = spans[k][0];
+        entry.high = spans[k][1];
+        entry.commit_toggle = toggles[order][k][0];
+        entry.snapshot_toggle = toggles[order][k][1];
+        cases.push_back(entry);
+      end
+      for (int k = 0; k < 4; k++) begin
+        entry.low = clear_spans[k][0];
+        entry.high = clear_spans[k][1];
+        entry.commit_toggle = 0;
+        entry.snapshot_toggle = 0;
+        cases.push_back(entry);
+      end
+    end
+  endfunction
+
+  // Pairs of this seed's third of the cases. Each case with a toggle set starts from cleared
+  // handshakes, behind a case with both clear where one is left.
+  task automatic reset_pairs();
+    pair_case_t cases[$];
+    pair_case_t set_cases[$];
+    pair_case_t clear_cases[$];
+    pair_group_t group;
+    int failed;
+    real lowest[2][2];
+    real highest[2][2];
+    int counts[2][3];
+    string names[2];
+    names = '{"ring", "core"};
+    list_pair_cases(cases);
+    foreach (cases[i])
+      if (i % 3 == (seed - 1) % 3) begin
+        if (cases[i].commit_toggle == 0 && cases[i].snapshot_toggle == 0) clear_cases.push_back(cases[i]);
+        else set_cases.push_back(cases[i]);
+      end
+    $display("[%t] resets: %0d of %0d reset pair cases, %0d with a toggle set", $time,
+             set_cases.size() + clear_cases.size(), cases.size(), set_cases.size());
+    foreach (set_cases[i]) begin
+      group.second_core = set_cases[i].core_first;
+      group.second_offset = set_cases[i].low + (set_cases[i].high - set_cases[i].low) * real'(pick(0, 10000)) / 10000.0;
+      group.commit_toggle = set_cases[i].commit_toggle;
+      group.snapshot_toggle = set_cases[i].snapshot_toggle;
+      group.first = clear_cases.size() > 0;
+      if (group.first) begin
+        group.first_core = clear_cases[0].core_first;
+        group.first_offset = clear_cases[0].low
+                             + (clear_cases[0].high - clear_cases[0].low) * real'(pick(0, 10000)) / 10000.0;
+        void'(clear_cases.pop_front());
+      end
+      $display("[%t] resets: pair group %0d, %s reset first, toggles %0d and %0d wanted", $time, i,
+               names[group.second_core], group.commit_toggle, group.snapshot_toggle);
+      pair_group(group);
+    end
+
+    // Run the clear cases left over, one to a group
+    while (clear_cases.size() > 0) begin
+      int enable_word;
+      realign_handshakes();
+      pair_trial(clear_cases[0].core_first,
+                 clear_cases[0].low + (clear_cases[0].high - clear_cases[0].low) * real'(pick(0, 10000)) / 10000.0,
+                 0, NEVER, 0, 7, enable_word);
+      void'(clear_cases.pop_front());
+    end
+
+    // Report what this seed covered
+    for (int order = 0; order < 2; order++) begin
+      lowest[order] = '{100.0, 100.0};
+      highest[order] = '{-1.0, -1.0};
+      counts[order] = '{0, 0, 0};
+    end
+    failed = 0;
+    foreach (pair_results[i]) begin
+      pair_result_t p;
+      int kind;
+      real size;
+      p = pair_results[i];
+      kind = p.offset < 0.0;
+      size = (p.offset < 0.0) ? -p.offset : p.offset;
+      if (size < lowest[p.core_first][kind]) lowest[p.core_first][kind] = size;
+      if (size > highest[p.core_first][kind]) highest[p.core_first][kind] = size;
+      if (p.commit_toggle == 1) counts[p.core_first][0]++;
+      if (p.snapshot_toggle == 1) counts[p.core_first][1]++;
+      if (p.commit_toggle == 0 && p.snapshot_toggle == 0) counts[p.core_first][2]++;
+      if (p.failed) failed++;
+      $display("resets: pair %0d, %s, toggles %0d and %0d, %s", i, pair_text(p.core_first, p.offset), p.commit_toggle,
+               p.snapshot_toggle, verdict_text(p.failed));
+    end
+    for (int order = 0; order < 2; order++)
+      $display("resets: %s reset first, gaps %0.2f to %0.2f and overlaps %0.2f to %0.2f ring cycles, %0d pairs with the commit toggle set, %0d with the snapshot toggle set, %0d with both clear",
+               names[order], lowest[order][0], highest[order][0], lowest[order][1], highest[order][1], counts[order][0],
+               counts[order][1], counts[order][2]);
+    $display("resets: %0d of %0d pairs failed", failed, pair_results.size());
   endtask
 
   // Gains of 1 to 3.7 in magnitude whose three-bit groups cover every value but 000
@@ -2230,6 +2695,80 @@ module ssbic_tb;
       else
         fail("a commit of a back-to-back pair was not applied");
     end
+
+    // Seeds 1 and 2 read COMMIT_WORD across the end of a transfer
+    if (seed % 3 != 0) commit_word_sweep();
+  endtask
+
+  // Read COMMIT_WORD in a four-byte frame that follows a commit frame after a growing gap, so that
+  // the frame passes before, across and after the end of the transfer. The phase of clk against
+  // ring_clk drifts by about a tenth of a clk cycle a ring cycle, so the steps meet it at various
+  // phases.
+  localparam int SWEEP_LAST_GAP = 8;
+
+  task automatic commit_word_sweep();
+    commit_record c;
+    ring_frame commit_frame;
+    ring_frame read_frame;
+    byte_t commit_byte[$];
+    byte_t none[$];
+    byte_t status;
+    int previous;
+    int current;
+    int reply;
+    int count_before;
+    int old_replies;
+    int new_replies;
+    int torn_replies;
+    int quarters[4];
+    real phase;
+    string seen;
+    commit_byte.push_back(8'h01);
+    old_replies = 0;
+    new_replies = 0;
+    torn_replies = 0;
+    quarters = '{0, 0, 0, 0};
+    read_commit_word(previous);
+    $display("[%t] commits: COMMIT_WORD read across the end of a transfer, from %0d", $time, previous);
+    for (int gap = 1; gap <= SWEEP_LAST_GAP; gap++) begin
+      count_before = commits.size();
+      commit_frame = make_frame(ring_id, 1, ADDR_COMMIT, commit_byte, 1);
+      read_frame = make_frame(ring_id, 0, ADDR_COMMIT_WORD, none, 4);
+      send(commit_frame, gap);
+      send(read_frame);
+      wait_frame(read_frame);
+      if (commits.size() == count_before) begin
+        fail("commit frame of the sweep created no commit");
+        return;
+      end
+      c = commits[count_before];
+      wait_not_busy(60, status);
+      read_commit_word(current);
+      resolve_commit(c, current_word0() + current);
+
+      // The reply must be one whole value, the previous N or the new one
+      reply = {read_frame.reply[3], read_frame.reply[2], read_frame.reply[1], read_frame.reply[0]};
+      phase = (ring_time0 + real'(commit_frame.last_edge) * RING_PERIOD_NS - clk_time0) / period_ns;
+      phase = phase - $floor(phase);
+      quarters[int'($floor(4.0 * phase))]++;
+      if (reply == previous) begin
+        old_replies++;
+        seen = "the previous N";
+      end else if (reply == current) begin
+        new_replies++;
+        seen = "the new N";
+      end else begin
+        torn_replies++;
+        seen = "torn";
+        fail($sformatf("COMMIT_WORD read %0d ring cycles after a commit frame returns %08h, neither %08h nor %08h",
+                       gap, reply, previous, current));
+      end
+      $display("[%t] commits: gap %0d, clk phase %0.2f: COMMIT_WORD %0d, %s", $time, gap, phase, reply, seen);
+      previous = current;
+    end
+    $display("commits: COMMIT_WORD sweep over gaps 1 to %0d: %0d previous, %0d new, %0d torn; clk phases by quarter %0d %0d %0d %0d",
+             SWEEP_LAST_GAP, old_replies, new_replies, torn_replies, quarters[0], quarters[1], quarters[2], quarters[3]);
+    if (old_replies == 0 || new_replies == 0) fail("the COMMIT_WORD sweep did not span the end of a transfer");
   endtask
 
   // Rows above the last iteration keep their gain and bypass registers. Commit them with
