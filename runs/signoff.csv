@@ -1,22 +1,22 @@
 name,figure,value
-ssbic,bench_cycles,13419
+ssbic,bench_cycles,12221
 ssbic,bench_samples_per_cycle,32
-ssbic,bench_traffic_end_ns,10206.1
-ssbic,bench_traffic_start_ns,692
-ssbic,cell_area_um2,2896.38
+ssbic,bench_traffic_end_ns,9336.1
+ssbic,bench_traffic_start_ns,671.4
+ssbic,cell_area_um2,2808.6
 ssbic,core_area_um2,87892
 ssbic,die_area_um2,89177.6
-ssbic,excepted_endpoints,1076
+ssbic,excepted_endpoints,1084
 ssbic,exceptions,12
-ssbic,hold_slack_ns,0.011295
+ssbic,hold_slack_ns,0.014609
 ssbic,max_delays_ns,0.709
 ssbic,period_ns,0.709
-ssbic,power_mw,302.99
-ssbic,setup_slack_ns,0.013395
-ssbic,synth_cells,11810
+ssbic,power_mw,302.106
+ssbic,setup_slack_ns,0.010705
+ssbic,synth_cells,11876
 ssbic,throughput_gsps,45.134
-ssbic,timed_endpoints,26046
-ssbic,wire_length_um,427111
+ssbic,timed_endpoints,26390
+ssbic,wire_length_um,425825
 ssbic_eco1,bench_cycles,12221
 ssbic_eco1,bench_samples_per_cycle,32
 ssbic_eco1,bench_traffic_end_ns,9336.1
@@ -35,24 +35,24 @@ ssbic_eco1,synth_cells,11816
 ssbic_eco1,throughput_gsps,45.134
 ssbic_eco1,timed_endpoints,26046
 ssbic_eco1,wire_length_um,427401
-ssbic_i2,bench_cycles,13419
+ssbic_i2,bench_cycles,12221
 ssbic_i2,bench_samples_per_cycle,32
-ssbic_i2,bench_traffic_end_ns,10184.8
-ssbic_i2,bench_traffic_start_ns,670.7
-ssbic_i2,cell_area_um2,2346.49
+ssbic_i2,bench_traffic_end_ns,9314.8
+ssbic_i2,bench_traffic_start_ns,650.2
+ssbic_i2,cell_area_um2,2454.91
 ssbic_i2,core_area_um2,71146.9
 ssbic_i2,die_area_um2,72308.3
-ssbic_i2,excepted_endpoints,828
+ssbic_i2,excepted_endpoints,836
 ssbic_i2,exceptions,12
-ssbic_i2,hold_slack_ns,0.013947
+ssbic_i2,hold_slack_ns,0.013201
 ssbic_i2,max_delays_ns,0.709
 ssbic_i2,period_ns,0.709
-ssbic_i2,power_mw,157
-ssbic_i2,setup_slack_ns,0.011892
-ssbic_i2,synth_cells,11140
+ssbic_i2,power_mw,157.487
+ssbic_i2,setup_slack_ns,0.013215
+ssbic_i2,synth_cells,11359
 ssbic_i2,throughput_gsps,45.134
-ssbic_i2,timed_endpoints,17938
-ssbic_i2,wire_length_um,246447
+ssbic_i2,timed_endpoints,18282
+ssbic_i2,wire_length_um,246671
 ssbic_i2_eco1,bench_cycles,12221
 ssbic_i2_eco1,bench_samples_per_cycle,32
 ssbic_i2_eco1,bench_traffic_end_ns,9314.8
