@@ -357,3 +357,71 @@ open until its test or run has been made.
        doc/verification.rst)
      - closed: the run of a ring reset alone, then the settings written again and ``COMMIT``,
        passes with every output word and read against the model (doc/verification.rst)
+
+Review of the crossings
+-----------------------
+
+Release 1.7 mends two faults of the top's crossings (interface document, *Reset and word
+numbering*, *Commit* and *Crossings*). The mend was read against the interface's rules for single
+resets, the four-state check and the timing of the synchronizers, for resets close together, short
+overlaps and resets again soon after their release. An outcome is open until its test or run has
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 22 17 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome at release 1.7
+   * - C1
+     - Each side decided "both resets together" alone, from its own reset and a copy of the
+       other's that lags by up to two ring cycles. When one reset falls near the other's edge,
+       one side cleared its toggle and the other kept its own, and with an odd number of earlier
+       transfers the receiver took a commit or snapshot that nobody sent: settings applied with
+       no commit written, ``CORE_RESET`` clear after a core reset, a snapshot taken twice.
+     - high
+     - A receiver that is in reset and sees the sender in reset loads its acknowledge from the
+       synchronized request until it sees the sender out of reset, and takes nothing meanwhile.
+       A sender clears its request only after a round trip of reset and while it sees the
+       receiver following. Each side sees a copy of the other's reset that releases one cycle
+       late, so every clear reaches the receiver before the release does.
+     - the ``resets`` runs' pairs of single resets and short overlaps in both orders, at odd and
+       even toggles; the snapshot sender's bench; the four-state check on RTL and netlists
+     - open until release 1.7's sign-off
+   * - C2
+     - A four-byte read frame of ``COMMIT_WORD`` that passes while a transfer ends returned bytes
+       of the previous and the new ``N`` mixed, because the copy did not wait for the read frame
+       as the monitor results do.
+     - medium
+     - A read frame for this node defers the copy, and with it the end of ``COMMIT_BUSY``, until
+       its last byte. A queued commit is sent once that acknowledge has been taken, so ``N`` is
+       never overwritten before it is copied. The interface's bound on ``COMMIT_BUSY`` names the
+       read frame that can hold it.
+     - the ``commits`` runs' sweep of a four-byte read across the end of a transfer
+     - open until release 1.7's sign-off
+   * - C3
+     - A sender that clears its request as soon as it sees the receiver following can act on a
+       stale flag: if its reset is released and asserted again within a round trip, while the
+       receiver has just left its own reset, the flag it sees belongs to the last reset, the
+       receiver has stopped following, and the clear fires a transfer.
+     - medium
+     - The sender waits in reset for longer than the round trip (6 cycles of ``ring_clk`` on the
+       ring side, 72 of ``clk`` in the core, against 4 ring cycles and 4 core cycles) before it
+       may clear, by a run of flops that a four-state start also fills.
+     - the snapshot sender's bench (a wait 8 cycles short fails); by reasoning on the
+       synchronizers' latencies (interface, *Crossings*), as no top-level run makes three resets
+       within a round trip
+     - open until release 1.7's sign-off
+   * - C4
+     - A sender toggle that is never reset stays unknown in four-state simulation, and so do the
+       receiver's acknowledge and the status that depends on it.
+     - medium
+     - The clear of C3 gives both toggles a known value in every joint reset of at least 16 ring
+       cycles, power-up included.
+     - the project's four-state check of RTL and netlists at both levels; a copy whose core waits
+       400 cycles before the clear fails it on ``STATUS``
+     - open until release 1.7's sign-off

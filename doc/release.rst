@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 lays the block ``ssbic`` and the derivative ``ssbic_i2`` out anew from RTL that holds
+metal revision 1's function and mends two faults of the crossings. The tile, its layout and its
+sign-off are release 1.5's, and the outline, the pins and the power grid of both levels are
+unchanged. Release 1.6's patched levels are no longer built (``eco/revision1/``, which runs at
+commit efdf4ea).
+
+What changed:
+
+* Two single resets close together, or a short overlap of the two, no longer fire a commit or a
+  snapshot that nobody sent: each receiver follows the request through a joint reset, and each
+  sender clears its toggle only after a round trip of reset while it sees the receiver following
+  (interface, *Reset and word numbering* and *Crossings*; design review C1, C3, C4).
+* A read frame returns ``COMMIT_WORD`` whole: the ring side copies ``N`` and clears
+  ``COMMIT_BUSY`` after the last byte of a read frame for this node, and sends a queued commit once
+  that is done (interface, *Commit*; design review C2).
+* The lost count restarts with each applied commit, as in release 1.6, and ``REVISION`` at 0x21
+  reads 0x02 (specification, *Revisions*).
+* The testbench's ``resets`` runs take pairs of single resets and short overlaps in both orders at
+  odd and even toggles, and its ``commits`` runs a read of ``COMMIT_WORD`` swept across the end of a
+  transfer; the snapshot sender's bench is an extra bench of both levels.
+* Documents: the Hilbert taper's formula, when a ring reset drops a commit, ``COMMIT_WORD`` after a
+  transfer that ends in a ring reset, which window a core reset cuts, how long a read frame holds a
+  snapshot, how to read both sums of one snapshot, and short read frames.
+
+Records: runs/top-24-crossings.rst.
+
 Release 1.6
 -----------
 

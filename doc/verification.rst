@@ -113,7 +113,8 @@ small four-level signal and noise, unless stated.
      - About 13,000 cycles of sustained traffic with ``in_valid`` always high, commits of level and
        gains over the ring, monitor reads at ``W = 7`` and frames for other nodes. Prints the
        output rate (``FIGURE samples_per_cycle``), the cycles measured and the traffic interval
-       (``traffic_start_ns``, ``traffic_end_ns``) for the power window.
+       (``traffic_start_ns``, ``traffic_end_ns``) for the power window. A commit about every 1,200
+       cycles, so that 8 pairs of monitor reads are checked across a restart of the lost count.
      - throughput, activity for power
    * - ``resets``
      - A random start state (seed 1). Firmware writes only gain 0 and commits. A commit written
@@ -123,8 +124,10 @@ small four-level signal and noise, unless stated.
        word. ``ring_rst_n`` alone and both resets together for 16 ring cycles at every ring cycle
        from inside the commit frame to the end of the transfer. Each reset 0 to 88 cycles after a
        monitor window ends. After every reset a sample word enters at word 0 and a ring frame
-       starts at the first cycle the node accepts. The three seeds share the steps.
-     - R3, S1
+       starts at the first cycle the node accepts. The three seeds share the steps. Then pairs of
+       single resets and short overlaps (*Resets close together*), a third of the cases in each
+       seed.
+     - R3, S1, C1
    * - ``gaps``
      - Single-cycle ``in_valid`` gaps, long gaps and short bursts, then samples of 0 and 255
        with level -512 and 511 and gains -512 and 511, and uniform samples with random gains.
@@ -135,13 +138,16 @@ small four-level signal and noise, unless stated.
      - Commits of level and gains at random ring phases, each placed by ``COMMIT_WORD``, bit-exact
        through the change. Each row's bypass set and cleared over long spans and by two commit
        frames one idle cycle apart, every row bypassed, and the lowest half of the rows bypassed.
-       Below four iterations, the settings of the absent rows (*Two iterations*).
-     - R1, R2, D1
+       Below four iterations, the settings of the absent rows (*Two iterations*). Seeds 1 and 2
+       read ``COMMIT_WORD`` in a four-byte frame 1 to 8 ring cycles after a commit frame, across
+       the end of its transfer, and must see the previous ``N`` and the new one, each whole.
+     - R1, R2, D1, C2
    * - ``monitor``
-     - ``MON_WINDOW`` clamps. ``W = 7`` with 16 pairs of back-to-back eight-byte reads, then
+     - ``MON_WINDOW`` clamps. ``W = 7`` with 8 pairs of back-to-back eight-byte reads, then
        quiet windows, windows stretched by gaps, a change to ``W = 8``, a commit that keeps the
-       window running, and the monitor disabled.
-     - R4
+       window running, and the monitor disabled. Commits around the lost count's restart
+       (*Lost-window count*).
+     - R4, E4, E5
    * - ``ring``
      - Frames for other nodes, reads and writes of this node, a write then a read of the same
        register one idle cycle apart, short and over-long frames, a short read for the monitor
@@ -149,6 +155,7 @@ small four-level signal and noise, unless stated.
        byte of a write frame, a read frame and a read frame that follows a write frame. Half of
        the resets end inside a frame of bytes shaped like write headers, which the node must
        ignore. Every register is read back after each reset. The two seeds share the positions.
+       ``REVISION`` in reads and writes around 0x21 (*Lost-window count*).
      - R5, S2
    * - model
      - ``ssbic_model_check`` at two and four iterations, before the runs.
@@ -192,9 +199,10 @@ Results
 
 On the RTL as first landed, all 12 runs pass and take about 20 s together on the 15-core machine,
 with ``FIGURE samples_per_cycle 32.00``. Every test also passes in the four-state simulator from a
-random two-state start of the design (one seed each, one to four minutes a run). The request and acknowledge flops of the crossings are cleared by the joint reset, so a
-four-state start also leaves no unknown control output after reset (the project's four-state
-check).
+random two-state start of the design (one seed each, one to four minutes a run). The request
+flops of the crossings clear in a joint reset and the acknowledge flops follow them (interface
+document, *Crossings*), so a four-state start also leaves no unknown control output after reset
+(the project's four-state check).
 
 Each check was seen to fail once on a deliberately wrong copy of the testbench: a Hilbert tap of
 79 instead of 78 (every run fails on the data), an ID of 0x5D (ring run), a window one word
@@ -392,6 +400,11 @@ resets with plain flops, because the project's scan check found their four flops
 asynchronous clear off the chains. The testbench's runs, the resets at their minimum lengths
 included, pass on it (runs record top-11).
 
+Release 1.7 changes the top's RTL twice more, for reasons found by review and shown by failing
+tests: it takes in metal revision 1's function (the lost count's restart and ``REVISION``), and it
+mends the crossings under two resets close together and the tearing of ``COMMIT_WORD``
+(*Resets close together*; runs record top-24).
+
 Tile testbench
 --------------
 
@@ -503,27 +516,18 @@ mutant draws (seeds 1, 2 and 3) it caught no mutant that the tile testbench miss
 tile's configuration no longer runs it; it remains the block's bench, with all sixteen tiles in
 place.
 
-Metal revision 1
-----------------
+Lost-window count
+-----------------
 
-Release 1.6 changes the function of the top in metal only (interface document, *Lost-window count
-from metal revision 1*): the lost-window count restarts at the edge of every commit that the core
-applies, and ``REVISION`` at 0x21 reads 0x01. The testbench of release 1.5 stays frozen in
-``tb/`` and still passes on release 1.5's RTL. The model and testbench edits of revision 1 are the
-bench hunks of ``eco/revision1.patch``, beside its RTL hunks, and ``make eco-source`` applies the
-patch to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``. The design files of the patched
-levels (``designs/ssbic_eco1.json`` and ``designs/ssbic_i2_eco1.json``) take the RTL, the model
-and the testbench from that copy and keep the 12 runs of release 1.5. You run the patched
-testbench with ``build/eco1/source/tb/run_bench.sh``, with ``ITERATIONS=2`` for the derivative.
-
-The frozen testbench fails on the patched RTL. Its ``workload`` run and both ``monitor`` runs stop
-on ``MON_COUNT`` moving by more windows than ``MON_LOST`` rose, because a commit between two reads
-now clears the count. The patched testbench fails on release 1.5's RTL in turn (below).
+The lost-window count restarts at the edge of every commit that the core applies, and
+``REVISION`` at 0x21 reads 0x02 (interface document, *Monitor* and *Registers*). These came into
+the RTL from metal revision 1 of release 1.6, whose own bench edits (``eco/revision1/``) are
+now part of ``tb/``.
 
 Model and checks
 ~~~~~~~~~~~~~~~~
 
-The model's register map reads 0x01 at 0x21 and ignores writes there, as at every read-only
+The model's register map reads 0x02 at 0x21 and ignores writes there, as at every read-only
 address, so each byte read at 0x21 is compared at once, like ``ID``. The checker places the end of
 a window at the slot of its last word, as before, and holds ``MON_LOST`` to these rules.
 
@@ -557,11 +561,11 @@ and lets the last word in at the slot that it predicts for ``N - 4`` (or ``N - 3
 and an offset in core edges that fit every commit read before in the run, and it counts a case
 only once ``COMMIT_WORD`` and the window's end confirm it.
 
-Runs of revision 1
-~~~~~~~~~~~~~~~~~~
+Cases
+~~~~~
 
-The run list is unchanged. The new cases are in the ``monitor`` and ``ring`` runs, whose two seeds
-share them, and in a testbench of the snapshot sender. Each ``monitor`` run fails if its own cases
+The cases are in the ``workload``, ``monitor`` and ``ring`` runs, whose seeds share them, and in a
+testbench of the snapshot sender. Each ``monitor`` run fails if its own cases
 did not occur, and prints how often they did.
 
 .. list-table::
@@ -569,7 +573,7 @@ did not occur, and prints how often they did.
    :widths: 18 58 24
 
    * - run
-     - cases of revision 1
+     - cases
      - review rows
    * - ``workload``
      - A commit about every 1,200 cycles among monitor reads at ``W = 7``, so that 8 pairs of reads
@@ -612,213 +616,176 @@ Snapshot sender testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/ssbic_snapshot_tb.sv`` drives ``ssbic_snapshot_sync`` alone and plays the ring side on the
-core clock. A cycle model of the request toggle, the snapshot registers and the count checks every
-output in every cycle once the joint reset has set the request. A run alternates mixed traffic
+core clock, its follow flag included. A cycle model of the request toggle (with the 72 cycles of
+reset before it may clear and the synchronized follow flag), the snapshot registers and the count
+checks every output in every cycle once the first joint reset has cleared the request, and fails
+any change of the request that is neither a send nor that clear. A run alternates mixed traffic
 with phases that fill the count. In mixed traffic, windows end 1 to 40 cycles apart, the ring side
 takes each snapshot 2 to 8 cycles after it sees it and now and then stays busy for up to 600
-cycles, and commits come alone, with a send or with a loss, between core resets alone and joint
-resets. In a fill phase the ring side stays busy until the count has stayed at 255 for a while,
-then takes the held snapshot, which carries 255, and a commit follows at 255. It is an
-``[[extra_bench]]`` of both patched configurations (two runs of 30,000 cycles, the second from a
-random start), so it counts for coverage and mutants but not at a release.
+cycles, and commits come alone, with a send or with a loss. Resets come in turn short or long,
+alone or joint, with the request set. In a fill phase the ring side stays busy until the count
+has stayed at 255 for a while, then takes the held snapshot, which carries 255, and a commit
+follows at 255. It is an ``[[extra_bench]]`` of both block configurations (two runs, the second
+from a random start), so it counts for coverage and mutants but not at a release.
 
-.. list-table::
+.. list-table:: Snapshot sender runs (``tb/ssbic_snapshot_tb.sv`` built alone, commit 5a8219c)
    :header-rows: 1
 
    * - figure
      - seed 1
      - seed 2, random start
    * - windows, sent, lost
-     - 4,401, 730, 3,671
-     - 3,296, 541, 2,755
+     - 3,401, 547, 2,854
+     - 3,020, 450, 2,570
    * - commits, with a send, with a loss, at 255
-     - 83, 24, 31, 5
-     - 75, 16, 37, 5
+     - 75, 18, 37, 5
+     - 64, 18, 27, 4
    * - windows lost at 255, snapshots sent with 255
-     - 55, 1
-     - 227, 1
+     - 69, 1
+     - 98, 1
+   * - request set before a reset: cleared by a joint reset, kept by a shorter joint reset, kept
+       by a long reset alone
+     - 3, 3, 2
+     - 2, 2, 2
+   * - request changes checked
+     - 550
+     - 452
    * - CPU time
-     - 0.04 s
-     - 0.04 s
+     - 0.03 s
+     - 0.02 s
 
 Each run fails if one of these cases did not occur. The testbench failed on three wrong copies of
-the sender: without the clear on a commit, with the count saturating at 254, and with the clear
-taking precedence over a snapshot sent in the same cycle. Both runs failed on ``snapshot_lost``
-each time.
+the sender's count (without the clear on a commit, with the count saturating at 254, and with the
+clear taking precedence over a snapshot sent in the same cycle), each on ``snapshot_lost``, and on
+three wrong copies of its request (no wait before the clear, no follow flag, a wait 8 cycles
+short), each on the new check of the request.
 
-On release 1.5's RTL, which is revision 0, the patched testbench fails five of its 12 runs, each
-on a check of revision 1. Both ``ring`` runs fail on every byte read at 0x21 (0x00 where 0x01 is
-expected). The ``workload`` run and both ``monitor`` runs fail on ``MON_LOST``, which keeps counting
-over the commits, for example:
+Resets close together
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` runs end with pairs of a 17-cycle ``ring_rst_n`` and a 129-cycle ``rst_n`` (longer
+where the overlap needs it). The offset of a pair is the second assertion less the first release,
+from an overlap of 16 ring cycles to a gap of 4, in both orders, at the resolution of one ``clk``
+cycle. A pair with a toggle set follows a 16-cycle joint reset, so that the toggles' values are
+known going in: one commit sets the commit toggle, and stopping the monitor after an odd number of
+windows sets the snapshot toggle, with nothing in transfer. There are 24 cases, 12 an order: eight
+spans of offset take a pair with a toggle set (four 1.25-cycle spans from an overlap of 3 to a gap
+of 2, overlaps of 3 to 9, 9 to 14.5 and 14.5 to 16, and gaps of 2 to 4), of which five set both
+toggles, two the commit toggle alone and one the snapshot toggle alone; four spans take a pair with
+both clear (overlaps of 15.5 to 16 and 4 to 8, offsets within a quarter cycle of 0, gaps of 3.5 to
+4). Each offset is drawn inside its span, and each seed takes every third case and prints what it
+covered. Gaps under 4 ring cycles are taken as ambiguous, as the interface allows.
+
+After each pair, at least six ring cycles after the core's release, the run checks ``STATUS``
+0x02, ``COMMIT_WORD`` 0, ``MON_COUNT`` and ``MON_LOST`` 0 and the output words against the model
+at the default settings, then commits once: the commit must be placed by ``COMMIT_WORD`` and the
+output words, and ``STATUS`` bits 1:0 must read 0.
+
+.. list-table:: Offsets covered by the three seeds at four iterations (ring cycles)
+   :header-rows: 1
+
+   * - order
+     - gaps
+     - overlaps
+   * - ring reset first
+     - 0.68 to 3.84
+     - 0.25 to 15.68
+   * - core reset first
+     - 0.15 to 4.00
+     - 0.66 to 15.97
+
+The ``COMMIT_WORD`` sweep of the ``commits`` runs (seeds 1 and 2) writes ``COMMIT``, then sends a
+four-byte read frame of 0x10 after 1 to 8 ring cycles. The reply must be the previous ``N`` or the
+new one, whole, and each run must see both. Clock drift gives each step its own ``clk`` phase,
+which the run prints by quarter. At four iterations the previous ``N`` comes back at gaps 1 to 6
+and the new one at 7 and 8.
+
+Seen to fail
+~~~~~~~~~~~~
+
+On the RTL before the crossings mend (release 1.6's function), the testbench fails six runs. All
+three ``resets`` runs fail on 4 of the 24 pairs: seed 1 (ring reset first, gap 1.08, snapshot
+toggle set) reads ``STATUS`` 0x06 and ``MON_COUNT`` 1; seeds 2 and 3 (core reset first with an
+overlap of 1.54, ring reset first with a gap of 0.66) see a commit that nobody sent in the output
+words, then ``STATUS`` 0x04 and ``MON_COUNT`` 1. Both ``commits`` runs with the sweep fail on a
+torn value:
 
 .. code-block:: text
 
-   ERROR monitor: monitor read of frame 36: MON_LOST 6, but only 0 windows since slot 6758 can have been lost
-   ERROR monitor: MON_COUNT moved by 3 from window 38 to 41 with MON_LOST 6 after a clear at slot 6758, so -6 windows were lost before it, of 2 possible
+   ERROR resets: STATUS reads 06 after the pair, not 02
+   ERROR commits: COMMIT_WORD read 5 ring cycles after a commit frame returns 000041d3, neither 00003fd3 nor 000041a5
 
-The other seven runs and the model check pass there, since revision 1 changes nothing else.
+The ``ring`` runs fail there only on ``REVISION`` (0x01 where 0x02 is expected). On release 1.5's
+RTL, the ``ring`` runs fail on every byte read at 0x21 and the ``workload`` and ``monitor`` runs
+on ``MON_LOST``, which keeps counting over the commits.
 
-CPU time of revision 1
-~~~~~~~~~~~~~~~~~~~~~~
+The project's four-state check of netlists fails on a copy of the RTL whose core waits 400 cycles
+before it may clear the snapshot request, longer than the joint reset at power-up: ``STATUS``
+then reads unknown (runs record top-24).
 
-The three ``resets`` runs keep every point of release 1.5 and are shorter in four ways:
+CPU time
+~~~~~~~~
 
-* The core reset trials commit with a frame that writes ``COMMIT`` alone. The new settings of the
-  next trial are written while the core is in reset, which uses the idle ring and changes only the
-  programmer registers, because the commit being tested is already in its holding register.
-* After a core reset ``COMMIT_WORD`` and ``STATUS`` are read in back-to-back frames, and the
-  ``COMMIT_WORD`` frame takes the place of the wait of six ring cycles before ``STATUS``.
-* The 7-cycle steps that fall in the single-cycle range around the commit word are run once, in
-  that range. The commit written in a core reset runs in seed 1 and the queued commit in seed 2.
-* A snapshot trial aims at the next window, not the one after, and enables the monitor with a
-  short frame only when the core does not run it already.
+The new cases add 19.7% to the instructions of the 12 runs at four iterations (131.7 billion
+against 110.0, counted with ``valgrind --tool=callgrind`` on ``tb/run_bench.sh``'s builds), so
+that runs which took about 31 s on the idle machine should take about 37 s. The 12 runs took
+26.2 s of CPU at four iterations and 18.6 s at two in ``tb/run_bench.sh`` at commit 5a8219c, on a
+machine shared with layout checks; the machine's speed swung by about a quarter while these were
+measured. They stay under sign-off's 40 s, but not well under it.
 
-Every run also polls ``STATUS`` with a second frame always on the ring, and writes the two settings
-frames of a commit one idle cycle apart, so that a commit and its reads take fewer ring cycles.
-The ``monitor`` runs take 8 pairs of back-to-back reads each instead of 16, and shorter quiet
-waits. The ``workload`` run, whose loop ends at the first commit after 12,000 cycles of traffic,
-therefore makes 10 commits instead of 11, and ``FIGURE cycles``, the window for power, is 12,221
-instead of 13,419.
+To fit, the reset pairs take one random offset in each span and 16 pairs with a toggle set over
+the three seeds; more points need more run time.
 
-The cycles are those that sign-off's bench check counted in each run. The CPU times are medians of
-three runs of sign-off's own builds, taken in turn, with a load average of 13 to 17 on the 15
-cores, so they vary by up to half between repeats.
+Weaknesses:
 
-.. list-table:: The 12 runs at four iterations, release 1.5 testbench and revision 1
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - run
-     - cycles, 1.5
-     - cycles, revision 1
-     - CPU (s), 1.5
-     - CPU (s), revision 1
-   * - ``workload, seed 1``
-     - 14,551
-     - 13,324
-     - 3.60
-     - 2.75
-   * - ``resets, seed 1``
-     - 27,287
-     - 19,248
-     - 5.41
-     - 4.52
-   * - ``resets, seed 2``
-     - 27,875
-     - 19,751
-     - 6.52
-     - 4.31
-   * - ``resets, seed 3``
-     - 26,459
-     - 16,882
-     - 6.49
-     - 4.07
-   * - ``gaps, seed 1``
-     - 14,326
-     - 13,832
-     - 2.70
-     - 2.55
-   * - ``commits, seed 1``
-     - 15,454
-     - 15,200
-     - 2.64
-     - 3.29
-   * - ``commits, seed 2``
-     - 15,689
-     - 15,040
-     - 3.45
-     - 2.72
-   * - ``commits, seed 3``
-     - 15,585
-     - 15,006
-     - 3.73
-     - 3.51
-   * - ``monitor, seed 1``
-     - 15,101
-     - 18,797
-     - 3.28
-     - 3.45
-   * - ``monitor, seed 2``
-     - 15,097
-     - 19,653
-     - 3.12
-     - 3.63
-   * - ``ring, seed 1``
-     - 15,412
-     - 16,371
-     - 2.97
-     - 3.41
-   * - ``ring, seed 2``
-     - 16,155
-     - 17,269
-     - 2.64
-     - 2.62
-   * - all 12 runs
-     - 218,991
-     - 200,373
-     - 46.55
-     - 40.83
-
-The three ``resets`` runs take 31% fewer cycles (55,881 instead of 81,621) and the 12 runs 8.5%
-fewer, with the ``monitor`` and ``ring`` runs 7,500 cycles longer for the new cases. Sign-off's
-bench check noted 42 s for the runs of ``ssbic_eco1`` against 47 s for release 1.5 on
-``ssbic``, both on the loaded machine. The runs of ``ssbic_i2_eco1`` took 23.7 s of CPU. The 12 runs are therefore
-below 40 s on the loaded machine, but not well below it. On the idle machine release 1.5's runs
-took 33.6 s, so revision 1's should take about 31 s.
-
-Sign-off of revision 1
-~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - check
-     - ``ssbic_eco1``
-     - ``ssbic_i2_eco1``
-     - ``ssbic`` (release 1.5)
-   * - design
-     - PASS, 14 of 14
-     - PASS, 14 of 14
-     - PASS, 14 of 14
-   * - bench
-     - PASS, 16 of 16
-     - PASS, 16 of 16
-     - PASS, 16 of 16
-   * - lines
-     - 425 of 425
-     - 425 of 425
-     - not run
-   * - branches
-     - 174 of 174
-     - 174 of 174
-     - not run
-   * - mutants, all
-     - 30 of 30 (2 equivalent)
-     - 30 of 30 (1 equivalent)
-     - not run
-   * - mutants, control
-     - 20 of 20
-     - 20 of 20
-     - not run
-
-The figures come from ``signoff run signoff/ssbic_eco1.toml --only
-design,bench,coverage,mutants -j 2``, the same for ``ssbic_i2_eco1``, and ``signoff run
-signoff/ssbic.toml --only design,bench -j 2``, each with its own ``--out``. The first two gave
-``SIGNOFF PARTIAL`` with every check that ran passed, and the third shows that the frozen
-testbench still passes on release 1.5's RTL. Coverage and mutants count the snapshot sender's
-testbench as well, and the notes of both checks say that the block testbench alone reaches the same
-figures. No mutant survived. Most were caught by the ``commits`` run of seed 2 at four iterations
-and by the ``workload`` run at two. The default draw put no mutant on the lines that revision 1
-changed. Those lines are shown by the failing copies above instead.
-
-Weaknesses of the revision 1 bench:
-
-* Sign-off's bench check still notes that the runs take over 40 s on the loaded machine (42 s).
+* The reset pairs are thin: one offset a span and seed, 16 pairs with a toggle set in all.
+* No new pair has a transfer in flight, so "taken once or dropped" is shown only by the joint
+  trials of the ``resets`` runs, which keep both resets low about 0.35 ns short of 16 ring
+  cycles and so are themselves in the ambiguous range.
+* The snapshot toggle's parity in a pair is taken from the model's count of windows, which
+  assumes that no window was lost; no read frame for this node outlasts a window there, but this
+  is argued, not observed.
+* A reset that is released and asserted again within a round trip of the synchronizers, with the
+  other reset between, is not tested; the interface's wait before a sender clears its request is
+  what covers it (*Crossings*).
 * A commit in the same cycle as a lost window, and a commit at 255, are checked only by the
   snapshot sender's testbench, which does not count at a release.
 * Each snapshot sender run sends the snapshot that carries 255 only once.
-* The aimed commits rest on the predicted ``N``. Only the confirmed cases are counted, and each
-  ``monitor`` run fails without its own.
-* The power window of the ``workload`` run is 9% shorter than release 1.5's.
-* Gate simulation of the patched netlists with this testbench was not run here.
+* The aimed commits of the ``monitor`` runs rest on the predicted ``N``. Only the confirmed cases
+  are counted, and each ``monitor`` run fails without its own.
+
+Sign-off
+~~~~~~~~
+
+``signoff run --only function,project --record`` at commit 5a8219c on each level's
+configuration (runs record top-24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - ``ssbic``
+     - ``ssbic_i2``
+   * - bench
+     - PASS, 16 of 16
+     - PASS, 16 of 16
+   * - lines, branches
+     - 447 of 447, 185 of 185
+     - 447 of 447, 185 of 185
+   * - mutants, all
+     - 30 of 30 (2 equivalent)
+     - 30 of 30 (1 equivalent)
+   * - mutants, control
+     - 19 of 20
+     - 19 of 20
+   * - gate simulation, synthesized and final netlists
+     - 24 of 24
+     - 24 of 24
+
+The control survivor at both levels is the snapshot sender's wait (``settle[45]`` stuck at 0), with
+which the request is never cleared in a joint reset. It changes no output in two-state
+simulation, because the request keeps its value and the receiver follows it, so no run of the
+testbench can catch it; the four-state check of netlists fails on a copy that never clears
+(*Seen to fail*). Coverage and mutants count the snapshot sender's testbench too, and their notes
+say that the block testbench alone reaches the same figures.

@@ -446,6 +446,18 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      - top 2,896.4, derivative 2,346.5
      - top 11,816, derivative 11,031 synthesized
      - 3e2bac8
+   * - top-24-crossings
+     - top, derivative laid out anew
+     - the crossings mended in RTL with metal revision 1's function; both levels signed off
+     - sign-off
+     - top 10.705, derivative 13.215
+     -
+     - top 14.609, derivative 13.201
+     -
+     - 0
+     - top 2,808.6, derivative 2,454.9
+     - top 11,892, derivative 11,367 synthesized
+     - 76a8263
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives
 no figure.

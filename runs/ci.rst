@@ -1,7 +1,7 @@
 Continuous integration
 ======================
 
-CI checks every landing of ``ssbic_tile``, ``ssbic``, the derivative ``ssbic_i2`` and both levels at metal revision 1 at full size.
+CI checks every landing of ``ssbic_tile``, ``ssbic`` and the derivative ``ssbic_i2`` at full size.
 ``.ci/run`` sets up a plain environment, checks the tools, links ``build/`` to an empty folder of its own under ``/var/tmp``
 and runs ``make ci``. No stage of an earlier run is reused, so a landing shows that the committed
 files rebuild every result. The folder is removed after a pass and kept after a failure, for its
@@ -75,6 +75,13 @@ and ``flow-ssbic_i2_eco1`` 267 s, ``equiv-ssbic_eco1`` 45 s and ``equiv-ssbic_i2
 22 base parts as before, ``function-ssbic`` the longest at 1,680 s. A run of commit 4190845 had
 passed only the 22 base parts: its part list was read before the levels at metal revision 1 were
 named, which commit 8fbdcdd mended.
+
+Release 1.7 takes those six parts out again, as both block levels are laid out from RTL that
+holds the change (runs/top-24-crossings.rst). From a fresh clone of commit 5a8219c with an empty
+environment, ``.ci/run`` passed 22 of 22 in 969 s, beside two sign-off runs of the function
+checks and the project's own checks on the same 15 cores: ``function-ssbic`` 969 s and
+``function-ssbic_i2`` 777 s, ``function-ssbic_tile`` 114 s, the three flows 294 to 331 s, the
+early runs 161 to 192 s and each equivalence part under 30 s.
 
 The same run on release 1.5 (commit ea0d407, a fresh clone with an empty environment) passed 22
 of 22 in 1,431 s, with ``function-ssbic`` at 1,150 s, the three flows at 524 to 571 s and each

@@ -17,44 +17,38 @@ in [doc/interface.rst](doc/interface.rst), the floorplan and clocking are derive
 [doc/floorplan.rst](doc/floorplan.rst) and [doc/tile_budgets.rst](doc/tile_budgets.rst), and the
 notes for placing the block on a chip are in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.6
+## Release 1.7
 
-**Release 1.6 is release 1.5's base layers with metal revision 1, at both block levels.** The
-function of the top changes in the metal and via layers alone, on release 1.5's routed
-databases, with the spare cells of their base layers: the lost-window count (`MON_LOST`)
-restarts with each commit that the core applies, and `REVISION` at 0x21 reads 0x01
-(doc/specification.rst, *Metal revision 1*). The tile does not change. The frozen RTL,
-testbench and scripts still build release 1.5 byte for byte; the change's RTL and bench edits
-are [eco/revision1.patch](eco/revision1.patch), which make applies to a copy in the build
-folder, and an ECO stage of each level connects the nearest free spare cells and routes only the
-changed nets (runs/top-23-metal-revision-1.rst). The patched levels are `ssbic_eco1` (13 of 351
-spare cells used, 30 nets rerouted) and `ssbic_i2_eco1` (12 of 325, 28 nets), with no cell
-added, removed, moved or resized, and the same 12 masks changed at both: V1 to M7.
+**Release 1.7 lays both block levels out anew, with metal revision 1's function in the RTL and
+the crossings mended.** Two faults of the top's clock-domain crossings are fixed, at both block
+levels: two single resets close together, or a short overlap of the two, could fire a commit or a
+snapshot that nobody sent, and a read frame of `COMMIT_WORD` could return bytes of two values. Each
+receiver now follows the request through a joint reset and each sender clears its toggle only once
+it sees the receiver following; a read frame defers the copy of `COMMIT_WORD` and the end of
+`COMMIT_BUSY` (doc/interface.rst, *Reset and word numbering*, *Commit*, *Crossings*). The lost
+count's restart of release 1.6 is part of the RTL, and `REVISION` at 0x21 reads 0x02
+(doc/specification.rst, *Revisions*). The tile, the outline, the pins and the power grid are
+unchanged; the tile rebuilds byte for byte and keeps its sign-off.
 
-![Patch region of the block: used spare cells in red, rerouted nets by layer](doc/images/ssbic_eco1_patch.png)
+Release 1.6's metal revision (`ssbic_eco1`, `ssbic_i2_eco1`) is no longer built: its patch, ECO
+stage and configurations are in [eco/revision1/](eco/revision1/README.rst), and they run at
+commit efdf4ea (runs/top-23-metal-revision-1.rst).
 
-Closed: both patched levels pass equivalence against the patched RTL resynthesised, the
-`[frozen]` check (ports, pins, pin order, outline, placement, base layers, clock tree, and every
-shape of V7, M8, V8 and M9), timing at SS, TT and FF in both modes with the figures of release
-1.5 (block setup +13.2 ps, hold +11.8 ps; derivative +12.0 and +13.9 ps), power 302.9 and
-157.0 mW, and the drop of release 1.5 (1.692% and 1.691%). The patched bench passes at both
-sizes with 425 of 425 lines, 174 of 174 branches and every mutant caught, and the gate
-simulations of both patched netlists pass. The tile and both base levels are unchanged, byte
-for byte, and keep release 1.5's sign-off.
+Closed at the layouts of 76a8263 (runs/top-24-crossings.rst): every sign-off check that
+`signoff run --only logic,layout,timing,decks` and `--only power,ir` makes passes at both levels,
+with block setup +10.7 ps and hold +14.6 ps, derivative +13.2 and +13.2 ps, power 302.1 and
+157.5 mW and drop 1.692% and 1.691%. The testbench's new cases fail on the RTL before the mend (4
+of 24 reset pairs, a torn `COMMIT_WORD`) and pass after, at both sizes, and the four-state check
+passes on RTL and netlists.
 
-Open: the project's spares check fails at both tops as in release 1.5 (199 and 5 logic cells
-beyond 16 um of a group, over the 2% bound to reach them; signoff/pending), now at the patched
-levels too, whose cells and groups stand where they stood. The patched bench's 12 runs take
-about 31 s of CPU on an idle machine and 42 s under load, against sign-off's 40 s (a note, not
-a failure). A commit in the cycle of a lost window and a commit at saturation are reached only
-by the snapshot sender's own bench, which does not count at a release.
+Open: the project's spares check fails at both tops (174 and 9 logic cells beyond 16 um of a
+group, the farthest 50.1 and 16.6 um; signoff/pending). The reset pairs are thin (one random
+offset a span and seed), and the 12 runs took 26.2 s of CPU (about 37 s expected on the idle
+machine) against sign-off's 40 s. A commit in the cycle of a lost window and a commit at
+saturation are reached only by the snapshot sender's own bench, which does not count at a release.
 
-Signed off: a clean `make signoff SIGNOFF_FLAGS=--release` of commit 4190845 in an empty build
-folder beside the locked copy rebuilt all five levels byte for byte (the tile and both base
-levels as release 1.5) and signed each off at the release bars: `SIGNOFF PASS` for `ssbic_tile`,
-`ssbic`, `ssbic_i2`, `ssbic_eco1` and `ssbic_i2_eco1`, own checks 0 of 5 levels failed (spares as
-listed), 9,990 s (runs/top-23-metal-revision-1.rst). CI of commit 8fbdcdd passed 28 of 28 parts
-from a fresh clone (runs/ci.rst). Later commits change only documents and records, and drop one redundant step of `make signoff`.
+Signed off: not yet as a whole. The clean `make signoff SIGNOFF_FLAGS=--release` of release 1.7
+is recorded in runs/top-24-crossings.rst when it has run.
 
 [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts. The
 records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
@@ -63,75 +57,54 @@ records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.r
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.5 ps (runs/top-21-spare-cells, 4a75350), block +13.4 ps | runs/top-22-spare-spacing, f5d4bf9 |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +7.6 ps (runs/top-21-spare-cells, 4a75350), block +11.3 ps | runs/top-22-spare-spacing, f5d4bf9 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.1 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 1.4 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-22-spare-spacing, f5d4bf9 |
-| SLVT share per partition | at most 28% | tile 8.9% (runs/top-21-spare-cells, 4a75350), top 2.3% | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| core clock at SS 0.63 V 100 C, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | tile +6.5 ps (runs/top-21-spare-cells, 4a75350), block +10.7 ps | runs/top-24-crossings, 76a8263 |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +7.6 ps (runs/top-21-spare-cells, 4a75350), block +14.6 ps | runs/top-24-crossings, 76a8263 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.8 ps | runs/top-24-crossings, 76a8263 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 126,336 comparisons at SS, TT and FF in both modes, none over 10 ps, largest 1.4 ps | runs/top-24-crossings, 76a8263 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s (32 samples a cycle) | runs/top-24-crossings, 76a8263 |
+| SLVT share per partition | at most 28% | tile 8.9%, top 2.6% | runs/top-24-crossings, 76a8263 (own check) |
 | tile utilization at start | 68% | 67.6% at the floorplan with spare cells, 71.2% placed (own check: 66% to 72% placed) | runs/top-21-spare-cells, 4a75350 (own check) |
-| spare cells | 1% to 2% of each partition's synthesized logic, a group within 16 um of every logic cell | tile 16 groups, 34.8 um2 (1.49%), every cell within 15.5 um (runs/top-21-spare-cells, 4a75350); top 27 compact groups, 34.2 um2 (1.97%), 199 of 8,550 logic cells beyond 16 um, the farthest 31.9 um: open, in signoff/pending | runs/top-22-spare-spacing, f5d4bf9 (own check) |
+| spare cells | 1% to 2% of each partition's synthesized logic, a group within 16 um of every logic cell | tile 16 groups, 34.8 um2 (1.49%), every cell within 15.5 um (runs/top-21-spare-cells, 4a75350); top 27 compact groups, 34.2 um2, 174 of 8,682 logic cells beyond 16 um, the farthest 50.1 um: open, in signoff/pending | runs/top-24-crossings, 76a8263 (own check) |
 | tile outline (goal) | at most 4,000 um2 (63.25 um square, 68% start with spare cells) | 3,992 um2 (63.18 um square) | runs/top-21-spare-cells, 4a75350 |
-| block aspect, outline (goal) and channels | aspect at most 1.2, 90,700 um2, channels at most 10 um | 1.036, 89,178 um2 (293.3 x 304.0 um), channels 9.40 and 9.01 um | runs/top-22-spare-spacing, f5d4bf9 |
-| aspect at 2 and 3 iterations | at most 1.2 | 1.184 routed (`ssbic_i2`), 1.190 at placement | runs/top-17-derivative, 28bce56 |
-| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned, the spare flops too; tile 10 chains of 325 to 326 (all shift), top 10 chains of at most 314 | runs/top-22-spare-spacing, f5d4bf9 (own checks) |
-| clock skew | 60 ps in a tile, 120 ps across the block | tile 15.8 ps alone and at most 15.8 ps in every instance, port registers within 9.5 ps, block 44.2 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.5 ps in every tile instance (182.0 to 197.7 ps for the tile alone), block 429.9 ps at most | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top; release goal 1.90% in the top | tile 0.508% (VDD; VSS 0.338%; runs/top-21-spare-cells, 4a75350), top 1.692% (VDD; VSS 1.673%) | runs/top-22-spare-spacing, f5d4bf9 |
-| tile power at TT, its workload (goal) | at most 18.32 mW | 17.59 mW; release 1.4: 17.64 mW | runs/top-21-spare-cells, 4a75350 |
-| block power at TT, workload (goal) | at most 312.2 mW | 303.0 mW; release 1.4: 303.2 mW | runs/top-22-spare-spacing, f5d4bf9 |
-| delay-matching flops | under 1,500 bits a tile | 1,382 | runs/top-21-spare-cells, 4a75350 (own check) |
-| size | about 300,000 placed cells | 16 x 18,943 + 21,170 = 324,258 | runs/top-22-spare-spacing, f5d4bf9 |
+| block aspect, outline (goal) and channels | aspect at most 1.2, 90,700 um2, channels at most 10 um | 1.036, 89,178 um2 (293.3 x 304.0 um), channels 9.40 and 9.01 um | runs/top-24-crossings, 76a8263 |
+| aspect at 2 and 3 iterations | at most 1.2 | 1.190 routed (`ssbic_i2`) | runs/top-24-crossings, 76a8263 |
+| scan | full scan, chains of at most 400 flops inside a tile or the top | every flop scanned, the spare flops too; tile 10 chains of 325 to 326 (all shift), top 10 chains of at most 324 | runs/top-24-crossings, 76a8263 (own checks) |
+| clock skew | 60 ps in a tile, 120 ps across the block | tile 15.8 ps alone and at most 15.8 ps in every instance, port registers within 9.5 ps, block 36.1 ps | runs/top-24-crossings, 76a8263 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.4 ps in every tile instance (182.0 to 197.7 ps for the tile alone), block 430.2 ps at most | runs/top-24-crossings, 76a8263 (own check) |
+| static IR drop, fed at the assumed bumps | 3% a rail: 1% in the tile, 2% in the top; release goal 1.90% in the top | tile 0.508% (VDD; VSS 0.338%; runs/top-21-spare-cells, 4a75350), top 1.692% (VDD; VSS 1.674%) | runs/top-24-crossings, 76a8263 |
+| tile power at TT, its workload (goal) | at most 18.32 mW | 17.59 mW | runs/top-24-crossings, 76a8263 |
+| block power at TT, workload (goal) | at most 312.2 mW | 302.1 mW; release 1.5: 303.0 mW | runs/top-24-crossings, 76a8263 |
+| delay-matching flops | under 1,500 bits a tile | 1,382 | runs/top-24-crossings, 76a8263 (own check) |
+| size | about 300,000 placed cells | 16 x 18,943 + 21,480 = 324,568 | runs/top-24-crossings, 76a8263 |
 
-The top holds 11,810 synthesized cells of its own against the planned 26,000. Nothing was added
+The top holds 11,876 synthesized cells of its own against the planned 26,000. Nothing was added
 to reach the estimate.
 
 ### Derivative at two iterations (`ssbic_i2`)
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +11.9 ps | runs/top-22-spare-spacing, f5d4bf9 |
-| hold at SS, TT and FF | 8 ps uncertainty | +13.9 ps | runs/top-22-spare-spacing, f5d4bf9 |
-| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +22.6 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 1.3 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-22-spare-spacing, f5d4bf9 |
-| top's own synthesized cells | at most 48,000 | 11,140 | runs/top-22-spare-spacing, f5d4bf9 |
-| SLVT share of the top | at most 28% | 3.0% | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| outline (goal), aspect and channels | 72,700 um2, aspect at most 1.2, channels at most 10 um | 72,308 um2 (293.328 x 246.510 um), 1.190, 9.40 and 9.01 um | runs/top-22-spare-spacing, f5d4bf9 |
-| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 282) | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| clock skew | 60 ps in a tile, 120 ps across the block | at most 15.8 ps in every tile instance, block 35.0 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.5 ps in every tile, block 362.8 ps | runs/top-22-spare-spacing, f5d4bf9 (own check) |
-| static IR drop in the top, at its own bump grid | 2%; release goal 1.90% | 1.691% (VDD; VSS 1.672%) | runs/top-22-spare-spacing, f5d4bf9 |
-| power at TT, workload (goal) | at most 161.3 mW | 157.0 mW; release 1.4: 157.8 mW | runs/top-22-spare-spacing, f5d4bf9 |
-| size | near 160,000 placed cells | 8 x 18,943 + 17,157 = 168,701 | runs/top-22-spare-spacing, f5d4bf9 |
-
-### Metal revision 1 (`ssbic_eco1`, `ssbic_i2_eco1`)
-
-Each patched level has the limits of its base level. Figures from runs/top-23-metal-revision-1.rst
-on the layouts of 3e2bac8; the base levels' figures are those above.
-
-| target | limit | `ssbic_eco1` | `ssbic_i2_eco1` |
-| --- | --- | --- | --- |
-| change size (goals) | no cell added, removed, moved or resized; at most 40 nets rerouted | 0, 0, 0, 0; 30 nets | 0, 0, 0, 0; 28 nets |
-| frozen | ports, pins, pin order, outline, placement, base layers, clock tree, V7 to M9 | all kept | all kept |
-| masks changed | metal and via layers only | 12: V1 to M7; no base layer | 12: V1 to M7; no base layer |
-| equivalence | patched netlist against the patched RTL | EQUIVALENT (sign-off's equiv and the project's copy) | EQUIVALENT |
-| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps (release 1.5: +13.4) | +12.0 ps (+11.9) |
-| hold at SS, TT and FF | 8 ps uncertainty | +11.8 ps (+11.3) | +13.9 ps (+13.9) |
-| flat timing, SS TT FF, both modes (own check) | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +18.2 ps; views within 1.4 ps of flat | setup +9.2 ps, hold +8.0 ps, tile-input hold +22.6 ps; views within 1.3 ps of flat |
-| power at TT, workload (goal) | 312.2 and 161.3 mW | 302.9 mW | 157.0 mW |
-| static drop, worst rail (release goal) | 1.90% | 1.692% | 1.691% |
-| throughput | 45.1 GSa/s | 45.13 GSa/s | 45.13 GSa/s |
-| skew, insertion (own check) | 120 ps, 650 ps | 44.2 ps, 429.9 ps | 35.0 ps, 362.8 ps |
-| SLVT share of the top (own check) | at most 28% | 2.3% | 3.0% |
-| spare cells used | from the base's groups | 13 of 351 | 12 of 325 |
+| core clock at SS, setup, both modes | 709 ps, 21 ps uncertainty, 5% OCV | +13.2 ps | runs/top-24-crossings, 76a8263 |
+| hold at SS, TT and FF | 8 ps uncertainty | +13.2 ps | runs/top-24-crossings, 76a8263 |
+| flat timing across the hierarchy, SS TT FF, both modes | no negative slack | setup +9.2 ps, hold +8.0 ps, tile-input hold +23.9 ps | runs/top-24-crossings, 76a8263 (own check) |
+| tile-to-tile slack, views against flat timing | within 10 ps | 61,248 comparisons, none over 10 ps, largest 1.1 ps | runs/top-24-crossings, 76a8263 (own check) |
+| throughput | 45.1 GSa/s | 45.13 GSa/s | runs/top-24-crossings, 76a8263 |
+| top's own synthesized cells | at most 48,000 | 11,359 | runs/top-24-crossings, 76a8263 |
+| SLVT share of the top | at most 28% | 2.3% | runs/top-24-crossings, 76a8263 (own check) |
+| outline (goal), aspect and channels | 72,700 um2, aspect at most 1.2, channels at most 10 um | 72,308 um2 (293.328 x 246.510 um), 1.190, 9.40 and 9.01 um | runs/top-24-crossings, 76a8263 |
+| scan | chains of at most 400 flops | 80 tile chains and 10 of the top (at most 292) | runs/top-24-crossings, 76a8263 (own check) |
+| clock skew | 60 ps in a tile, 120 ps across the block | at most 15.8 ps in every tile instance, block 37.5 ps | runs/top-24-crossings, 76a8263 (own check) |
+| insertion delay at SS | tile pin to flop 150 to 200 ps in every instance, block at most 650 ps | 173.6 to 189.4 ps in every tile, block 362.2 ps | runs/top-24-crossings, 76a8263 (own check) |
+| static IR drop in the top, at its own bump grid | 2%; release goal 1.90% | 1.691% (VDD; VSS 1.673%) | runs/top-24-crossings, 76a8263 |
+| power at TT, workload (goal) | at most 161.3 mW | 157.5 mW; release 1.5: 157.0 mW | runs/top-24-crossings, 76a8263 |
+| spare cells | a group within 16 um of every logic cell | 25 compact groups, 31.7 um2, 9 of 8,709 logic cells beyond 16 um, the farthest 16.6 um: open, in signoff/pending | runs/top-24-crossings, 76a8263 (own check) |
+| size | near 160,000 placed cells | 8 x 18,943 + 17,849 = 169,393 | runs/top-24-crossings, 76a8263 |
 
 ## Hand-off views
 
 `make views` builds the views of every level from their final databases into
-`build/views/ssbic_tile/`, `build/views/ssbic/`, `build/views/ssbic_i2/`,
-`build/views/ssbic_eco1/` and `build/views/ssbic_i2_eco1/`, after whatever is out of date. The
-derivative's and the patched levels' files keep the module's name, `ssbic`. What each view
+`build/views/ssbic_tile/`, `build/views/ssbic/` and `build/views/ssbic_i2/`, after whatever is
+out of date. The derivative's files keep the module's name, `ssbic`. What each view
 models and leaves out is in [doc/integration.rst](doc/integration.rst).
 
 | view | files (`NAME` is `ssbic` or `ssbic_tile`) |
@@ -143,8 +116,7 @@ models and leaves out is in [doc/integration.rst](doc/integration.rst).
 | SDC | `NAME_func.sdc`, `NAME_shift.sdc` |
 | pin order | `NAME_pins.csv`, every pin with its edge, layer, position and lane |
 | Liberty at SS, TT and FF | `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib` |
-| spare cells | `NAME_spares.tsv`; at a patched level, the spares used with the nets on their pins, and those left |
-| changed masks (patched levels) | `ssbic_masks.tsv`, every layer of the base and patched GDS with whether it changed |
+| spare cells | `NAME_spares.tsv` |
 
 ## Not run
 
@@ -168,9 +140,8 @@ off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run` in an empty build folder): sign-off of lock, design, bench, mutants and coverage at every level, every flow at full size through routing and the ECO, the ECO stage of both levels at metal revision 1, early sign-off, equivalence of every final netlist (the patched ones against the patched RTL), and the project's own floorplan and SLVT checks |
-| `make signoff` | every level from RTL to GDS and the ECO levels from their bases, then the whole sign-off of the tile and of each block level, one at a time, beside the project's own checks; `SIGNOFF_FLAGS=--release` holds each to the release bars |
-| `make eco-source`, `make eco-picture TOP_LEVEL=ssbic_eco1` | the patched copy of the sources; the picture of a patch region |
+| `make ci` | the test command (CI runs it through `.ci/run` in an empty build folder): sign-off of lock, design, bench, mutants and coverage at every level, every flow at full size through routing and the ECO, early sign-off, equivalence of every final netlist, and the project's own floorplan and SLVT checks |
+| `make signoff` | every level from RTL to GDS, then the whole sign-off of the tile and of each block level, one at a time, beside the project's own checks; `SIGNOFF_FLAGS=--release` holds each to the release bars |
 | `make views` | the hand-off views of every level |
 | `make tile`, `make top-gds` | one level's flow (`TOP_LEVEL=ssbic_i2` for the derivative) |
 | `make own-checks` | the project's own checks on the final layouts |
