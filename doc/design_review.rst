@@ -391,7 +391,8 @@ been made.
        late, so every clear reaches the receiver before the release does.
      - the ``resets`` runs' pairs of single resets and short overlaps in both orders, at odd and
        even toggles; the snapshot sender's bench; the four-state check on RTL and netlists
-     - open until release 1.7's sign-off
+     - closed: the 24 reset pairs pass at both sizes (4 failed before the mend); four-state check
+       passes on RTL and netlists; clean sign-off of d832de1 (runs/top-24-crossings.rst)
    * - C2
      - A four-byte read frame of ``COMMIT_WORD`` that passes while a transfer ends returned bytes
        of the previous and the new ``N`` mixed, because the copy did not wait for the read frame
@@ -402,7 +403,8 @@ been made.
        never overwritten before it is copied. The interface's bound on ``COMMIT_BUSY`` names the
        read frame that can hold it.
      - the ``commits`` runs' sweep of a four-byte read across the end of a transfer
-     - open until release 1.7's sign-off
+     - closed: the sweep reads the previous and the new ``N`` whole at both sizes (torn before the
+       mend); clean sign-off of d832de1
    * - C3
      - A sender that clears its request as soon as it sees the receiver following can act on a
        stale flag: if its reset is released and asserted again within a round trip, while the
@@ -415,7 +417,8 @@ been made.
      - the snapshot sender's bench (a wait 8 cycles short fails); by reasoning on the
        synchronizers' latencies (interface, *Crossings*), as no top-level run makes three resets
        within a round trip
-     - open until release 1.7's sign-off
+     - closed by the snapshot sender's bench and the reasoning stated; the three-reset case is not
+       simulated at the top (doc/verification.rst, weaknesses)
    * - C4
      - A sender toggle that is never reset stays unknown in four-state simulation, and so do the
        receiver's acknowledge and the status that depends on it.
@@ -424,4 +427,5 @@ been made.
        cycles, power-up included.
      - the project's four-state check of RTL and netlists at both levels; a copy whose core waits
        400 cycles before the clear fails it on ``STATUS``
-     - open until release 1.7's sign-off
+     - closed: the four-state check passes on RTL and netlists at both levels and fails on the copy
+       that waits 400 cycles (runs/top-24-crossings.rst)

@@ -28,7 +28,10 @@ What changed:
   transfer that ends in a ring reset, which window a core reset cuts, how long a read frame holds a
   snapshot, how to read both sums of one snapshot, and short read frames.
 
-Records: runs/top-24-crossings.rst.
+Records: runs/top-24-crossings.rst. A clean ``make signoff SIGNOFF_FLAGS=--release`` of commit
+d832de1 rebuilt the three levels byte for byte (the tile as release 1.5) and signed each off at
+the release bars (``SIGNOFF PASS``), with the own checks failing at no level beyond
+``signoff/pending``.
 
 Release 1.6
 -----------

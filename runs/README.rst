@@ -456,7 +456,7 @@ integration, and the sign-off figures of every level in ``signoff.csv``. The tab
      -
      - 0
      - top 2,808.6, derivative 2,454.9
-     - top 11,892, derivative 11,367 synthesized
+     - top 11,876, derivative 11,359 synthesized
      - 76a8263
 
 Each figure comes from the record named in its row, and a cell is empty where that record gives

@@ -215,4 +215,18 @@ patch, ECO stage and configurations are in ``eco/revision1/`` and run at commit 
 Clean sign-off
 --------------
 
-Not run yet.
+``make signoff SIGNOFF_FLAGS=--release TOOL_THREADS=8`` of commit d832de1, in a fresh clone beside
+the locked copy with an empty build folder: exit 0 after 3,561 s. The final DEFs equal those of
+the working build (tile 71a7b7a5, as release 1.5; block b6f0f809; derivative da075b9a, first
+eight hex digits of SHA-256).
+
+.. code-block:: text
+
+   own-checks: 0 of 3 levels failed
+   SIGNOFF PASS ssbic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssbic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssbic_i2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those above: block setup 10.7 ps, hold 14.6 ps, power 302.1 mW, drop 1.692%;
+derivative 13.2 ps, 13.2 ps, 157.5 mW, 1.691%; tile 6.5 ps, 7.6 ps, 17.59 mW. Goals 3 of 3 and
+record 20 of 20 pass at both block levels; the bench check gave no note on its time.

@@ -34,12 +34,13 @@ Release 1.6's metal revision (`ssbic_eco1`, `ssbic_i2_eco1`) is no longer built:
 stage and configurations are in [eco/revision1/](eco/revision1/README.rst), and they run at
 commit efdf4ea (runs/top-23-metal-revision-1.rst).
 
-Closed at the layouts of 76a8263 (runs/top-24-crossings.rst): every sign-off check that
-`signoff run --only logic,layout,timing,decks` and `--only power,ir` makes passes at both levels,
-with block setup +10.7 ps and hold +14.6 ps, derivative +13.2 and +13.2 ps, power 302.1 and
+Closed at the layouts of 76a8263 (runs/top-24-crossings.rst): both levels pass their whole
+sign-off, with block setup +10.7 ps and hold +14.6 ps, derivative +13.2 and +13.2 ps, power 302.1 and
 157.5 mW and drop 1.692% and 1.691%. The testbench's new cases fail on the RTL before the mend (4
-of 24 reset pairs, a torn `COMMIT_WORD`) and pass after, at both sizes, and the four-state check
-passes on RTL and netlists.
+of 24 reset pairs, a torn `COMMIT_WORD`) and pass after, at both sizes, with 447 of 447 lines,
+185 of 185 branches, 30 of 30 mutants and 19 of 20 control mutants (the survivor changes no
+output in two-state simulation; the four-state check, which passes on RTL and netlists, fails on
+its equivalent).
 
 Open: the project's spares check fails at both tops (174 and 9 logic cells beyond 16 um of a
 group, the farthest 50.1 and 16.6 um; signoff/pending). The reset pairs are thin (one random
@@ -47,8 +48,12 @@ offset a span and seed), and the 12 runs took 26.2 s of CPU (about 37 s expected
 machine) against sign-off's 40 s. A commit in the cycle of a lost window and a commit at
 saturation are reached only by the snapshot sender's own bench, which does not count at a release.
 
-Signed off: not yet as a whole. The clean `make signoff SIGNOFF_FLAGS=--release` of release 1.7
-is recorded in runs/top-24-crossings.rst when it has run.
+Signed off: a clean `make signoff SIGNOFF_FLAGS=--release` of commit d832de1 in an empty build
+folder beside the locked copy rebuilt the three levels (the tile byte for byte as release 1.5,
+both block levels byte for byte as the working build) and signed each off at the release bars:
+`SIGNOFF PASS` for `ssbic_tile`, `ssbic` and `ssbic_i2`, own checks 0 of 3 levels failed (spares
+as listed), 3,561 s (runs/top-24-crossings.rst). CI of commit 5a8219c passed 22 of 22 parts from
+a fresh clone (runs/ci.rst); later commits change only documents and records.
 
 [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts. The
 records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
