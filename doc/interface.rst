@@ -315,10 +315,10 @@ A write to ``COMMIT`` copies the programmer registers into a holding register, w
 until the core has applied it, and sends the commit to the core. The core loads all its settings
 from the holding register in one cycle and records the index ``N`` of the first word that they
 apply to (specification, *Settings by word*). It restarts the lost-window count at the same edge
-(*Monitor*). The ring side then copies ``N`` into ``COMMIT_WORD`` and clears ``COMMIT_BUSY`` in
-the same cycle, after the last byte of a read frame for this node if one is in progress
-(*Where requests meet*). A commit
-that a joint reset drops clears ``COMMIT_BUSY`` and leaves ``COMMIT_WORD`` as it was. In a frame that writes other registers and ``COMMIT``, the commit sees
+(*Monitor*). The ring side then copies ``N`` into ``COMMIT_WORD`` and clears ``COMMIT_BUSY`` in the
+same cycle, after the last byte of a read frame for this node if one is in progress (*Where
+requests meet*). A commit that a joint reset drops clears ``COMMIT_BUSY`` and leaves
+``COMMIT_WORD`` as it was. In a frame that writes other registers and ``COMMIT``, the commit sees
 the values of the whole frame.
 
 Where requests meet:
@@ -363,9 +363,10 @@ window of ``2^9`` words or more outlasts the three frames.
 Lost-window count
 ~~~~~~~~~~~~~~~~~
 
-The lost-window count restarts with every commit that the core applies. The core clears it at the clock edge at which it applies the commit, which is the edge at which it
-records ``N`` for ``COMMIT_WORD`` and loads the settings, the monitor's included. A window lost in
-the cycle of that edge is not counted. The count saturates at 255 and clears on a core reset.
+The lost-window count restarts with every commit that the core applies. The core clears it at the
+clock edge at which it applies the commit, which is the edge at which it records ``N`` for
+``COMMIT_WORD`` and loads the settings, the monitor's included. A window lost in the cycle of that
+edge is not counted. The count saturates at 255 and clears on a core reset.
 
 The core settles each window three cycles after the edge at which it counts the window's last
 word, by sending its snapshot or, while the previous snapshot is still held, by counting the window
@@ -407,10 +408,4 @@ the core) and sees the receiver following. The receiver follows until after the 
 has reached it, so the two sides stay equal, and at power-up both flops take a known value. A
 reset of one side alone moves neither flop, so it never fires, loses or repeats a transfer.
 
-The ``CORE_RESET`` flag and the two follow flags each cross through a two-stage synchronizer. The data registers
-have no reset. The request and acknowledge flops are cleared only while both resets are asserted
-together, which aligns the two sides at power-up and leaves no unknown state behind. A reset of
-one side alone leaves them, so it never fires, loses or tears a transfer.
-
-The ``CORE_RESET`` flag and the ring reset (for the joint-reset rule) each cross through a
-two-stage synchronizer.
+The ``CORE_RESET`` flag and the two follow flags each cross through a two-stage synchronizer.

@@ -25,9 +25,9 @@ levels: two single resets close together, or a short overlap of the two, could f
 snapshot that nobody sent, and a read frame of `COMMIT_WORD` could return bytes of two values. Each
 receiver now follows the request through a joint reset and each sender clears its toggle only once
 it sees the receiver following; a read frame defers the copy of `COMMIT_WORD` and the end of
-`COMMIT_BUSY` (doc/interface.rst, *Reset and word numbering*, *Commit*, *Crossings*). The lost
+`COMMIT_BUSY` (interface document, *Reset and word numbering*, *Commit*, *Crossings*). The lost
 count's restart of release 1.6 is part of the RTL, and `REVISION` at 0x21 reads 0x02
-(doc/specification.rst, *Revisions*). The tile, the outline, the pins and the power grid are
+(specification, *Revisions*). The tile, the outline, the pins and the power grid are
 unchanged; the tile rebuilds byte for byte and keeps its sign-off.
 
 Release 1.6's metal revision (`ssbic_eco1`, `ssbic_i2_eco1`) is no longer built: its patch, ECO
