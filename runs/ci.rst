@@ -81,7 +81,8 @@ holds the change (runs/top-24-crossings.rst). From a fresh clone of commit 5a821
 environment, ``.ci/run`` passed 22 of 22 in 969 s, beside two sign-off runs of the function
 checks and the project's own checks on the same 15 cores: ``function-ssbic`` 969 s and
 ``function-ssbic_i2`` 777 s, ``function-ssbic_tile`` 114 s, the three flows 294 to 331 s, the
-early runs 161 to 192 s and each equivalence part under 30 s.
+early runs 161 to 192 s and each equivalence part under 30 s. The same run of commit 2a5c484,
+which adds only records and documents, passed 22 of 22 in 977 s.
 
 The same run on release 1.5 (commit ea0d407, a fresh clone with an empty environment) passed 22
 of 22 in 1,431 s, with ``function-ssbic`` at 1,150 s, the three flows at 524 to 571 s and each
