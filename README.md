@@ -53,7 +53,8 @@ folder beside the locked copy rebuilt the three levels (the tile byte for byte a
 both block levels byte for byte as the working build) and signed each off at the release bars:
 `SIGNOFF PASS` for `ssbic_tile`, `ssbic` and `ssbic_i2`, own checks 0 of 3 levels failed (spares
 as listed), 3,561 s (runs/top-24-crossings.rst). CI of commit 2a5c484 passed 22 of 22 parts from
-a fresh clone (runs/ci.rst); later commits change only documents.
+a fresh clone (runs/ci.rst); later commits change only documents, the tools notes and the
+derivative's layout picture.
 
 [doc/release.rst](doc/release.rst) gives each release's contents, commit and verdicts. The
 records are in [runs/](runs/) and their table is [runs/README.rst](runs/README.rst).
